@@ -1,0 +1,20 @@
+module dbf_sram_256x256 (
+  input  logic             clk,
+  input  logic             ce,
+  input  logic             we,
+  input  logic [7:0]       addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  // read data is valid only in the cycle after the read
+  fakeram7_256x256 u_macro (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule
