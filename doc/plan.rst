@@ -1,0 +1,225 @@
+Weta-DBF plan
+=============
+
+Weta-DBF is the VVC deblocking filter of one decode core. It takes the
+reconstructed 10-bit 4:2:0 samples and the coding metadata of a picture in
+coding tree unit order, derives the edges and their boundary strengths,
+filters 64x64 windows on four identical engines, and streams the filtered
+blocks to the loop-filter stage. The block is hardened in ASAP7 at 1.06 GHz as
+two levels: the top ``weta_dbf`` and the filter engine ``dbf_engine``, which is
+hardened once and placed four times.
+
+The ports and registers are specified in :doc:`interface`, the filtering
+arithmetic in :doc:`function`, and the engine's ports and storage in
+:doc:`engine`. This page gives the structure, the budgets and how they were
+derived.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``dbf_meta_in``
+     - Writes each window's 256 metadata units into one bank of the ping-pong
+       metadata grid while the other bank is read. Takes the per-picture
+       register snapshot at the first beat of a picture.
+   * - ``dbf_edge``
+     - Reads a bank column by column, one unit a cycle, and derives every
+       unit's left and top edge with its filter classes. Keeps the previous
+       column's fields for the left neighbours and reads the above neighbours
+       from the above-line metadata. Holds back the top-edge records of a
+       window's last two unit columns for the next window.
+   * - ``dbf_bs``
+     - Boundary strength and ``qPL`` of each edge.
+   * - ``dbf_dispatch``
+     - Gives window ``w`` to engine ``w % 4``: its 307 edge beats, its 384
+       blocks, the right context of the engine to its left, and the above
+       context from the line buffer.
+   * - ``dbf_line_buf``
+     - The above-line pixels: luma rows 60 to 63 and chroma rows 30 and 31 of
+       every 4-column slice of the picture width, 240 bits a slice.
+   * - ``dbf_out``
+     - Collects output blocks from the engines in window order and sends two
+       blocks a beat.
+   * - ``dbf_regs``
+     - Every register, once, in the ``clk`` domain, and the two per-picture
+       configuration slots.
+   * - ``dbf_reg_bridge``
+     - The ``reg_clk`` side of the register port and the request and
+       acknowledge crossing with held words in both directions.
+   * - ``dbf_engine``
+     - One window at a time: load, vertical pass, right context, horizontal
+       pass, unload (:doc:`engine`).
+
+Wrappers hold every cell that is not plain logic: ``dbf_sram_256x32``,
+``dbf_sram_256x128`` and ``dbf_sram_256x256`` for the SRAM macros,
+``dbf_clock_gate`` for the ICG cell, ``dbf_sync`` for two-flop synchronizers
+and ``dbf_reset_sync`` for the reset synchronizers.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 50
+
+   * - Use
+     - Macro
+     - Count
+     - Contents
+   * - Engine pair L
+     - ``fakeram_256x128`` + ``fakeram7_256x32``
+     - 4 x 1
+     - 256 luma blocks, 160 bits a word
+   * - Engine pair C
+     - ``fakeram_256x128`` + ``fakeram7_256x32``
+     - 4 x 1
+     - chroma blocks, context and edge records (:doc:`engine`, Storage)
+   * - Line pixels
+     - ``fakeram7_256x256``
+     - 4
+     - 1024 slices of 240 bits, pictures up to 4096 wide
+   * - Line metadata
+     - ``fakeram_256x128``
+     - 4
+     - 1024 units, the bottom unit row of the window row above
+   * - Metadata grid
+     - ``fakeram_256x128``
+     - 2
+     - ping-pong banks of 256 units
+
+There are 26 macros: 16 in the engines and 10 at the top.
+
+Throughput
+----------
+
+A dense interior window (every 4x4 edge present) has 16 vertical and 16
+horizontal luma edges of 64 lines each, 2,048 lines, and 4 vertical and 4
+horizontal chroma edges of 32 lines in each of two components, 512 lines. At
+``LINES_PER_CYCLE`` = 2 the engine needs 2,560 / 2 = 1,280 cycles to filter
+them if its SRAM ports keep up. A luma segment reads its Q block and writes
+back its P block, so it costs two port cycles of pair L, one for each two lines
+filtered. Chroma segments use pair C in the same cycles. The filtering phase
+is therefore about 1,280 cycles plus the pipeline fill of each pass and the
+wait for the left and above context, against the specification's 1,344
+(``bench_filter_cycles``, 5% above 1,280).
+
+An engine spends 384 cycles loading (one block a cycle from the 320-bit
+stream at one beat every two cycles), about 1,300 filtering, 48 sending the
+right context and about 410 unloading (384 output blocks and 24 bottom-context
+words), about 2,150 cycles a window. Four engines in turn give about 540
+cycles a window at the output, against the specification's 600
+(``bench_window_cycles``). The metadata (256 beats), the edge derivation (256
+cycles) and the sample input (192 beats) each take less than that.
+
+Window ``c`` needs the right context of window ``c-1`` only for its vertical
+edge at ``x = 64c``, which it filters last. Window ``c-1`` sends its right
+context after its vertical pass, about 1,070 cycles after it started, and
+window ``c`` starts about 540 cycles later than window ``c-1`` and reaches its
+last vertical edge about 1,000 cycles after its start, so the context arrives
+in time in steady state.
+
+``LINES_PER_CYCLE`` sizes the line filters of the engine's datapath. Values of
+3 and 4 add area but no throughput, because pair L allows one luma segment
+every two cycles. A value of 1 halves the filter area and doubles the
+filtering phase.
+
+Clocks and resets
+-----------------
+
+``clk`` (943 ps) drives everything but the ``reg_clk`` half of the register
+bridge. ``reg_clk`` (4.0 ns) is asynchronous to ``clk``. The only crossings are
+the bridge's request and acknowledge toggles, each through a two-flop
+synchronizer, and the held address, data and read words that those toggles
+qualify.
+
+Each raw reset enters a reset synchronizer of two non-scan DFFASRHQNx1 cells
+that asserts at once and releases on the second edge. The ``clk`` domain's
+synchronized reset gates ``pix_in_ready``, ``meta_in_ready`` and
+``pix_out_valid``, so no beat is taken after ``rst_n`` falls. The two halves of
+the bridge are reset by ``rst_n`` and ``reg_rst_n`` together, each synchronized
+into its own clock, so a reset of either domain clears both toggles and no
+stale request can be performed afterwards. Every other flop resets
+synchronously, because the ASAP7 scan flops have no asynchronous reset.
+
+Clock gates sit on each engine at the top (closed while the engine is idle)
+and on the engine's pass logic. The synchronized reset forces every gate open,
+so a gated engine still sees its reset. ``scan_en`` drives the gates' test
+enable.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The insertion delay to every flop and SRAM clock pin is at most 595 ps with at
+most 100 ps of skew, because the core balances this tree against both
+neighbours. It is split as 250 ps from the ``clk`` port to the engines' clock
+pins and 300 ps inside an engine, which leaves 45 ps for the top's clock
+gates. The top's own sinks are balanced to the engines' sinks. SRAM clock pins
+hang on the register tree, not on a separate macro tree.
+
+Floorplan
+---------
+
+Cell counts are standard cells of the placed netlist without taps, fill and
+decap. Outlines are given as height to width. Utilization is standard-cell area
+(taps, buffers and scan included) over the core area less the macro area,
+measured after placement.
+
+Engine
+~~~~~~
+
+The engine holds two ``fakeram_256x128`` (16.72 by 84 um) and two
+``fakeram7_256x32`` (8.36 by 42 um), 3,511 um2 of macros. At the planned 26,000
+cells, about 3,800 um2 of cells at 54% utilization need 7,040 um2 of free core,
+so with the macros and their halos the engine is about 75 um wide and 150 um
+tall (2:1, the height of two stacked 84 um macros). The SRAMs stand on the
+outer (west) edge with their pins turned to the logic, and the engine's pins
+are on the channel (east) edge.
+
+Top
+~~~
+
+The four engines stand 2x2 with 12 um channels in the north-east, 2 x 75 + 12
+= 162 um wide and 2 x 150 + 12 = 312 um tall: ``u_engine0`` north-west in R0,
+``u_engine1`` north-east in MY, ``u_engine3`` south-west in MX and
+``u_engine2`` south-east in R180, so that every engine's pins face the central
+vertical channel. A 3:2 outline of 252 by 378 um leaves a west column of 90 um
+for the ten top SRAMs (four of 33.25 by 84 um and six of 16.72 by 84 um),
+the intake, edge derivation and dispatch beside the input pins, and a south
+band of 66 um for the register block, scan access and the output collector.
+The register and scan pins are on the south edge, the inputs on the west edge
+and the outputs on the east edge at the south end.
+
+Routing and power
+-----------------
+
+The engine routes signals on M2 to M5 and carries its grid up to M6: rails on
+M1 and M2, straps on M5 and M6, and the SRAM pins joined from M4 to M5. The top
+routes signals up to M7 and keeps M8 and M9 for power, dropping from M8 to the
+engines' M6 straps through stacked vias. Bumps stand on a 50 um pitch over the
+whole block, VDD and VSS alternating in a checkerboard, and each feeds the M9
+straps under its 20 um pad. Those points are the sign-off sources.
+
+The static IR drop is at most 3% of the supply per rail at 1.25 times the peak
+workload's power. The two levels' drops add, so the limit is shared as 1.0%
+inside an engine and 2.0% on the top grid. Sign-off analyses the workload at
+1.0 times its power, so the limits checked there are 0.8% and 1.6%. SRAM power
+is taken as 1.5 mW per 256x32, 4 mW per 256x128 and 7 mW per 256x256 at one
+access a cycle.
+
+Verification
+------------
+
+The reference model (``model/``) implements :doc:`interface` and
+:doc:`function` and writes the bench's cases into ``tests/cases/``. The
+self-checking top-level testbench (``tb/``) compares every output beat with
+the model, runs each reset alone in mid-traffic with an access in the first
+cycle after it, checks that no handshake completes during reset, and runs the
+dense workload that prints ``FIGURE window_cycles`` and ``FIGURE
+filter_cycles`` and gives the activity for power. Each engine is tested in
+place by the top's bench. The review findings and the test or run that covers
+each are in :doc:`design_review`.
