@@ -1,0 +1,336 @@
+module dbf_filter #(
+  parameter int TAG_W = 16
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             in_valid,
+  input  logic [1:0]       in_comp,
+  input  logic             in_boundary,
+  input  logic [13:0]      in_record0,
+  input  logic [13:0]      in_record1,
+  input  logic [319:0]     in_p,
+  input  logic [319:0]     in_q,
+  input  logic [TAG_W-1:0] in_tag,
+  input  logic [2:0]       cfg_disable,
+  input  logic [23:0]      cfg_offsets,
+  input  logic [13:0]      cfg_cqp_offsets,
+  input  logic [383:0]     cfg_cqp_table,
+  output logic             out_valid,
+  output logic [TAG_W-1:0] out_tag,
+  output logic [319:0]     out_p,
+  output logic [319:0]     out_q
+);
+
+  // A segment is split into GROUPS groups of LINES lines. Group g enters the
+  // line filters g cycles after the first, so the line filters and their
+  // pipeline registers are shared by all groups.
+  localparam int LINES = dbf_pkg::LINES_PER_CYCLE;
+  localparam int GROUPS = dbf_pkg::SEG_CYCLES;
+  localparam int LATENCY = dbf_pkg::FILTER_LATENCY;
+  localparam int GROUP_W = 80 * LINES;
+  localparam int TAIL = LATENCY - GROUPS - 3;
+
+  // valid and tag
+  logic [LATENCY:1] valid;
+  logic [TAG_W-1:0] tag [LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[LATENCY-1:1], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag[0] <= in_tag;
+    for (int t = 1; t < LATENCY; t++) begin
+      tag[t] <= tag[t-1];
+    end
+  end
+
+  assign out_valid = valid[LATENCY];
+  assign out_tag = tag[LATENCY-1];
+
+  // segment fields
+  dbf_pkg::edge_record_t record [2];
+  logic                  chroma;
+  logic                  cr;
+  logic                  plane_disabled;
+  logic [7:0]            offsets;
+  logic [1:0]            active;
+  logic [1:0]            strong_allowed;
+  logic                  long_allowed;
+
+  assign chroma = in_comp != 2'd0;
+  assign cr = in_comp[1];
+  assign record[0] = in_record0;
+  assign record[1] = chroma ? in_record1 : in_record0;
+  assign plane_disabled = cr ? cfg_disable[2] : chroma ? cfg_disable[1] : cfg_disable[0];
+  assign offsets = cr ? cfg_offsets[23:16] : chroma ? cfg_offsets[15:8] : cfg_offsets[7:0];
+
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      if (chroma) begin
+        active[t] = !plane_disabled && (cr ? record[t].cr : record[t].cb);
+        strong_allowed[t] = record[t].class_p[1] && record[t].class_q[1] && !in_boundary;
+      end else begin
+        active[t] = !plane_disabled && record[0].bs != 2'd0;
+        strong_allowed[t] = record[0].class_p != 2'd0 && record[0].class_q != 2'd0;
+      end
+    end
+  end
+
+  assign long_allowed = !chroma && record[0].class_p == 2'd3 && record[0].class_q == 2'd3 && !in_boundary;
+
+  logic [319:0] p_1;
+  logic [319:0] q_1;
+  logic         chroma_1;
+  logic [1:0]   active_1;
+  logic [1:0]   strong_allowed_1;
+  logic         long_allowed_1;
+  logic         p_wide_1;
+  logic         q_wide_1;
+
+  always_ff @(posedge clk) begin
+    p_1 <= in_p;
+    q_1 <= in_q;
+    chroma_1 <= chroma;
+    active_1 <= active;
+    strong_allowed_1 <= strong_allowed;
+    long_allowed_1 <= long_allowed;
+    p_wide_1 <= record[0].class_p != 2'd0;
+    q_wide_1 <= record[0].class_q != 2'd0;
+  end
+
+  // beta and tc of both sections
+  logic [13:0] beta_2;
+  logic [17:0] tc_2;
+
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    dbf_filter_table u_table (
+      .clk         (clk),
+      .chroma      (chroma),
+      .cr          (cr),
+      .qp          (record[t].qp),
+      .bs          (record[t].bs),
+      .offsets     (offsets),
+      .cqp_offsets (cfg_cqp_offsets),
+      .cqp_table   (cfg_cqp_table),
+      .beta        (beta_2[7*t +: 7]),
+      .tc          (tc_2[9*t +: 9])
+    );
+  end
+
+  // decisions
+  logic [1:0]  long_en_3;
+  logic [1:0]  strong_en_3;
+  logic [1:0]  normal_en_3;
+  logic [1:0]  p1_en_3;
+  logic [1:0]  q1_en_3;
+  logic [8:0]  luma_tc_3;
+  logic [10:0] luma_tc3_3;
+  logic [11:0] luma_tc5_3;
+
+  dbf_filter_decide u_decide (
+    .clk            (clk),
+    .p              (p_1),
+    .q              (q_1),
+    .chroma         (chroma_1),
+    .active         (active_1),
+    .strong_allowed (strong_allowed_1),
+    .long_allowed   (long_allowed_1),
+    .p_wide         (p_wide_1),
+    .q_wide         (q_wide_1),
+    .beta           (beta_2),
+    .tc             (tc_2),
+    .long_en        (long_en_3),
+    .strong_en      (strong_en_3),
+    .normal_en      (normal_en_3),
+    .p1_en          (p1_en_3),
+    .q1_en          (q1_en_3),
+    .luma_tc        (luma_tc_3),
+    .luma_tc3       (luma_tc3_3),
+    .luma_tc5       (luma_tc5_3)
+  );
+
+  // per-segment controls, held while the groups pass the line filters
+  logic [GROUPS-1:0] group_chroma;
+  logic [17:0]       group_tc [GROUPS];
+  logic [41:0]       group_mode [GROUPS];
+
+  assign group_chroma[0] = chroma_1;
+  assign group_tc[0] = tc_2;
+  assign group_mode[0] = {luma_tc5_3, luma_tc3_3, luma_tc_3, q1_en_3, p1_en_3, normal_en_3, strong_en_3, long_en_3};
+
+  if (GROUPS > 1) begin : g_hold
+    always_ff @(posedge clk) begin
+      for (int g = 1; g < GROUPS; g++) begin
+        group_chroma[g] <= group_chroma[g-1];
+        group_tc[g] <= group_tc[g-1];
+        group_mode[g] <= group_mode[g-1];
+      end
+    end
+  end
+
+  // group g waits g cycles before the line filters
+  logic [GROUP_W-1:0] entry_p [GROUPS];
+  logic [GROUP_W-1:0] entry_q [GROUPS];
+
+  assign entry_p[0] = p_1[GROUP_W-1:0];
+  assign entry_q[0] = q_1[GROUP_W-1:0];
+
+  for (genvar g = 1; g < GROUPS; g++) begin : g_wait
+    logic [GROUP_W-1:0] wait_p [g];
+    logic [GROUP_W-1:0] wait_q [g];
+
+    always_ff @(posedge clk) begin
+      wait_p[0] <= p_1[GROUP_W*g +: GROUP_W];
+      wait_q[0] <= q_1[GROUP_W*g +: GROUP_W];
+      for (int m = 1; m < g; m++) begin
+        wait_p[m] <= wait_p[m-1];
+        wait_q[m] <= wait_q[m-1];
+      end
+    end
+
+    assign entry_p[g] = wait_p[g-1];
+    assign entry_q[g] = wait_q[g-1];
+  end
+
+  // Select the group in each line filter stage. Segments are at least GROUPS
+  // cycles apart, so at most one group is in a stage and the last group needs
+  // no valid term.
+  logic [GROUP_W-1:0] issue_p;
+  logic [GROUP_W-1:0] issue_q;
+  logic               issue_chroma;
+  logic [17:0]        stage2_tc;
+  logic [41:0]        stage3_mode;
+  logic [GROUPS-1:0]  stage2_group;
+  logic [GROUPS-1:0]  stage3_group;
+
+  always_comb begin
+    issue_p = entry_p[GROUPS-1];
+    issue_q = entry_q[GROUPS-1];
+    issue_chroma = group_chroma[GROUPS-1];
+    stage2_tc = group_tc[GROUPS-1];
+    stage3_mode = group_mode[GROUPS-1];
+    stage2_group = '0;
+    stage3_group = '0;
+    stage2_group[GROUPS-1] = 1'b1;
+    stage3_group[GROUPS-1] = 1'b1;
+    for (int g = GROUPS - 2; g >= 0; g--) begin
+      if (valid[1+g]) begin
+        issue_p = entry_p[g];
+        issue_q = entry_q[g];
+        issue_chroma = group_chroma[g];
+      end
+      if (valid[2+g]) begin
+        stage2_tc = group_tc[g];
+        stage2_group = '0;
+        stage2_group[g] = 1'b1;
+      end
+      if (valid[3+g]) begin
+        stage3_mode = group_mode[g];
+        stage3_group = '0;
+        stage3_group[g] = 1'b1;
+      end
+    end
+  end
+
+  // line filters, line j of group g is segment line g * LINES + j
+  logic [GROUP_W-1:0] filtered_p;
+  logic [GROUP_W-1:0] filtered_q;
+
+  for (genvar j = 0; j < LINES; j++) begin : g_line
+    logic [8:0] tc;
+    logic       long_en;
+    logic       strong_en;
+    logic       normal_en;
+    logic       p1_en;
+    logic       q1_en;
+
+    always_comb begin
+      tc = '0;
+      long_en = 1'b0;
+      strong_en = 1'b0;
+      normal_en = 1'b0;
+      p1_en = 1'b0;
+      q1_en = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (stage2_group[g]) begin
+          tc = stage2_tc[9*((g*LINES+j)/2) +: 9];
+        end
+        if (stage3_group[g]) begin
+          long_en = stage3_mode[(g*LINES+j)/2];
+          strong_en = stage3_mode[2+(g*LINES+j)/2];
+          normal_en = stage3_mode[4+(g*LINES+j)/2];
+          p1_en = stage3_mode[6+(g*LINES+j)/2];
+          q1_en = stage3_mode[8+(g*LINES+j)/2];
+        end
+      end
+    end
+
+    dbf_filter_line u_line (
+      .clk       (clk),
+      .p_in      (issue_p[80*j +: 80]),
+      .q_in      (issue_q[80*j +: 80]),
+      .chroma    (issue_chroma),
+      .tc        (tc),
+      .long_en   (long_en),
+      .strong_en (strong_en),
+      .normal_en (normal_en),
+      .p1_en     (p1_en),
+      .q1_en     (q1_en),
+      .luma_tc   (stage3_mode[18:10]),
+      .luma_tc3  (stage3_mode[29:19]),
+      .luma_tc5  (stage3_mode[41:30]),
+      .p_out     (filtered_p[80*j +: 80]),
+      .q_out     (filtered_q[80*j +: 80])
+    );
+  end
+
+  // delay to the output, group g finishes GROUPS - 1 - g cycles early
+  logic [GROUP_W-1:0] finished_p;
+  logic [GROUP_W-1:0] finished_q;
+
+  if (TAIL > 0) begin : g_tail
+    logic [GROUP_W-1:0] tail_p [TAIL];
+    logic [GROUP_W-1:0] tail_q [TAIL];
+
+    always_ff @(posedge clk) begin
+      tail_p[0] <= filtered_p;
+      tail_q[0] <= filtered_q;
+      for (int m = 1; m < TAIL; m++) begin
+        tail_p[m] <= tail_p[m-1];
+        tail_q[m] <= tail_q[m-1];
+      end
+    end
+
+    assign finished_p = tail_p[TAIL-1];
+    assign finished_q = tail_q[TAIL-1];
+  end else begin : g_no_tail
+    assign finished_p = filtered_p;
+    assign finished_q = filtered_q;
+  end
+
+  for (genvar g = 0; g < GROUPS - 1; g++) begin : g_done
+    logic [GROUP_W-1:0] done_p [GROUPS-1-g];
+    logic [GROUP_W-1:0] done_q [GROUPS-1-g];
+
+    always_ff @(posedge clk) begin
+      done_p[0] <= finished_p;
+      done_q[0] <= finished_q;
+      for (int m = 1; m < GROUPS - 1 - g; m++) begin
+        done_p[m] <= done_p[m-1];
+        done_q[m] <= done_q[m-1];
+      end
+    end
+
+    assign out_p[GROUP_W*g +: GROUP_W] = done_p[GROUPS-2-g];
+    assign out_q[GROUP_W*g +: GROUP_W] = done_q[GROUPS-2-g];
+  end
+
+  assign out_p[GROUP_W*(GROUPS-1) +: GROUP_W] = finished_p;
+  assign out_q[GROUP_W*(GROUPS-1) +: GROUP_W] = finished_q;
+
+endmodule

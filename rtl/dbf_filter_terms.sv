@@ -1,0 +1,38 @@
+module dbf_filter_terms (
+  input  logic [79:0] p,
+  input  logic [79:0] q,
+  output logic [10:0] p_curve,
+  output logic [10:0] q_curve,
+  output logic [9:0]  p_step,
+  output logic [9:0]  q_step,
+  output logic [9:0]  edge_step,
+  output logic [10:0] p_far_curve,
+  output logic [10:0] q_far_curve,
+  output logic [9:0]  p_far_step,
+  output logic [9:0]  q_far_step
+);
+
+  function automatic logic [10:0] curve(input logic [9:0] a, input logic [9:0] b, input logic [9:0] c);
+    logic signed [11:0] sum;
+    sum = {2'b00, a} + {2'b00, c} - {1'b0, b, 1'b0};
+    curve = sum < 0 ? 11'(-sum) : sum[10:0];
+  endfunction
+
+  function automatic logic [9:0] step(input logic [9:0] a, input logic [9:0] b);
+    step = a > b ? a - b : b - a;
+  endfunction
+
+  // near terms, read by every decision
+  assign p_curve = curve(p[29:20], p[19:10], p[9:0]);
+  assign q_curve = curve(q[29:20], q[19:10], q[9:0]);
+  assign p_step = step(p[39:30], p[9:0]);
+  assign q_step = step(q[39:30], q[9:0]);
+  assign edge_step = step(p[9:0], q[9:0]);
+
+  // far terms, read by the long filter decision
+  assign p_far_curve = curve(p[59:50], p[49:40], p[39:30]);
+  assign q_far_curve = curve(q[59:50], q[49:40], q[39:30]);
+  assign p_far_step = step(p[79:70], p[39:30]);
+  assign q_far_step = step(q[79:70], q[39:30]);
+
+endmodule
