@@ -64,8 +64,8 @@ set_output_delay {*}$clk_edge -max $port_budget $data_out
 set_output_delay {*}$clk_edge -min 0 $data_out
 
 # scan
-set scan_in [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports {scan_out*}]
 set_input_delay {*}$clk_edge -max $scan_budget $scan_in
 set_input_delay {*}$clk_edge -min 0 $scan_in
 set_output_delay {*}$clk_edge -max $scan_budget $scan_out

@@ -80,16 +80,16 @@ set_output_delay {*}$clk_edge -max $output_budget $output_out
 set_output_delay {*}$clk_edge -min 0 $output_out
 
 # register port
-set register_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set register_out [get_ports {reg_ack reg_rdata[*]}]
+set register_in [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata*}]
 set_input_delay {*}$reg_clk_edge -max $register_budget $register_in
 set_input_delay {*}$reg_clk_edge -min 0 $register_in
 set_output_delay {*}$reg_clk_edge -max $register_budget $register_out
 set_output_delay {*}$reg_clk_edge -min 0 $register_out
 
 # scan
-set scan_in [get_ports {scan_en scan_in[*]}]
-set scan_out [get_ports {scan_out[*]}]
+set scan_in [get_ports {scan_en scan_in*}]
+set scan_out [get_ports {scan_out*}]
 set_input_delay {*}$clk_edge -max $scan_budget $scan_in
 set_input_delay {*}$clk_edge -min 0 $scan_in
 set_output_delay {*}$clk_edge -max $scan_budget $scan_out

@@ -1,0 +1,87 @@
+{
+  "top": "dbf_engine",
+  "files": [
+    "rtl/dbf_pkg.sv",
+    "rtl/dbf_clock_gate.sv",
+    "rtl/dbf_sram_256x128.sv",
+    "rtl/dbf_sram_256x32.sv",
+    "rtl/dbf_filter.sv",
+    "rtl/dbf_filter_decide.sv",
+    "rtl/dbf_filter_line.sv",
+    "rtl/dbf_filter_table.sv",
+    "rtl/dbf_filter_terms.sv",
+    "rtl/dbf_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "weta_dbf_tb",
+    "files": [
+      "rtl/dbf_bs.sv",
+      "rtl/dbf_dispatch.sv",
+      "rtl/dbf_edge.sv",
+      "rtl/dbf_line_buf.sv",
+      "rtl/dbf_meta_in.sv",
+      "rtl/dbf_mv_close.sv",
+      "rtl/dbf_out.sv",
+      "rtl/dbf_reg_bridge.sv",
+      "rtl/dbf_regs.sv",
+      "rtl/dbf_reset_sync.sv",
+      "rtl/dbf_sram_256x256.sv",
+      "rtl/dbf_sync.sv",
+      "rtl/weta_dbf.sv",
+      "tb/weta_dbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_engine0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=widths",
+      "+test=long",
+      "+test=review",
+      "+test=config_change",
+      "+test=rst_busy",
+      "+test=rst_idle",
+      "+test=reg_rst",
+      "+test=regs"
+    ]
+  },
+  "spec": "doc/engine.rst",
+  "model": "model/dbf_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dbf_engine/config.mk",
+    "sdc": [
+      "constraints/dbf_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_filter_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

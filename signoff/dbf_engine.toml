@@ -1,0 +1,52 @@
+include = "signoff/dbf_engine.limits.toml"
+design = "designs/dbf_engine.json"
+
+[files]
+synth = "build/dbf_engine/results/asap7/dbf_engine/base/1_2_yosys.v"
+odb = "build/dbf_engine/results/asap7/dbf_engine/base/6_final.odb"
+gds = "build/dbf_engine/results/asap7/dbf_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_engine.sdc"]
+
+# port budgets of the engine, derived in the constraints reference
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low and reads no scan_in"

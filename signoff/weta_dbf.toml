@@ -1,0 +1,44 @@
+include = "signoff/weta_dbf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/weta_dbf/results/asap7/weta_dbf/base/1_2_yosys.v"
+odb = "build/weta_dbf/results/asap7/weta_dbf/base/6_final.odb"
+gds = "build/weta_dbf/results/asap7/weta_dbf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/weta_dbf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/weta_dbf.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "dbf_engine"
+lef = "build/weta_dbf/views/dbf_engine.lef"
+gds = "build/weta_dbf/views/dbf_engine.gds"
+lib = { slow = "build/weta_dbf/views/dbf_engine_SS.lib", typical = "build/weta_dbf/views/dbf_engine_TT.lib", fast = "build/weta_dbf/views/dbf_engine_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each raw reset enters two-flop reset synchronizers that assert at once and release on the second edge of their own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL ties scan_out low and reads no scan_in"
