@@ -1,0 +1,159 @@
+import os
+import sys
+
+import pytest
+
+MODEL_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model")
+sys.path.insert(0, MODEL_DIR)
+
+import dbf_model as model  # noqa: E402
+
+DEFAULT = model.Config()
+
+
+def segment(p_line, q_line, lines=4):
+    return [list(p_line) for _ in range(lines)], [list(q_line) for _ in range(lines)]
+
+
+# qp 32 and bS 2 give beta 104 and tc 13 with zero offsets
+
+def test_normal_filter_line():
+    record = model.pack_record(2, 32, 1, 1, 0, 0)
+    p, q = segment([500, 504, 506, 510, 512, 514, 516, 518], [520, 522, 523, 523, 523, 523, 523, 523])
+    p, q = model.filter_segment(0, False, (record, 0), p, q, DEFAULT)
+    assert p[0] == [508, 507, 506, 510, 512, 514, 516, 518]
+    assert q[0] == [512, 518, 523, 523, 523, 523, 523, 523]
+    assert p[3] == p[0] and q[3] == q[0]
+
+
+def test_strong_filter_line():
+    record = model.pack_record(2, 32, 1, 1, 0, 0)
+    p, q = segment([500, 501, 502, 503, 0, 0, 0, 0], [520, 521, 522, 523, 0, 0, 0, 0])
+    p, q = model.filter_segment(0, False, (record, 0), p, q, DEFAULT)
+    assert p[1] == [508, 506, 504, 503, 0, 0, 0, 0]
+    assert q[1] == [513, 516, 519, 523, 0, 0, 0, 0]
+
+
+def test_long_filter_line():
+    record = model.pack_record(2, 32, 3, 3, 0, 0)
+    p, q = segment([500] * 8, [520] * 8)
+    new_p, new_q = model.filter_segment(0, False, (record, 0), p, q, DEFAULT)
+    assert new_p[2] == [509, 508, 506, 505, 504, 502, 501, 500]
+    assert new_q[2] == [511, 512, 514, 515, 516, 518, 519, 520]
+
+    # on a window row boundary the same edge gets the strong filter
+    new_p, _ = model.filter_segment(0, True, (record, 0), p, q, DEFAULT)
+    assert new_p[0][:4] == [508, 505, 503, 500]
+
+
+def test_chroma_sections_decide_apart():
+    # qp 37, bS 2, identity table: beta 144 and tc 21
+    record = model.pack_record(2, 37, 3, 3, 1, 0)
+    p = [[500, 500, 500, 500, 9, 9, 9, 9]] * 2 + [[530, 535, 540, 545, 9, 9, 9, 9]] * 2
+    q = [[516, 516, 516, 516, 7, 7, 7, 7]] * 2 + [[500, 506, 510, 515, 7, 7, 7, 7]] * 2
+    new_p, new_q = model.filter_segment(1, False, (record, record), p, q, DEFAULT)
+    assert new_p[0] == [506, 504, 502, 500, 9, 9, 9, 9]
+    assert new_q[1] == [510, 512, 514, 516, 7, 7, 7, 7]
+    assert new_p[2] == [519, 535, 540, 545, 9, 9, 9, 9]
+    assert new_q[3] == [511, 506, 510, 515, 7, 7, 7, 7]
+
+    # the record's cb flag governs Cb only
+    unchanged_p, unchanged_q = model.filter_segment(2, False, (record, record), p, q, DEFAULT)
+    assert unchanged_p == p and unchanged_q == q
+
+
+def inter(**fields):
+    values = dict(pred_l0=1, ref_l0=1, tu_left=1, cu_left=1)
+    values.update(fields)
+    return model.make_unit(**values)
+
+
+@pytest.mark.parametrize("p, q, transform, expected", [
+    (model.make_unit(intra=1), inter(), True, 2),
+    (inter(), inter(cbf_y=1), True, 1),
+    (inter(), inter(cbf_y=1), False, 0),
+    (inter(mv_l0_x=0), inter(mv_l0_x=7), True, 0),
+    (inter(mv_l0_y=-4), inter(mv_l0_y=4), True, 1),
+    (inter(), inter(ref_l0=2), True, 1),
+    (inter(), inter(pred_l1=1, ref_l1=1), True, 1),
+    (inter(pred_l1=1, ref_l1=2, mv_l0_x=40, mv_l1_x=-40),
+     inter(pred_l0=1, ref_l0=2, mv_l0_x=-41, pred_l1=1, ref_l1=1, mv_l1_x=43), True, 0),
+    (inter(pred_l1=1, ref_l1=1, mv_l0_x=40, mv_l1_x=-40),
+     inter(pred_l1=1, ref_l1=1, mv_l0_x=-40, mv_l1_x=40), True, 0),
+    (inter(pred_l1=1, ref_l1=1, mv_l0_x=40, mv_l1_x=-40),
+     inter(pred_l1=1, ref_l1=1, mv_l0_x=40, mv_l1_x=0), True, 1),
+    (inter(pred_l0=0, pred_l1=1, ref_l1=3, ref_l0=9, mv_l0_x=900),
+     inter(ref_l0=3, mv_l0_y=5), True, 0),
+])
+def test_boundary_strength(p, q, transform, expected):
+    assert model.boundary_strength(p, q, transform) == expected
+
+
+def test_edge_record_fields():
+    p = model.make_unit(intra=1, qp_y=30, tu_w_log2=5, subblock=0)
+    q = inter(qp_y=37, tu_w_log2=6, subblock=1, isp=0)
+    assert model.unpack_record(model.edge_record(p, q, True, 32)) == model.Record(2, 34, 3, 2, 1, 1)
+
+    # 8 but not 16 on the luma grid: no chroma edge
+    assert model.unpack_record(model.edge_record(p, q, True, 40)).cb == 0
+
+    # subblock edge inside a CU: size 8 on both sides, never a chroma edge
+    inside = inter(cu_left=0, tu_left=0, subblock=1, mv_l0_x=16, qp_y=37)
+    assert model.unpack_record(model.edge_record(inter(subblock=1, qp_y=37), inside, True, 16)) == \
+        model.Record(1, 37, 1, 1, 0, 0)
+    assert model.edge_record(inter(subblock=1), inside, True, 20) == 0
+
+
+def test_output_rectangles_of_176x64():
+    config = model.Config(width=176, height=64)
+    picture = model.empty_picture(config, fill=5)
+    counts = []
+    for c in range(3):
+        blocks = model.window_output_blocks(config, picture.planes, 0, c)
+        counts.append(len(blocks))
+        luma = (model.luma_output_range(config, 0, c))
+        assert (luma[1] - luma[0]) // 4 == (14, 16, 14)[c]
+        assert (luma[3] - luma[2]) // 4 == 16
+    assert counts == [14 * 16 + 2 * 7 * 9, 16 * 16 + 2 * 8 * 9, 14 * 16 + 2 * 7 * 9]
+
+    blocks = model.window_output_blocks(config, picture.planes, 0, 0)
+    first_cb = model.unpack_block(blocks[14 * 16])
+    last_cr = model.unpack_block(blocks[-1])
+    assert first_cb == [[0] * 4, [0] * 4, [5] * 4, [5] * 4]
+    assert last_cr == [[5] * 4, [5] * 4, [0] * 4, [0] * 4]
+
+
+def intra_picture(tu_log2, tu_every):
+    config = model.Config(width=64, height=64)
+    picture = model.empty_picture(config, fill=512)
+    for uy in range(16):
+        for ux in range(16):
+            edge_x = (4 * ux) % tu_every == 0
+            edge_y = (4 * uy) % tu_every == 0
+            unit = model.make_unit(cu_left=int(edge_x), cu_top=int(edge_y), tu_left=int(edge_x), tu_top=int(edge_y),
+                                   tu_w_log2=tu_log2, tu_h_log2=tu_log2, intra=1, qp_y=40)
+            picture.words[uy][ux] = model.encode_unit(unit)
+    return picture
+
+
+def test_overlap_check_passes_valid_metadata():
+    model.deblock(intra_picture(5, 32))
+    model.deblock(intra_picture(2, 4))
+
+
+def test_overlap_check_catches_inconsistent_metadata():
+    # 32-sample transform blocks that claim an edge every 8 samples
+    with pytest.raises(model.OverlapError, match="samples that"):
+        model.deblock(intra_picture(5, 8))
+
+
+def test_register_write_applies_to_next_picture():
+    first = model.Config(width=64, height=64)
+    picture = model.empty_picture(first)
+    meta, pix = model.picture_streams(picture)
+    writes = [(0, model.ADDR_ID, 0xFFFF), (0, model.ADDR_LUMA_OFFSET, 0x21), (100, model.ADDR_LUMA_OFFSET, 0x43),
+              (256, model.ADDR_DISABLE, 5), (300, model.ADDR_PIC_SIZE, 8 | (8 << 16))]
+    pictures = model.split_pictures(writes, meta * 3, pix * 3)
+    assert [(p.config.luma_offset, p.config.disable, p.config.width) for p in pictures] == \
+        [(0x21, 0, 64), (0x43, 5, 64), (0x43, 5, 8)]
+    assert model.Registers().read(model.ADDR_ID) == 0x57444246
