@@ -1,4 +1,5 @@
 import os
+import subprocess
 import sys
 
 import pytest
@@ -157,3 +158,37 @@ def test_register_write_applies_to_next_picture():
     assert [(p.config.luma_offset, p.config.disable, p.config.width) for p in pictures] == \
         [(0x21, 0, 64), (0x43, 5, 64), (0x43, 5, 8)]
     assert model.Registers().read(model.ADDR_ID) == 0x57444246
+
+
+def test_filter_vector_lines_round_trip(tmp_path):
+    prefix = str(tmp_path / "segments")
+    subprocess.run([sys.executable, os.path.join(MODEL_DIR, "gen_filter_vectors.py"), prefix, "120", "7"],
+                   check=True, capture_output=True)
+    inputs = open(prefix + ".in").read().split()
+    expected = open(prefix + ".exp").read().split()
+    assert len(inputs) == len(expected) == 120
+    for line, result in zip(inputs, expected):
+        assert len(line) == 274 and len(result) == 160
+        word = int(line, 16)
+
+        def bits(high, low):
+            return (word >> low) & ((1 << (high - low + 1)) - 1)
+
+        q = bits(319, 0)
+        p = bits(639, 320)
+        table = bits(1023, 640)
+        cqp_offsets = bits(1037, 1024)
+        offsets = bits(1061, 1038)
+        disable = bits(1064, 1062)
+        record1 = bits(1078, 1065)
+        record0 = bits(1092, 1079)
+        boundary = bits(1093, 1093)
+        comp = bits(1095, 1094)
+        config = model.Config(disable=disable, luma_offset=offsets & 0xFF,
+                              cb_offset=((offsets >> 8) & 0xFF) | ((cqp_offsets & 0x3F) << 16),
+                              cr_offset=((offsets >> 16) & 0xFF) | (((cqp_offsets >> 8) & 0x3F) << 16),
+                              cqp_table=tuple((table >> (6 * i)) & 0x3F for i in range(64)))
+        unpack = [[[(side >> (10 * (8 * k + i))) & 0x3FF for i in range(8)] for k in range(4)] for side in (p, q)]
+        new_p, new_q = model.filter_segment(comp, bool(boundary), (record0, record1), unpack[0], unpack[1], config)
+        assert int(result, 16) == sum(new_p[k][i] << (10 * (8 * k + i)) for k in range(4) for i in range(8)) \
+            | (sum(new_q[k][i] << (10 * (8 * k + i)) for k in range(4) for i in range(8)) << 320)

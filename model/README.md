@@ -1,0 +1,133 @@
+# Reference model
+
+`dbf_model.py` is the reference model of `weta_dbf` at its ports. It reads the
+register writes, metadata beats and sample beats of a case, cuts them into
+pictures with the register snapshot rule, deblocks each picture and produces
+the output beats. It follows the Interface and Function pages of the
+specification, and the Filter engine page for the engine views. It needs
+Python 3.11 and NumPy, and the unit tests also need pytest.
+
+A picture is deblocked in these steps, each a function of the library:
+
+| Step | Function |
+| --- | --- |
+| Metadata unit decode | `decode_unit`, `encode_unit` |
+| Edge derivation, boundary strength, classes, record | `edge_record`, `boundary_strength`, `side_class`, `picture_records` |
+| Filter datapath (one segment) | `filter_segment`, `filter_luma`, `filter_chroma` |
+| Vertical pass, then horizontal pass | `deblock_pass` (decisions read the pass input) |
+| No-overlap check of each pass | `overlap_violations` |
+| Output windows | `window_output_blocks` |
+| Register snapshot and picture split | `Registers`, `split_pictures`, `run_case` |
+| Engine views of a window | `engine_window`, checked by `engine_reference` |
+
+`deblock(picture, check=True)` raises `OverlapError` when an edge of a pass
+reads a sample that another edge of the same pass may modify, or reads outside
+the picture. The read and modified extents are the static ones of the edge's
+classes (eight and seven for a long-filter edge, four and three for class 1 or
+more, three and one for class 0, and two and one for a chroma edge without the
+strong filter). Every generated case is run with the check on.
+
+## Commands
+
+| Command | Action |
+| --- | --- |
+| `python3 model/gen_cases.py [DIR]` | Writes the bench cases to `tests/cases` (or DIR) and prints window and beat counts and the decision histogram of each case. |
+| `python3 model/dbf_model.py check DIR [NAME...]` | Recomputes `.out` and `.len` of the cases in DIR from their inputs and compares. Exits 1 on a difference. |
+| `python3 model/dbf_model.py vectors DIR OUT [NAME...]` | Writes the engine views of every window of the cases to `OUT/NAME/`, after recomputing each window from its engine inputs alone. |
+| `python3 model/gen_filter_vectors.py PREFIX COUNT SEED` | Writes filter datapath vectors to `PREFIX.in` and `PREFIX.exp`. |
+| `python3 -m pytest tests/unit` | Unit tests of the model. |
+
+## Case files
+
+Each file of `tests/cases` starts with a `//` comment line and holds one hex
+word a line, most significant digit first, for `$readmemh`.
+
+| File | Width | Line |
+| --- | --- | --- |
+| `NAME.reg` | 80 | `{meta_beat[31:0], addr[15:0], data[31:0]}`, one register write. The last line has `meta_beat` 0xFFFFFFFF and ends the list. |
+| `NAME.meta` | 128 | One metadata beat. |
+| `NAME.pix` | 320 | One sample input beat. |
+| `NAME.out` | 320 | One expected output beat. |
+| `NAME.len` | 32 | Counts, then one line per window (below). |
+
+Register writes are listed with `meta_beat` never decreasing. The testbench
+starts a write after metadata beat `meta_beat - 1` has been transferred (at
+once for 0) and offers beat `meta_beat` only after the write is acknowledged.
+The model applies a write to the first picture whose first metadata beat has a
+number of `meta_beat` or more. Every case starts from the reset values, and
+only registers that differ from them are written.
+
+`NAME.len` holds, in order: the number of register writes (terminator
+excluded), sample beats, metadata beats, output beats, pictures and windows,
+then for each window the index of its last output beat, counted from 0 over
+the whole case.
+
+Samples of the padding outside the picture and the metadata of units outside
+it are random, as are the reserved metadata bits and the motion fields that
+the boundary strength must ignore.
+
+## Cases
+
+| Case | Pictures | Windows | Output beats | Content |
+| --- | --- | --- | --- | --- |
+| `dense` | 320x192 | 15 | 2920 | 8x8 bi-predicted CUs with 4x4 transform blocks and every flag `cbf` set: every 4x4 edge has bS 1. |
+| `sparse` | 200x72, 192x136 | 17 | 1948 | CUs of 16 to 64 samples, few edges. |
+| `random_200x72` | 200x72 | 8 | 700 | Random quad and binary partitions of CUs and transform blocks, intra with ISP, affine and SbTMVP, random motion and QP, random offsets and chroma QP table. |
+| `random_136x200` | 136x200 | 12 | 1292 | As `random_200x72`, with a monotone random table. |
+| `random_248x128` | 248x128 | 8 | 1519 | As `random_200x72`. |
+| `long` | 192x128 | 6 | 1176 | Transform blocks of 32 and 64 with smooth content, for the long filter. |
+| `borrowed` | 256x128 | 8 | 1568 | Small CUs in luma columns 48 to 63 of every window, so that horizontal edges lie in the columns that the next window filters. |
+| `rowend` | 192x128 | 6 | 1176 | Mostly intra, small CUs in columns 48 to 63 over the window row boundary, large ones elsewhere, so the row boundary has P sides of class 3. |
+| `chroma_sections` | 128x64 | 2 | 400 | Intra 32x32 CUs. In every four chroma lines, lines 0 and 1 are flat and lines 2 and 3 a ramp, so the two sections of a chroma segment decide apart. |
+| `widths` | 64x128, 176x128, 4096x64 | 72 | 14270 | Medium random partitions with a small QP range. |
+| `config_change` | 128x64, 128x128, 64x64 | 7 | 1384 | New offsets, table and `DISABLE` written between the first two pictures, and a write in the middle of the second picture that applies to the third only. |
+
+## Engine views
+
+`vectors` writes these files for window `w` of a case (numbered from 0 over
+the case, as the windows arrive), in `OUT/NAME/`:
+
+| File | Width | Contents |
+| --- | --- | --- |
+| `wNNN_edge.hex` | 32 | The 307 `edge_in` beats. |
+| `wNNN_win.hex` | 160 | The 384 `win_in` blocks of tag 0. |
+| `wNNN_left.hex` | 160 | The 48 `win_in` blocks of tag 1, empty in the first column. |
+| `wNNN_lb.hex` | 240 | The `lb_in` beats, empty in the first row. |
+| `wNNN_out.hex` | 160 | Expected `win_out` beats of tag 0. |
+| `wNNN_right.hex` | 160 | Expected `win_out` beats of tag 1, empty in the last column. |
+| `wNNN_bottom.hex` | 160 | Expected `win_out` beats of tag 2, empty in the last row. |
+| `wNNN_len.hex` | 32 | Line counts of the seven files above, in that order. |
+| `windows.hex` | 32 | The number of windows, then `{picture[7:0], row[11:0], column[11:0]}` of each. |
+
+A testbench should read `wNNN_len.hex` first and skip a file whose count is
+zero. The order of beats within each tag is fixed; the interleaving of tags
+is not.
+
+An edge record whose edge filters nothing (bS 0 and neither chroma flag) is
+zero. This includes the records of absent edges and of units outside the
+picture.
+
+## Filter datapath vectors
+
+Each line of `PREFIX.in` is one four-line segment, 1096 bits (274 hex digits),
+most significant field first:
+
+| Field | Bits | Meaning |
+| --- | --- | --- |
+| `comp` | 2 | 0 luma, 1 Cb, 2 Cr |
+| `boundary` | 1 | Horizontal edge on a window boundary |
+| `record0` | 14 | Luma: the segment's record. Chroma: section 0 (lines 0 and 1). |
+| `record1` | 14 | Chroma: section 1 (lines 2 and 3). Zero for luma. |
+| `disable` | 3 | `DISABLE` |
+| `offsets` | 24 | As descriptor beat 1 |
+| `cqp_offsets` | 14 | As descriptor beat 2 (`[5:0]` Cb, `[13:8]` Cr) |
+| `cqp_table` | 384 | Entry `i` at `[6i+5:6i]` |
+| `p` | 320 | `p(i,k)` at `[10*(8k+i)+9 : 10*(8k+i)]`, line `k`, distance `i` |
+| `q` | 320 | As `p` |
+
+Each line of `PREFIX.exp` is `{p_out[319:0], q_out[319:0]}` (160 hex digits)
+in the same layout. Samples that the segment does not modify keep their
+values, and for chroma only `i` = 0 to 3 are samples of the plane. Two thirds
+of the segments are chosen to reach each decision outcome, class pair and
+clipping case in turn, and the rest are random. Samples beyond the reach of a
+segment's classes are random, so they must not change the result.
