@@ -1,0 +1,196 @@
+module dbf_meta_in (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             meta_in_valid,
+  output logic             meta_in_ready,
+  input  logic [127:0]     meta_in_data,
+
+  output logic             picture_start,
+  input  logic             picture_slot_free,
+  input  logic             newest_slot,
+  input  logic [1:0][12:0] slot_width,
+  input  logic [1:0][12:0] slot_height,
+
+  output logic             window_valid,
+  output logic             window_slot,
+  output logic [5:0]       window_col,
+  output logic             window_first_col,
+  output logic             window_last_col,
+  output logic             window_first_row,
+  output logic             window_last_row,
+  output logic [3:0]       window_cols8,
+  output logic [3:0]       window_rows8,
+  input  logic             window_read,
+  input  logic [7:0]       window_addr,
+  output logic [95:0]      window_rdata,
+  input  logic             window_release
+);
+
+  logic        accept;
+  logic        at_picture_start;
+  logic [7:0]  unit;
+  logic [5:0]  col;
+  logic [6:0]  row;
+  logic        last_col;
+  logic        last_row;
+  logic [12:0] width;
+  logic [12:0] height;
+  logic [9:0]  cols8_left;
+  logic [9:0]  rows8_left;
+
+  logic        write_bank;
+  logic        read_bank;
+  logic [1:0]  full;
+
+  logic        pending;
+  logic        pending_bank;
+  logic        pending_last;
+  logic [7:0]  pending_addr;
+  logic [95:0] pending_data;
+
+  logic [1:0]       desc_slot;
+  logic [1:0][5:0]  desc_col;
+  logic [1:0]       desc_first_col;
+  logic [1:0]       desc_last_col;
+  logic [1:0]       desc_first_row;
+  logic [1:0]       desc_last_row;
+  logic [1:0][3:0]  desc_cols8;
+  logic [1:0][3:0]  desc_rows8;
+
+  logic [1:0]        bank_ce;
+  logic [1:0]        bank_we;
+  logic [1:0][7:0]   bank_addr;
+  logic [1:0][127:0] bank_rdata;
+  logic              rdata_bank;
+
+  assign meta_in_ready = !full[write_bank] && (!at_picture_start || picture_slot_free);
+  assign accept = meta_in_valid && meta_in_ready;
+  assign picture_start = accept && at_picture_start;
+
+  // window position in the picture
+  assign width = slot_width[newest_slot];
+  assign height = slot_height[newest_slot];
+  assign last_col = {7'({1'b0, col} + 7'd1), 6'd0} >= width;
+  assign last_row = {8'({1'b0, row} + 8'd1), 6'd0} >= {1'b0, height};
+  assign cols8_left = width[12:3] - {1'b0, col, 3'b000};
+  assign rows8_left = height[12:3] - {row, 3'b000};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_picture_start <= 1'b1;
+      unit <= '0;
+      col <= '0;
+      row <= '0;
+    end else if (accept) begin
+      at_picture_start <= 1'b0;
+      unit <= unit + 8'd1;
+      if (unit == 8'd255) begin
+        col <= col + 6'd1;
+        if (last_col) begin
+          col <= '0;
+          row <= row + 7'd1;
+          if (last_row) begin
+            row <= '0;
+            at_picture_start <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // window descriptor, taken with the last beat
+  always_ff @(posedge clk) begin
+    if (accept && unit == 8'd255) begin
+      desc_slot[write_bank] <= newest_slot;
+      desc_col[write_bank] <= col;
+      desc_first_col[write_bank] <= col == 6'd0;
+      desc_last_col[write_bank] <= last_col;
+      desc_first_row[write_bank] <= row == 7'd0;
+      desc_last_row[write_bank] <= last_row;
+      desc_cols8[write_bank] <= last_col ? cols8_left[3:0] : 4'd8;
+      desc_rows8[write_bank] <= last_row ? rows8_left[3:0] : 4'd8;
+    end
+  end
+
+  // write stage, units stored column-major
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pending_bank <= write_bank;
+      pending_last <= unit == 8'd255;
+      pending_addr <= {unit[3:0], unit[7:4]};
+      pending_data <= meta_in_data[95:0];
+    end
+  end
+
+  // bank state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_bank <= 1'b0;
+      read_bank <= 1'b0;
+      full <= '0;
+    end else begin
+      if (accept && unit == 8'd255) begin
+        write_bank <= !write_bank;
+      end
+      if (pending && pending_last) begin
+        full[pending_bank] <= 1'b1;
+      end
+      if (window_release) begin
+        full[read_bank] <= 1'b0;
+        read_bank <= !read_bank;
+      end
+    end
+  end
+
+  // banks
+  // A bank is written only while it is not full and read only while it is,
+  // so the two ports never meet on one bank.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_we[b] = pending && pending_bank == 1'(b);
+      bank_ce[b] = bank_we[b] || (window_read && read_bank == 1'(b));
+      bank_addr[b] = bank_we[b] ? pending_addr : window_addr;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    dbf_sram_256x128 u_sram (
+      .clk  (clk),
+      .ce   (bank_ce[b]),
+      .we   (bank_we[b]),
+      .addr (bank_addr[b]),
+      .wdata({32'd0, pending_data}),
+      .rdata(bank_rdata[b])
+    );
+  end
+
+  // the read bank may flip at a release, so the data takes the bank of its read
+  always_ff @(posedge clk) begin
+    if (window_read) begin
+      rdata_bank <= read_bank;
+    end
+  end
+
+  assign window_rdata = bank_rdata[rdata_bank][95:0];
+
+  // descriptor of the window being read
+  assign window_valid = full[read_bank];
+  assign window_slot = desc_slot[read_bank];
+  assign window_col = desc_col[read_bank];
+  assign window_first_col = desc_first_col[read_bank];
+  assign window_last_col = desc_last_col[read_bank];
+  assign window_first_row = desc_first_row[read_bank];
+  assign window_last_row = desc_last_row[read_bank];
+  assign window_cols8 = desc_cols8[read_bank];
+  assign window_rows8 = desc_rows8[read_bank];
+
+endmodule

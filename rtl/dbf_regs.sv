@@ -1,0 +1,225 @@
+// Signals shared with dbf_meta_in and dbf_edge, wired name to name in the top:
+// picture_start comes from dbf_meta_in when it accepts the first metadata beat
+// of a picture, and takes a configuration snapshot into the slot that
+// newest_slot then points at. picture_slot_free is low while two pictures are
+// open. The slot_* ports carry both snapshots; dbf_meta_in reads its picture
+// size through newest_slot, dbf_edge reads the slot named in each window's
+// descriptor. slot_cqp[s][n] is CQP_TABLE[n] with its four 6-bit entries packed.
+module dbf_regs (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  bridge_rst_n,
+  input  logic                  reg_clk,
+  input  logic                  reg_bridge_rst_n,
+
+  input  logic                  reg_req,
+  input  logic                  reg_we,
+  input  logic [15:0]           reg_addr,
+  input  logic [31:0]           reg_wdata,
+  output logic                  reg_ack,
+  output logic [31:0]           reg_rdata,
+
+  input  logic                  window_done,
+  input  logic                  picture_done,
+  input  logic                  busy,
+  input  logic [63:0]           filter_last,
+  input  logic [63:0]           filter_max,
+  output logic [3:0]            filter_clear,
+
+  input  logic                  picture_start,
+  output logic                  picture_slot_free,
+  output logic                  newest_slot,
+  output logic [1:0][12:0]      slot_width,
+  output logic [1:0][12:0]      slot_height,
+  output logic [1:0][2:0]       slot_disable,
+  output logic [1:0][23:0]      slot_offsets,
+  output logic [1:0][13:0]      slot_qp_offsets,
+  output logic [1:0][15:0][23:0] slot_cqp
+);
+
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_PIC_SIZE = 16'h0004;
+  localparam logic [15:0] ADDR_DISABLE = 16'h0008;
+  localparam logic [15:0] ADDR_LUMA_OFFSET = 16'h000c;
+  localparam logic [15:0] ADDR_CB_OFFSET = 16'h0010;
+  localparam logic [15:0] ADDR_CR_OFFSET = 16'h0014;
+  localparam logic [15:0] ADDR_CQP_TABLE = 16'h0040;
+  localparam logic [15:0] ADDR_STATUS = 16'h0100;
+  localparam logic [15:0] ADDR_PICTURES = 16'h0104;
+  localparam logic [15:0] ADDR_WINDOWS = 16'h0108;
+  localparam logic [15:0] ADDR_FILTER_LAST = 16'h0110;
+  localparam logic [15:0] ADDR_FILTER_MAX = 16'h0120;
+  localparam logic [31:0] ID_VALUE = 32'h5744_4246;
+
+  logic        access;
+  logic        access_we;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+  logic [31:0] access_rdata;
+  logic        write;
+
+  logic [12:0]       pic_width;
+  logic [12:0]       pic_height;
+  logic [2:0]        plane_disable;
+  logic [7:0]        luma_offset;
+  logic [7:0]        cb_offset;
+  logic [7:0]        cr_offset;
+  logic [5:0]        cb_qp_offset;
+  logic [5:0]        cr_qp_offset;
+  logic [15:0][23:0] cqp_table;
+
+  logic [15:0] pictures;
+  logic [15:0] windows;
+  logic [1:0]  open_count;
+  logic        write_slot;
+
+  dbf_reg_bridge u_bridge (
+    .reg_clk         (reg_clk),
+    .reg_bridge_rst_n(reg_bridge_rst_n),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .clk             (clk),
+    .bridge_rst_n    (bridge_rst_n),
+    .access          (access),
+    .access_we       (access_we),
+    .access_addr     (access_addr),
+    .access_wdata    (access_wdata),
+    .access_rdata    (access_rdata)
+  );
+
+  assign write = access && access_we;
+
+  // configuration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pic_width <= 13'd64;
+      pic_height <= 13'd64;
+      plane_disable <= '0;
+      luma_offset <= '0;
+      cb_offset <= '0;
+      cr_offset <= '0;
+      cb_qp_offset <= '0;
+      cr_qp_offset <= '0;
+      for (int n = 0; n < 16; n++) begin
+        for (int k = 0; k < 4; k++) begin
+          cqp_table[n][6*k +: 6] <= 6'(4 * n + k);
+        end
+      end
+    end else if (write) begin
+      if (access_addr == ADDR_PIC_SIZE) begin
+        pic_width <= access_wdata[12:0];
+        pic_height <= access_wdata[28:16];
+      end
+      if (access_addr == ADDR_DISABLE) begin
+        plane_disable <= access_wdata[2:0];
+      end
+      if (access_addr == ADDR_LUMA_OFFSET) begin
+        luma_offset <= access_wdata[7:0];
+      end
+      if (access_addr == ADDR_CB_OFFSET) begin
+        cb_offset <= access_wdata[7:0];
+        cb_qp_offset <= access_wdata[21:16];
+      end
+      if (access_addr == ADDR_CR_OFFSET) begin
+        cr_offset <= access_wdata[7:0];
+        cr_qp_offset <= access_wdata[21:16];
+      end
+      for (int n = 0; n < 16; n++) begin
+        if (access_addr == ADDR_CQP_TABLE + 16'(4 * n)) begin
+          for (int k = 0; k < 4; k++) begin
+            cqp_table[n][6*k +: 6] <= access_wdata[8*k +: 6];
+          end
+        end
+      end
+    end
+  end
+
+  // filter-phase maximum clears
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filter_clear <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        filter_clear[e] <= write && (access_addr == ADDR_FILTER_MAX + 16'(4 * e));
+      end
+    end
+  end
+
+  // counters and open pictures
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pictures <= '0;
+      windows <= '0;
+      open_count <= '0;
+      write_slot <= 1'b0;
+    end else begin
+      if (picture_done) begin
+        pictures <= pictures + 16'd1;
+      end
+      if (window_done) begin
+        windows <= windows + 16'd1;
+      end
+      if (picture_start && !picture_done) begin
+        open_count <= open_count + 2'd1;
+      end
+      if (picture_done && !picture_start) begin
+        open_count <= open_count - 2'd1;
+      end
+      if (picture_start) begin
+        write_slot <= !write_slot;
+      end
+    end
+  end
+
+  assign picture_slot_free = !open_count[1];
+  assign newest_slot = !write_slot;
+
+  // snapshot at the first metadata beat of a picture
+  always_ff @(posedge clk) begin
+    if (picture_start) begin
+      slot_width[write_slot] <= pic_width;
+      slot_height[write_slot] <= pic_height;
+      slot_disable[write_slot] <= plane_disable;
+      slot_offsets[write_slot] <= {cr_offset, cb_offset, luma_offset};
+      slot_qp_offsets[write_slot] <= {cr_qp_offset, 2'b00, cb_qp_offset};
+      slot_cqp[write_slot] <= cqp_table;
+    end
+  end
+
+  // read data
+  always_comb begin
+    access_rdata = '0;
+    case (access_addr)
+      ADDR_ID: access_rdata = ID_VALUE;
+      ADDR_PIC_SIZE: access_rdata = {3'b000, pic_height, 3'b000, pic_width};
+      ADDR_DISABLE: access_rdata = {29'd0, plane_disable};
+      ADDR_LUMA_OFFSET: access_rdata = {24'd0, luma_offset};
+      ADDR_CB_OFFSET: access_rdata = {10'd0, cb_qp_offset, 8'd0, cb_offset};
+      ADDR_CR_OFFSET: access_rdata = {10'd0, cr_qp_offset, 8'd0, cr_offset};
+      ADDR_STATUS: access_rdata = {30'd0, open_count != 2'd0, busy};
+      ADDR_PICTURES: access_rdata = {16'd0, pictures};
+      ADDR_WINDOWS: access_rdata = {16'd0, windows};
+      default: access_rdata = '0;
+    endcase
+    for (int n = 0; n < 16; n++) begin
+      if (access_addr == ADDR_CQP_TABLE + 16'(4 * n)) begin
+        for (int k = 0; k < 4; k++) begin
+          access_rdata[8*k +: 6] = cqp_table[n][6*k +: 6];
+        end
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (access_addr == ADDR_FILTER_LAST + 16'(4 * e)) begin
+        access_rdata[15:0] = filter_last[16*e +: 16];
+      end
+      if (access_addr == ADDR_FILTER_MAX + 16'(4 * e)) begin
+        access_rdata[15:0] = filter_max[16*e +: 16];
+      end
+    end
+  end
+
+endmodule
