@@ -1,0 +1,478 @@
+module dbf_dispatch (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 pix_in_valid,
+  output logic                 pix_in_ready,
+  input  logic [319:0]         pix_in_data,
+
+  input  logic                 edge_valid,
+  output logic                 edge_ready,
+  input  logic [31:0]          edge_data,
+
+  output logic [3:0]           edge_in_valid,
+  input  logic [3:0]           edge_in_ready,
+  output logic [31:0]          edge_in_data,
+  output logic [3:0]           win_in_valid,
+  input  logic [3:0]           win_in_ready,
+  output logic [3:0][159:0]    win_in_data,
+  output logic [3:0]           win_in_tag,
+  output logic [3:0]           lb_in_valid,
+  input  logic [3:0]           lb_in_ready,
+  output logic [239:0]         lb_in_data,
+  input  logic [3:0]           win_out_valid,
+  output logic [3:0]           win_out_ready,
+  input  logic [3:0][159:0]    win_out_data,
+  input  logic [3:0][1:0]      win_out_tag,
+  input  logic [3:0]           win_out_last,
+
+  output logic                 bottom_valid,
+  output logic [159:0]         bottom_data,
+  output logic                 bottom_last,
+  output logic [8:0]           bottom_pair,
+  output logic                 read_valid,
+  input  logic                 read_ready,
+  output logic [9:0]           read_slice,
+  input  logic [239:0]         read_data,
+
+  output logic [3:0]           block_valid,
+  input  logic [3:0]           block_ready,
+  output logic [3:0][159:0]    block_data,
+  output logic [3:0]           block_last,
+  output logic [3:0]           picture_last,
+
+  output logic [3:0]           window_open,
+  output logic                 busy
+);
+
+  import dbf_pkg::*;
+
+  localparam int OWN_BLOCKS = 384;
+
+  // window slots, one for each engine
+  logic [3:0]       slot_busy;
+  logic [3:0]       own_open;
+  logic [3:0]       left_open;
+  logic [3:0]       above_pending;
+  logic [3:0]       bottom_pending;
+  logic [3:0]       slot_first_row;
+  logic [3:0]       slot_last_row;
+  logic [3:0]       slot_picture_last;
+  logic [3:0][9:0]  slot_base;
+  logic [3:0][4:0]  slot_slices;
+  logic [3:0][6:0]  slot_columns;
+
+  logic [3:0]       start;
+  logic [3:0]       window_end;
+  logic [3:0]       own_close;
+  logic [3:0]       left_close;
+  logic [3:0]       above_pass;
+  logic [3:0]       bottom_pass;
+
+  // edge stream queue
+  logic [1:0][31:0] edge_entry;
+  logic             edge_write;
+  logic             edge_read;
+  logic [1:0]       edge_count;
+  logic [31:0]      edge_head;
+  logic             edge_push;
+  logic             edge_pop;
+  logic [1:0]       edge_engine;
+  logic [8:0]       edge_beat;
+  logic             edge_start_wait;
+
+  assign edge_ready = edge_count != 2'd2;
+  assign edge_push = edge_valid & edge_ready;
+  assign edge_head = edge_entry[edge_read];
+  assign edge_in_data = edge_head;
+
+  assign edge_start_wait = edge_beat == 9'd0 && slot_busy[edge_engine];
+
+  always_comb begin
+    edge_in_valid = 4'b0000;
+    edge_in_valid[edge_engine] = edge_count != 2'd0 && !edge_start_wait;
+  end
+
+  assign edge_pop = edge_in_valid[edge_engine] & edge_in_ready[edge_engine];
+
+  always_ff @(posedge clk) begin
+    if (edge_push) begin
+      edge_entry[edge_write] <= edge_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_write <= 1'b0;
+      edge_read <= 1'b0;
+      edge_count <= 2'd0;
+      edge_engine <= 2'd0;
+      edge_beat <= 9'd0;
+    end else begin
+      if (edge_push) begin
+        edge_write <= !edge_write;
+      end
+      if (edge_pop) begin
+        edge_read <= !edge_read;
+      end
+      edge_count <= edge_count + {1'b0, edge_push} - {1'b0, edge_pop};
+      if (edge_pop) begin
+        if (edge_beat == 9'(EDGE_BEATS - 1)) begin
+          edge_beat <= 9'd0;
+          edge_engine <= edge_engine + 2'd1;
+        end else begin
+          edge_beat <= edge_beat + 9'd1;
+        end
+      end
+    end
+  end
+
+  // descriptor
+  logic       first_column;
+  logic       last_column;
+  logic [3:0] width8;
+  logic [5:0] column;
+  logic [5:0] column_next;
+  logic [6:0] columns;
+  logic [9:0] base_next;
+  logic [4:0] slices_next;
+
+  assign first_column = edge_head[0];
+  assign last_column = edge_head[1];
+  assign width8 = edge_head[7:4];
+  assign column_next = first_column ? 6'd0 : column + 6'd1;
+  assign base_next = first_column ? 10'd0 : {column_next, 4'd0} - 10'd2;
+  assign slices_next = (first_column ? 5'd0 : 5'd2) + (last_column ? {width8, 1'b0} : 5'd14);
+
+  always_comb begin
+    start = 4'b0000;
+    start[edge_engine] = edge_pop && edge_beat == 9'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column <= 6'd0;
+      columns <= 7'd1;
+    end else if (|start) begin
+      column <= column_next;
+      if (last_column) begin
+        columns <= {1'b0, column_next} + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (start[e]) begin
+        slot_first_row[e] <= edge_head[2];
+        slot_last_row[e] <= edge_head[3];
+        slot_picture_last[e] <= edge_head[1] & edge_head[3];
+        slot_base[e] <= base_next;
+        slot_slices[e] <= slices_next;
+        slot_columns[e] <= columns;
+      end
+    end
+  end
+
+  // A slot's flags are set by its start and cleared by that window's own
+  // progress. A window passes the above and bottom pointers before it ends,
+  // because it ends only after its last output block and its pointers skip
+  // it one cycle after it starts or after the previous window passes, so a
+  // clear never meets the next start of the same slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= 4'b0000;
+      own_open <= 4'b0000;
+      left_open <= 4'b0000;
+      above_pending <= 4'b0000;
+      bottom_pending <= 4'b0000;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (start[e]) begin
+          slot_busy[e] <= 1'b1;
+          own_open[e] <= 1'b1;
+          left_open[e] <= !first_column;
+          above_pending[e] <= 1'b1;
+          bottom_pending[e] <= 1'b1;
+        end else begin
+          if (window_end[e]) begin
+            slot_busy[e] <= 1'b0;
+          end
+          if (own_close[e]) begin
+            own_open[e] <= 1'b0;
+          end
+          if (left_close[e]) begin
+            left_open[e] <= 1'b0;
+          end
+          if (above_pass[e]) begin
+            above_pending[e] <= 1'b0;
+          end
+          if (bottom_pass[e]) begin
+            bottom_pending[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign window_open = slot_busy;
+  assign picture_last = slot_picture_last;
+
+  // sample input, one beat split into two blocks
+  logic [319:0] sample_beat;
+  logic         sample_full;
+  logic [159:0] sample_upper;
+  logic         upper_valid;
+  logic [159:0] own_block;
+  logic         own_block_valid;
+  logic [1:0]   own_engine;
+  logic [8:0]   own_count;
+  logic         own_taken;
+
+  // pix_in_ready comes from a flop and is cleared at once by the reset
+  assign pix_in_ready = !sample_full & rst_n;
+  assign own_block = upper_valid ? sample_upper : sample_beat[159:0];
+  assign own_block_valid = upper_valid | sample_full;
+
+  always_ff @(posedge clk) begin
+    if (pix_in_ready) begin
+      sample_beat <= pix_in_data;
+    end
+    if (own_taken && !upper_valid) begin
+      sample_upper <= sample_beat[319:160];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_full <= 1'b0;
+      upper_valid <= 1'b0;
+      own_engine <= 2'd0;
+      own_count <= 9'd0;
+    end else begin
+      if (pix_in_valid && pix_in_ready) begin
+        sample_full <= 1'b1;
+      end else if (own_taken && !upper_valid) begin
+        sample_full <= 1'b0;
+      end
+      if (own_taken) begin
+        upper_valid <= !upper_valid;
+        if (own_count == 9'(OWN_BLOCKS - 1)) begin
+          own_count <= 9'd0;
+          own_engine <= own_engine + 2'd1;
+        end else begin
+          own_count <= own_count + 9'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    own_close = 4'b0000;
+    own_close[own_engine] = own_taken && own_count == 9'(OWN_BLOCKS - 1);
+  end
+
+  // right context, engine e to engine e + 1
+  logic [3:0]         right_valid;
+  logic [3:0][159:0]  right_data;
+  logic [3:0]         right_last;
+  logic [3:0]         right_offer;
+  logic [3:0]         right_taken;
+  logic [3:0]         right_load;
+  logic [3:0]         own_offer;
+
+  logic [3:0]         right_select;
+  logic [3:0]         own_held;
+
+  // left context has priority on win_in because it is short and its sender
+  // holds the whole win_out stream of the engine to the left, but a block
+  // already offered stays until taken
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      right_offer[e] = right_valid[(e + 3) % 4] & left_open[e];
+      own_offer[e] = own_engine == 2'(e) && own_open[e] && own_block_valid;
+      right_select[e] = right_offer[e] & !own_held[e];
+      win_in_valid[e] = right_offer[e] | own_offer[e];
+      win_in_tag[e] = right_select[e];
+      win_in_data[e] = right_select[e] ? right_data[(e + 3) % 4] : own_block;
+      right_taken[(e + 3) % 4] = right_select[e] & win_in_ready[e];
+      left_close[e] = right_taken[(e + 3) % 4] & right_last[(e + 3) % 4];
+    end
+  end
+
+  assign own_taken = own_offer[own_engine] & !right_select[own_engine] & win_in_ready[own_engine];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_held <= 4'b0000;
+    end else begin
+      own_held <= own_offer & ~right_select & ~win_in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (right_load[e]) begin
+        right_data[e] <= win_out_data[e];
+        right_last[e] <= win_out_last[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      right_valid <= 4'b0000;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (right_load[e]) begin
+          right_valid[e] <= 1'b1;
+        end else if (right_taken[e]) begin
+          right_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // win_out routing by tag
+  logic [1:0] bottom_engine;
+  logic       bottom_skip;
+  logic       bottom_done;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      case (win_out_tag[e])
+        WIN_OUT_BLOCK: win_out_ready[e] = block_ready[e];
+        WIN_OUT_RIGHT: win_out_ready[e] = !right_valid[e] | right_taken[e];
+        WIN_OUT_BOTTOM: win_out_ready[e] = bottom_engine == 2'(e) && bottom_pending[e] && !slot_last_row[e];
+        default: win_out_ready[e] = 1'b0;
+      endcase
+      right_load[e] = win_out_valid[e] && win_out_tag[e] == WIN_OUT_RIGHT && win_out_ready[e];
+      block_valid[e] = win_out_valid[e] && win_out_tag[e] == WIN_OUT_BLOCK;
+      window_end[e] = block_valid[e] & block_ready[e] & win_out_last[e];
+    end
+  end
+
+  assign block_data = win_out_data;
+  assign block_last = win_out_last;
+
+  // bottom context to the line buffer, windows in order
+  assign bottom_skip = bottom_pending[bottom_engine] & slot_last_row[bottom_engine];
+  assign bottom_valid = win_out_valid[bottom_engine] && win_out_tag[bottom_engine] == WIN_OUT_BOTTOM && bottom_pending[bottom_engine] && !slot_last_row[bottom_engine];
+  assign bottom_data = win_out_data[bottom_engine];
+  assign bottom_last = win_out_last[bottom_engine];
+  assign bottom_pair = slot_base[bottom_engine][9:1];
+  assign bottom_done = bottom_valid & bottom_last;
+
+  always_comb begin
+    bottom_pass = 4'b0000;
+    bottom_pass[bottom_engine] = bottom_skip | bottom_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bottom_engine <= 2'd0;
+    end else if (|bottom_pass) begin
+      bottom_engine <= bottom_engine + 2'd1;
+    end
+  end
+
+  // above context from the line buffer, windows in order
+  //
+  // Window w reads the slices that window w - C wrote. lead counts the
+  // windows from the oldest one still in an engine to the window at the above
+  // pointer, so w - C has ended exactly when lead < C. Waiting for an end
+  // rather than for the last bottom beat is safe because an engine sends all
+  // of a window's bottom context before its last output block. Every wait in
+  // this unit is on an earlier window: a start on the end of window w - 4, the
+  // above context on w - C, the left context on w - 1, the line buffer and
+  // the output on the window ahead in order. The earliest window in the
+  // engines therefore always progresses.
+  logic [1:0]       above_engine;
+  logic [4:0]       above_slice;
+  logic [2:0]       lead;
+  logic             above_skip;
+  logic             above_ready;
+  logic             above_done;
+  logic             read_fire;
+  logic             read_inflight;
+  logic [1:0]       inflight_engine;
+
+  logic [1:0][239:0] lb_entry;
+  logic [1:0][1:0]   lb_engine;
+  logic              lb_write;
+  logic              lb_read;
+  logic [1:0]        lb_count;
+  logic [1:0]        lb_head_engine;
+  logic              lb_pop;
+  logic              lb_room;
+
+  assign above_skip = above_pending[above_engine] & slot_first_row[above_engine];
+  assign above_ready = above_pending[above_engine] && !slot_first_row[above_engine] && {4'd0, lead} < slot_columns[above_engine];
+
+  // two entries keep lb_in at one beat a cycle across the read latency
+  assign lb_room = {1'b0, lb_count} + {2'b00, read_inflight} < 3'd2 + {2'b00, lb_pop};
+  assign read_valid = above_ready & lb_room;
+  assign read_slice = slot_base[above_engine] + {5'd0, above_slice};
+  assign read_fire = read_valid & read_ready;
+  assign above_done = read_fire && above_slice == slot_slices[above_engine] - 5'd1;
+
+  always_comb begin
+    above_pass = 4'b0000;
+    above_pass[above_engine] = above_skip | above_done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_engine <= 2'd0;
+      above_slice <= 5'd0;
+      lead <= 3'd0;
+      read_inflight <= 1'b0;
+      inflight_engine <= 2'd0;
+    end else begin
+      if (|above_pass) begin
+        above_engine <= above_engine + 2'd1;
+        above_slice <= 5'd0;
+      end else if (read_fire) begin
+        above_slice <= above_slice + 5'd1;
+      end
+      lead <= lead + {2'b00, |above_pass} - {2'b00, |window_end};
+      read_inflight <= read_fire;
+      inflight_engine <= above_engine;
+    end
+  end
+
+  assign lb_head_engine = lb_engine[lb_read];
+  assign lb_in_data = lb_entry[lb_read];
+  assign lb_pop = lb_count != 2'd0 && lb_in_ready[lb_head_engine];
+
+  always_comb begin
+    lb_in_valid = 4'b0000;
+    lb_in_valid[lb_head_engine] = lb_count != 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_inflight) begin
+      lb_entry[lb_write] <= read_data;
+      lb_engine[lb_write] <= inflight_engine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lb_write <= 1'b0;
+      lb_read <= 1'b0;
+      lb_count <= 2'd0;
+    end else begin
+      if (read_inflight) begin
+        lb_write <= !lb_write;
+      end
+      if (lb_pop) begin
+        lb_read <= !lb_read;
+      end
+      lb_count <= lb_count + {1'b0, read_inflight} - {1'b0, lb_pop};
+    end
+  end
+
+  assign busy = |slot_busy | sample_full | upper_valid | edge_count != 2'd0;
+
+endmodule
