@@ -49,7 +49,7 @@ def random_config(rng, disable=None):
 
 def random_record(rng, comp, classes=None, bs=None):
     if bs is None:
-        bs = int(rng.choice([0, 1, 2, 2, 1])) if rng.random() < 0.1 else int(rng.integers(1, 3))
+        bs = pick(rng, (0, 1, 2, 2, 1)) if rng.random() < 0.1 else int(rng.integers(1, 3))
     class_p, class_q = classes if classes else (int(rng.integers(4)), int(rng.integers(4)))
     qp = int(rng.integers(10, 64)) if rng.random() < 0.9 else int(rng.integers(0, 64))
     cb = int(rng.random() < 0.9) if comp == 1 else int(rng.integers(2))
@@ -57,33 +57,36 @@ def random_record(rng, comp, classes=None, bs=None):
     return model.pack_record(bs, qp, class_p, class_q, cb, cr)
 
 
-def side_samples(rng, level, slope, noise, bend=0):
-    values = []
-    for i in range(8):
-        value = level + slope * i + bend * i * i
-        if noise:
-            value += int(rng.integers(-noise, noise + 1))
-        values.append(model.clip3(0, 1023, int(round(value))))
-    return values
+def pick(rng, options):
+    return options[int(rng.integers(len(options)))]
 
 
 def smooth_lines(rng, chroma):
     """Lines with a step at the edge; texture and slope vary by line so each decision line counts."""
     level = int(rng.integers(40, 984))
     step = int(rng.integers(-60, 61)) if rng.random() < 0.8 else int(rng.integers(-300, 301))
-    noise = int(rng.choice([0, 0, 1, 2, 4, 10, 30]))
-    slope_p, slope_q = rng.uniform(-4, 4, 2) * rng.choice([0, 0.3, 1, 3])
-    bend = float(rng.choice([0, 0, 0.5, 2, 6]))
-    p = []
-    q = []
+    noise = pick(rng, (0, 0, 1, 2, 4, 10, 30))
+    slopes = rng.uniform(-4, 4, 2) * pick(rng, (0, 0.3, 1, 3))
+    bend = pick(rng, (0, 0, 0.5, 2, 6))
+    noises = []
+    line_slopes = []
     for _ in range(4):
         if rng.random() < 0.3:
-            noise = int(rng.choice([0, 1, 3, 12]))
+            noise = pick(rng, (0, 1, 3, 12))
         if chroma and rng.random() < 0.3:
-            slope_p, slope_q = rng.uniform(-6, 6, 2)
-        p.append(side_samples(rng, level, slope_p, noise, bend * rng.choice([0, 1])))
-        q.append(side_samples(rng, level + step, slope_q, noise, bend * rng.choice([0, 1])))
-    return p, q
+            slopes = rng.uniform(-6, 6, 2)
+        noises.append(noise)
+        line_slopes.append(slopes)
+    distance = np.arange(8)
+    amplitude = np.array(noises)[:, None]
+    sides = []
+    for side, base in enumerate((level, level + step)):
+        slope = np.array([line[side] for line in line_slopes])[:, None]
+        bends = bend * rng.integers(0, 2, 4)[:, None]
+        values = base + slope * distance + bends * distance * distance
+        values = values + np.rint(rng.uniform(-1, 1, (4, 8)) * amplitude)
+        sides.append(np.clip(np.rint(values), 0, 1023).astype(int).tolist())
+    return sides[0], sides[1]
 
 
 def extreme_lines(rng, chroma):
@@ -113,7 +116,7 @@ def clip_lines(rng, chroma):
 
 def step_lines(rng, chroma):
     level = int(rng.integers(0, 1024))
-    step = int(rng.choice([-1, 1]) * rng.integers(150, 700))
+    step = pick(rng, (-1, 1)) * int(rng.integers(150, 700))
     p = [[model.clip3(0, 1023, level + int(rng.integers(-1, 2))) for _ in range(8)] for _ in range(4)]
     q = [[model.clip3(0, 1023, level + step + int(rng.integers(-1, 2))) for _ in range(8)] for _ in range(4)]
     return p, q
@@ -242,7 +245,7 @@ def main(argv):
                 "q": pack_samples(segment["q"]),
             }
             inputs.write(f"{pack_fields(fields):0{IN_DIGITS}x}\n")
-            expected.write(f"{pack_samples(p) | (pack_samples(q) << 320):0160x}\n")
+            expected.write(f"{(pack_samples(p) << 320) | pack_samples(q):0160x}\n")
     print(f"{total} segments written to {prefix}.in and {prefix}.exp")
     print("segments by target:")
     print(model.format_histogram(hits))

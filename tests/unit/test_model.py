@@ -190,5 +190,10 @@ def test_filter_vector_lines_round_trip(tmp_path):
                               cqp_table=tuple((table >> (6 * i)) & 0x3F for i in range(64)))
         unpack = [[[(side >> (10 * (8 * k + i))) & 0x3FF for i in range(8)] for k in range(4)] for side in (p, q)]
         new_p, new_q = model.filter_segment(comp, bool(boundary), (record0, record1), unpack[0], unpack[1], config)
-        assert int(result, 16) == sum(new_p[k][i] << (10 * (8 * k + i)) for k in range(4) for i in range(8)) \
-            | (sum(new_q[k][i] << (10 * (8 * k + i)) for k in range(4) for i in range(8)) << 320)
+        out = int(result, 16)
+        p_out = (out >> 320) & ((1 << 320) - 1)
+        q_out = out & ((1 << 320) - 1)
+        for k in range(4):
+            for i in range(8):
+                assert (p_out >> (10 * (8 * k + i))) & 0x3FF == new_p[k][i]
+                assert (q_out >> (10 * (8 * k + i))) & 0x3FF == new_q[k][i]
