@@ -272,31 +272,89 @@ module dbf_dispatch (
     own_close[own_engine] = own_taken && own_count == 9'(OWN_BLOCKS - 1);
   end
 
-  // right context, engine e to engine e + 1
-  logic [3:0]         right_valid;
-  logic [3:0][159:0]  right_data;
-  logic [3:0]         right_last;
-  logic [3:0]         right_offer;
-  logic [3:0]         right_taken;
-  logic [3:0]         right_load;
-  logic [3:0]         own_offer;
+  // win_out of each engine lands in a two-entry skid buffer, so that
+  // win_out_ready comes from a flop and no path runs from one engine's pins to
+  // another's through this unit
+  logic [3:0]         head_valid;
+  logic [3:0][159:0]  head_data;
+  logic [3:0][1:0]    head_tag;
+  logic [3:0]         head_last;
+  logic [3:0]         skid_valid;
+  logic [3:0][159:0]  skid_data;
+  logic [3:0][1:0]    skid_tag;
+  logic [3:0]         skid_last;
+  logic [3:0]         push;
+  logic [3:0]         pop;
+  logic [3:0]         head_load;
 
-  logic [3:0]         right_select;
-  logic [3:0]         own_held;
+  assign win_out_ready = ~skid_valid;
+  assign push = win_out_valid & win_out_ready;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      head_load[e] = push[e] && (!head_valid[e] || pop[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (pop[e] && skid_valid[e]) begin
+        head_data[e] <= skid_data[e];
+        head_tag[e] <= skid_tag[e];
+        head_last[e] <= skid_last[e];
+      end else if (head_load[e]) begin
+        head_data[e] <= win_out_data[e];
+        head_tag[e] <= win_out_tag[e];
+        head_last[e] <= win_out_last[e];
+      end
+      if (push[e] && !head_load[e]) begin
+        skid_data[e] <= win_out_data[e];
+        skid_tag[e] <= win_out_tag[e];
+        skid_last[e] <= win_out_last[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 4'b0000;
+      skid_valid <= 4'b0000;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (pop[e] && skid_valid[e]) begin
+          skid_valid[e] <= 1'b0;
+        end else if (push[e] && !head_load[e]) begin
+          skid_valid[e] <= 1'b1;
+        end
+        if (pop[e] && !skid_valid[e] && !push[e]) begin
+          head_valid[e] <= 1'b0;
+        end else if (head_load[e]) begin
+          head_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // right context, engine e to engine e + 1
+  logic [3:0] right_offer;
+  logic [3:0] right_select;
+  logic [3:0] right_taken;
+  logic [3:0] own_offer;
+  logic [3:0] own_held;
 
   // left context has priority on win_in because it is short and its sender
   // holds the whole win_out stream of the engine to the left, but a block
   // already offered stays until taken
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      right_offer[e] = right_valid[(e + 3) % 4] & left_open[e];
+      right_offer[e] = head_valid[(e + 3) % 4] && head_tag[(e + 3) % 4] == WIN_OUT_RIGHT && left_open[e];
       own_offer[e] = own_engine == 2'(e) && own_open[e] && own_block_valid;
       right_select[e] = right_offer[e] & !own_held[e];
       win_in_valid[e] = right_offer[e] | own_offer[e];
       win_in_tag[e] = right_select[e];
-      win_in_data[e] = right_select[e] ? right_data[(e + 3) % 4] : own_block;
+      win_in_data[e] = right_select[e] ? head_data[(e + 3) % 4] : own_block;
       right_taken[(e + 3) % 4] = right_select[e] & win_in_ready[e];
-      left_close[e] = right_taken[(e + 3) % 4] & right_last[(e + 3) % 4];
+      left_close[e] = right_taken[(e + 3) % 4] & head_last[(e + 3) % 4];
     end
   end
 
@@ -310,56 +368,27 @@ module dbf_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (right_load[e]) begin
-        right_data[e] <= win_out_data[e];
-        right_last[e] <= win_out_last[e];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      right_valid <= 4'b0000;
-    end else begin
-      for (int e = 0; e < 4; e++) begin
-        if (right_load[e]) begin
-          right_valid[e] <= 1'b1;
-        end else if (right_taken[e]) begin
-          right_valid[e] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // win_out routing by tag
+  // output blocks
   logic [1:0] bottom_engine;
   logic       bottom_skip;
   logic       bottom_done;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      case (win_out_tag[e])
-        WIN_OUT_BLOCK: win_out_ready[e] = block_ready[e];
-        WIN_OUT_RIGHT: win_out_ready[e] = !right_valid[e] | right_taken[e];
-        WIN_OUT_BOTTOM: win_out_ready[e] = bottom_engine == 2'(e) && bottom_pending[e] && !slot_last_row[e];
-        default: win_out_ready[e] = 1'b0;
-      endcase
-      right_load[e] = win_out_valid[e] && win_out_tag[e] == WIN_OUT_RIGHT && win_out_ready[e];
-      block_valid[e] = win_out_valid[e] && win_out_tag[e] == WIN_OUT_BLOCK;
-      window_end[e] = block_valid[e] & block_ready[e] & win_out_last[e];
+      block_valid[e] = head_valid[e] && head_tag[e] == WIN_OUT_BLOCK;
+      window_end[e] = block_valid[e] & block_ready[e] & head_last[e];
+      pop[e] = (block_valid[e] & block_ready[e]) | right_taken[e] | (bottom_valid && bottom_engine == 2'(e));
     end
   end
 
-  assign block_data = win_out_data;
-  assign block_last = win_out_last;
+  assign block_data = head_data;
+  assign block_last = head_last;
 
   // bottom context to the line buffer, windows in order
   assign bottom_skip = bottom_pending[bottom_engine] & slot_last_row[bottom_engine];
-  assign bottom_valid = win_out_valid[bottom_engine] && win_out_tag[bottom_engine] == WIN_OUT_BOTTOM && bottom_pending[bottom_engine] && !slot_last_row[bottom_engine];
-  assign bottom_data = win_out_data[bottom_engine];
-  assign bottom_last = win_out_last[bottom_engine];
+  assign bottom_valid = head_valid[bottom_engine] && head_tag[bottom_engine] == WIN_OUT_BOTTOM && bottom_pending[bottom_engine] && !slot_last_row[bottom_engine];
+  assign bottom_data = head_data[bottom_engine];
+  assign bottom_last = head_last[bottom_engine];
   assign bottom_pair = slot_base[bottom_engine][9:1];
   assign bottom_done = bottom_valid & bottom_last;
 
@@ -397,10 +426,10 @@ module dbf_dispatch (
   logic             read_inflight;
   logic [1:0]       inflight_engine;
 
-  logic [1:0][239:0] lb_entry;
-  logic [1:0][1:0]   lb_engine;
-  logic              lb_write;
-  logic              lb_read;
+  logic [2:0][239:0] lb_entry;
+  logic [2:0][1:0]   lb_engine;
+  logic [1:0]        lb_write;
+  logic [1:0]        lb_read;
   logic [1:0]        lb_count;
   logic [1:0]        lb_head_engine;
   logic              lb_pop;
@@ -409,8 +438,9 @@ module dbf_dispatch (
   assign above_skip = above_pending[above_engine] & slot_first_row[above_engine];
   assign above_ready = above_pending[above_engine] && !slot_first_row[above_engine] && {4'd0, lead} < slot_columns[above_engine];
 
-  // two entries keep lb_in at one beat a cycle across the read latency
-  assign lb_room = {1'b0, lb_count} + {2'b00, read_inflight} < 3'd2 + {2'b00, lb_pop};
+  // three entries keep lb_in at one beat a cycle across the read latency with
+  // a credit taken from flops only, so lb_in_ready does not reach the SRAMs
+  assign lb_room = {1'b0, lb_count} + {2'b00, read_inflight} < 3'd3;
   assign read_valid = above_ready & lb_room;
   assign read_slice = slot_base[above_engine] + {5'd0, above_slice};
   assign read_fire = read_valid & read_ready;
@@ -459,15 +489,15 @@ module dbf_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lb_write <= 1'b0;
-      lb_read <= 1'b0;
+      lb_write <= 2'd0;
+      lb_read <= 2'd0;
       lb_count <= 2'd0;
     end else begin
       if (read_inflight) begin
-        lb_write <= !lb_write;
+        lb_write <= lb_write == 2'd2 ? 2'd0 : lb_write + 2'd1;
       end
       if (lb_pop) begin
-        lb_read <= !lb_read;
+        lb_read <= lb_read == 2'd2 ? 2'd0 : lb_read + 2'd1;
       end
       lb_count <= lb_count + {1'b0, read_inflight} - {1'b0, lb_pop};
     end
