@@ -911,7 +911,7 @@ def run_case(reg_writes, meta_words, pix_beats, stats=None, check=True):
         for w in range(picture.config.windows):
             R, c = window_position(picture.config, w)
             out_beats.extend(pair_beats(result.output_blocks(R, c)))
-            window_ends.append(len(out_beats) - 1)
+            window_ends.append(len(out_beats))
     return results, out_beats, window_ends
 
 

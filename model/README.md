@@ -59,8 +59,8 @@ only registers that differ from them are written.
 
 `NAME.len` holds, in order: the number of register writes (terminator
 excluded), sample beats, metadata beats, output beats, pictures and windows,
-then for each window the index of its last output beat, counted from 0 over
-the whole case.
+then for each window the number of output beats of the case up to and
+including its last beat, which is the index of the next window's first beat.
 
 Samples of the padding outside the picture and the metadata of units outside
 it are random, as are the reserved metadata bits and the motion fields that
