@@ -14,15 +14,15 @@ module dbf_line_buf (
 );
 
   // bottom context beats: luma of slice s, luma of slice s + 1, then the
-  // chroma of both, after which the pair is written in one cycle
+  // chroma of both, with which the pair is written in one cycle
   logic [1:0]   phase;
   logic         window_first;
   logic [8:0]   pair;
   logic [159:0] luma_even;
   logic [159:0] luma_odd;
-  logic [159:0] chroma;
-  logic         write_pending;
-  logic [8:0]   write_pair;
+  logic         write;
+
+  assign write = bottom_valid && phase == 2'd2;
 
   always_ff @(posedge clk) begin
     if (bottom_valid && phase == 2'd0) begin
@@ -31,10 +31,6 @@ module dbf_line_buf (
     if (bottom_valid && phase == 2'd1) begin
       luma_odd <= bottom_data;
     end
-    if (bottom_valid && phase == 2'd2) begin
-      chroma <= bottom_data;
-      write_pair <= pair;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -42,20 +38,16 @@ module dbf_line_buf (
       phase <= 2'd0;
       window_first <= 1'b1;
       pair <= 9'd0;
-      write_pending <= 1'b0;
-    end else begin
-      write_pending <= bottom_valid && phase == 2'd2;
-      if (bottom_valid) begin
-        window_first <= bottom_last;
-        if (phase == 2'd2) begin
-          phase <= 2'd0;
-          pair <= pair + 9'd1;
-        end else begin
-          phase <= phase + 2'd1;
-        end
-        if (window_first) begin
-          pair <= bottom_pair;
-        end
+    end else if (bottom_valid) begin
+      window_first <= bottom_last;
+      if (phase == 2'd2) begin
+        phase <= 2'd0;
+        pair <= pair + 9'd1;
+      end else begin
+        phase <= phase + 2'd1;
+      end
+      if (window_first) begin
+        pair <= bottom_pair;
       end
     end
   end
@@ -69,18 +61,18 @@ module dbf_line_buf (
   logic [3:0][255:0]  bank_rdata;
   logic [1:0]         read_bank;
 
-  // the write takes its cycle from any read, because a write cannot wait
-  assign read_ready = !write_pending;
+  // the write takes its cycle from any read, because bottom beats never wait
+  assign read_ready = !write;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_write[b] = write_pending && write_pair[0] == b[1];
-      bank_select[b] = bank_write[b] || (read_valid && !write_pending && read_slice[1:0] == 2'(b));
-      bank_address[b] = write_pending ? write_pair[8:1] : read_slice[9:2];
+      bank_write[b] = write && pair[0] == b[1];
+      bank_select[b] = bank_write[b] || (read_valid && !write && read_slice[1:0] == 2'(b));
+      bank_address[b] = write ? pair[8:1] : read_slice[9:2];
       if (b[0]) begin
-        bank_wdata[b] = {16'd0, chroma[159:80], luma_odd};
+        bank_wdata[b] = {16'd0, bottom_data[159:80], luma_odd};
       end else begin
-        bank_wdata[b] = {16'd0, chroma[79:0], luma_even};
+        bank_wdata[b] = {16'd0, bottom_data[79:0], luma_even};
       end
     end
   end
