@@ -365,19 +365,13 @@ def random_offsets(rng):
     return dict(luma_offset=word(False), cb_offset=word(), cr_offset=word())
 
 
-def split_by_size(probabilities):
-    """Split rule with a probability for each block size and random kind."""
-    def choose(x, y, w, h, rng=None):
-        chance = probabilities.get(max(w, h), 0.0)
-        if choose.rng.random() >= chance:
+def split_by_size(probabilities, rng):
+    """Split rule with a probability for each block size and a random kind of split."""
+    def choose(x, y, w, h):
+        if rng.random() >= probabilities.get(max(w, h), 0.0):
             return None
-        return str(choose.rng.choice(["quad", "quad", "ver", "hor"]))
+        return ("quad", "quad", "ver", "hor")[int(rng.integers(4))]
     return choose
-
-
-def seeded(rule, rng):
-    rule.rng = rng
-    return rule
 
 
 def case_dense(rng):
@@ -389,7 +383,7 @@ def case_dense(rng):
 
 
 def case_sparse(rng, sizes):
-    rule = seeded(split_by_size({64: 0.6, 32: 0.3}), rng)
+    rule = split_by_size({64: 0.6, 32: 0.3}, rng)
     style = Style(split=rule, intra=0.5, cbf=0.5, qp=(28, 45), similar=0.5)
     content = Content(step=30, noise=(0, 1, 3))
     return [(model.Config(width=w, height=h), style, content) for w, h in sizes]
@@ -397,12 +391,12 @@ def case_sparse(rng, sizes):
 
 def random_transform_split(cu, x, y, w, h, rng):
     if rng.random() < 0.25:
-        return str(rng.choice(["quad", "ver", "hor"]))
+        return ("quad", "ver", "hor")[int(rng.integers(3))]
     return None
 
 
 def case_random(rng, width, height, monotone):
-    rule = seeded(split_by_size({64: 0.9, 32: 0.75, 16: 0.6, 8: 0.4}), rng)
+    rule = split_by_size({64: 0.9, 32: 0.75, 16: 0.6, 8: 0.4}, rng)
     style = Style(split=rule, intra=0.4, isp=0.35, subblock=0.35, transform_split=random_transform_split,
                   cbf=0.5, qp=(12, 60), similar=0.5)
     content = Content(step=40, noise=(0, 1, 2, 6, 20), extreme=0.05)
@@ -433,7 +427,7 @@ def case_borrowed(rng):
 def case_rowend(rng):
     def choose(x, y, w, h):
         if x % 64 + w > 48 and w > 8:
-            return str(rng.choice(["quad", "quad", "hor"]))
+            return ("quad", "quad", "hor")[int(rng.integers(3))]
         return "quad" if w > 32 else None
     style = Style(split=choose, intra=0.8, cbf=0.7, qp=(34, 46), similar=0.3)
     content = Content(level=(350, 650), slope=0.2, step=16, noise=(0, 0, 1))
@@ -441,7 +435,7 @@ def case_rowend(rng):
 
 
 def case_widths(rng):
-    rule = seeded(split_by_size({64: 0.9, 32: 0.6, 16: 0.5, 8: 0.3}), rng)
+    rule = split_by_size({64: 0.9, 32: 0.6, 16: 0.5, 8: 0.3}, rng)
     style = Style(split=rule, intra=0.4, isp=0.2, subblock=0.2, transform_split=random_transform_split,
                   cbf=0.6, qp=(30, 36), qp_spread=2, similar=0.5)
     content = Content(step=24, noise=(0, 1, 2, 8))
@@ -481,7 +475,7 @@ def build_chroma_sections(seed):
 def build_config_change(seed):
     case = Case("config_change", seed)
     rng = case.rng
-    rule = seeded(split_by_size({64: 0.8, 32: 0.6, 16: 0.4}), rng)
+    rule = split_by_size({64: 0.8, 32: 0.6, 16: 0.4}, rng)
     style = Style(split=rule, intra=0.5, isp=0.2, subblock=0.2, cbf=0.6, qp=(28, 50), similar=0.4)
     content = Content(step=24, noise=(0, 1, 3))
     first = model.Config(width=128, height=64, cqp_table=random_table(rng, True),
