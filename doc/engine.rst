@@ -168,7 +168,8 @@ An edge record describes the edge of one luma unit in one direction, 14 bits.
      - ``cr``
      - Cr is filtered at this section.
 
-The chroma boundary strength is 2 when ``bs`` is 2 and 1 otherwise. The
+A record that filters nothing (``bs`` 0 and neither chroma flag) is all
+zero. The chroma boundary strength is 2 when ``bs`` is 2 and 1 otherwise. The
 window-boundary limits on horizontal edges are applied in the engine.
 
 An own-record beat (beats 51 to 306) is for unit (row ``i``, column ``j``) of

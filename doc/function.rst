@@ -70,7 +70,9 @@ The size of each side of a subblock edge that is not a transform edge is 8.
 The side's class is 0 for a size of 4, 1 for 8, 2 for 16 and 3 for 32 or more.
 A side in a CU with ``subblock`` set has at most class 2.
 
-A side of class 0 modifies one sample and reads three. A side of class 1 or
+Chroma edges use the same classes, so the chroma strong filter needs 16 luma
+samples (8 chroma samples) on both sides. A side of class 0 modifies one
+sample and reads three. A side of class 1 or
 2 modifies up to three and reads four. The long luma filter is allowed when
 both sides are class 3, and then modifies up to seven samples and reads
 eight on each side.

@@ -203,7 +203,8 @@ Reference picture identities are assigned upstream so that two units refer to
 the same picture exactly when their identities are equal. Motion fields are
 ignored for intra units and for a list that is not used. The metadata must
 describe a valid partition: the boundary flags and the transform block sizes of
-neighbouring units agree. For metadata that does not, the output samples are
+neighbouring units agree, a CU with ``subblock`` set starts on a multiple of 8
+in both directions, and an inter unit uses at least one list. For metadata that does not, the output samples are
 unspecified, but the output stream keeps its length and order.
 
 Output
@@ -263,7 +264,9 @@ Register map
    * - 0x0004
      - ``PIC_SIZE``
      - RW
-     - ``[12:0]`` width, ``[28:16]`` height, in luma samples. Reset 64 by 64.
+     - ``[12:0]`` width, ``[28:16]`` height, in luma samples, each a
+       multiple of 8 from 8 to 4096. Other values give unspecified output.
+       Reset 64 by 64.
    * - 0x0008
      - ``DISABLE``
      - RW
