@@ -54,6 +54,7 @@ module dbf_edge
     logic [5:0]  header_beat;
     logic [3:0]  i;
     logic [3:0]  j;
+    logic        from_above;
     logic [5:0]  col;
     logic        left_inside;
     logic        top_inside;
@@ -178,6 +179,7 @@ module dbf_edge
     issue_beat.header_beat = beat[5:0];
     issue_beat.i = unit[3:0];
     issue_beat.j = unit[7:4];
+    issue_beat.from_above = unit[3:0] == 4'd0;
     issue_beat.col = window_col;
     issue_beat.left_inside = unit_inside && (unit[7:4] != 4'd0 || !window_first_col);
     issue_beat.top_inside = unit_inside && (unit[3:0] != 4'd0 || !window_first_row);
@@ -274,7 +276,7 @@ module dbf_edge
     left_p = previous[15];
     left_q = side_of(unit_q, 1'b1);
     top_q = side_of(unit_q, 1'b0);
-    if (compare_beat.i == 4'd0) begin
+    if (compare_beat.from_above) begin
       top_p = side_of(above_unit, 1'b0);
     end else begin
       top_p = previous[0];

@@ -32,8 +32,13 @@ module dbf_meta_in (
   logic [7:0]  unit;
   logic [5:0]  col;
   logic [6:0]  row;
+  logic        window_end;
   logic        last_col;
   logic        last_row;
+  logic [3:0]  cols8;
+  logic [3:0]  rows8;
+  logic [5:0]  next_col;
+  logic [6:0]  next_row;
   logic [12:0] width;
   logic [12:0] height;
   logic [9:0]  cols8_left;
@@ -69,31 +74,37 @@ module dbf_meta_in (
   assign picture_start = accept && at_picture_start;
 
   // window position in the picture
+  // The position flags are registered a window ahead of their use, so that
+  // meta_in_valid, which arrives late, only enables flops.
   assign width = slot_width[newest_slot];
   assign height = slot_height[newest_slot];
-  assign last_col = {7'({1'b0, col} + 7'd1), 6'd0} >= width;
-  assign last_row = {8'({1'b0, row} + 8'd1), 6'd0} >= {1'b0, height};
   assign cols8_left = width[12:3] - {1'b0, col, 3'b000};
   assign rows8_left = height[12:3] - {row, 3'b000};
+
+  always_ff @(posedge clk) begin
+    last_col <= {7'({1'b0, col} + 7'd1), 6'd0} >= width;
+    last_row <= {8'({1'b0, row} + 8'd1), 6'd0} >= {1'b0, height};
+    cols8 <= cols8_left[3:0];
+    rows8 <= rows8_left[3:0];
+    next_col <= col + 6'd1;
+    next_row <= row + 7'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       at_picture_start <= 1'b1;
       unit <= '0;
+      window_end <= 1'b0;
       col <= '0;
       row <= '0;
     end else if (accept) begin
-      at_picture_start <= 1'b0;
+      at_picture_start <= window_end && last_col && last_row;
       unit <= unit + 8'd1;
-      if (unit == 8'd255) begin
-        col <= col + 6'd1;
+      window_end <= unit == 8'd254;
+      if (window_end) begin
+        col <= last_col ? 6'd0 : next_col;
         if (last_col) begin
-          col <= '0;
-          row <= row + 7'd1;
-          if (last_row) begin
-            row <= '0;
-            at_picture_start <= 1'b1;
-          end
+          row <= last_row ? 7'd0 : next_row;
         end
       end
     end
@@ -101,15 +112,15 @@ module dbf_meta_in (
 
   // window descriptor, taken with the last beat
   always_ff @(posedge clk) begin
-    if (accept && unit == 8'd255) begin
+    if (accept && window_end) begin
       desc_slot[write_bank] <= newest_slot;
       desc_col[write_bank] <= col;
       desc_first_col[write_bank] <= col == 6'd0;
       desc_last_col[write_bank] <= last_col;
       desc_first_row[write_bank] <= row == 7'd0;
       desc_last_row[write_bank] <= last_row;
-      desc_cols8[write_bank] <= last_col ? cols8_left[3:0] : 4'd8;
-      desc_rows8[write_bank] <= last_row ? rows8_left[3:0] : 4'd8;
+      desc_cols8[write_bank] <= last_col ? cols8 : 4'd8;
+      desc_rows8[write_bank] <= last_row ? rows8 : 4'd8;
     end
   end
 
@@ -125,7 +136,7 @@ module dbf_meta_in (
   always_ff @(posedge clk) begin
     if (accept) begin
       pending_bank <= write_bank;
-      pending_last <= unit == 8'd255;
+      pending_last <= window_end;
       pending_addr <= {unit[3:0], unit[7:4]};
       pending_data <= meta_in_data[95:0];
     end
@@ -138,7 +149,7 @@ module dbf_meta_in (
       read_bank <= 1'b0;
       full <= '0;
     end else begin
-      if (accept && unit == 8'd255) begin
+      if (accept && window_end) begin
         write_bank <= !write_bank;
       end
       if (pending && pending_last) begin
