@@ -83,6 +83,7 @@ module dbf_edge
   logic [3:0][127:0] above_rdata;
   logic             above_read_q;
   logic [1:0]       above_bank_q;
+  logic [127:0]     above_word;
   logic [95:0]      above_unit;
 
   logic [95:0]      unit_q;
@@ -125,6 +126,7 @@ module dbf_edge
   logic [31:0]         header_word;
   logic [31:0]         record_word;
   logic [3:0]          table_index;
+  logic [15:0][23:0]   slot_table;
   logic [23:0]         table_entry;
 
   logic [QUEUE_DEPTH-1:0][29:0] queue;
@@ -237,12 +239,14 @@ module dbf_edge
     end
   end
 
+  assign above_word = above_rdata[above_bank_q];
+
   always_ff @(posedge clk) begin
     if (above_read) begin
       above_bank_q <= above_read_addr[9:8];
     end
     if (above_read_q) begin
-      above_unit <= above_rdata[above_bank_q][95:0];
+      above_unit <= above_word[95:0];
     end
   end
 
@@ -401,7 +405,8 @@ module dbf_edge
 
   // descriptor, configuration and borrowed beats
   assign table_index = 4'(record_beat.header_beat - 6'(EDGE_BEAT_CQP_TABLE));
-  assign table_entry = slot_cqp[window_slot][table_index];
+  assign slot_table = slot_cqp[window_slot];
+  assign table_entry = slot_table[table_index];
 
   always_comb begin
     if (record_beat.header_beat == 6'(EDGE_BEAT_DESC)) begin

@@ -31,14 +31,14 @@ module dbf_meta_in (
   logic        at_picture_start;
   logic [7:0]  unit;
   logic [5:0]  col;
-  logic [6:0]  row;
+  logic [5:0]  row;
   logic        window_end;
   logic        last_col;
   logic        last_row;
   logic [3:0]  cols8;
   logic [3:0]  rows8;
   logic [5:0]  next_col;
-  logic [6:0]  next_row;
+  logic [5:0]  next_row;
   logic [12:0] width;
   logic [12:0] height;
   logic [9:0]  cols8_left;
@@ -68,6 +68,7 @@ module dbf_meta_in (
   logic [1:0][7:0]   bank_addr;
   logic [1:0][127:0] bank_rdata;
   logic              rdata_bank;
+  logic [127:0]      read_word;
 
   assign meta_in_ready = !full[write_bank] && (!at_picture_start || picture_slot_free);
   assign accept = meta_in_valid && meta_in_ready;
@@ -79,15 +80,15 @@ module dbf_meta_in (
   assign width = slot_width[newest_slot];
   assign height = slot_height[newest_slot];
   assign cols8_left = width[12:3] - {1'b0, col, 3'b000};
-  assign rows8_left = height[12:3] - {row, 3'b000};
+  assign rows8_left = height[12:3] - {1'b0, row, 3'b000};
 
   always_ff @(posedge clk) begin
     last_col <= {7'({1'b0, col} + 7'd1), 6'd0} >= width;
-    last_row <= {8'({1'b0, row} + 8'd1), 6'd0} >= {1'b0, height};
+    last_row <= {7'({1'b0, row} + 7'd1), 6'd0} >= height;
     cols8 <= cols8_left[3:0];
     rows8 <= rows8_left[3:0];
     next_col <= col + 6'd1;
-    next_row <= row + 7'd1;
+    next_row <= row + 6'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -104,7 +105,7 @@ module dbf_meta_in (
       if (window_end) begin
         col <= last_col ? 6'd0 : next_col;
         if (last_col) begin
-          row <= last_row ? 7'd0 : next_row;
+          row <= last_row ? 6'd0 : next_row;
         end
       end
     end
@@ -117,7 +118,7 @@ module dbf_meta_in (
       desc_col[write_bank] <= col;
       desc_first_col[write_bank] <= col == 6'd0;
       desc_last_col[write_bank] <= last_col;
-      desc_first_row[write_bank] <= row == 7'd0;
+      desc_first_row[write_bank] <= row == 6'd0;
       desc_last_row[write_bank] <= last_row;
       desc_cols8[write_bank] <= last_col ? cols8 : 4'd8;
       desc_rows8[write_bank] <= last_row ? rows8 : 4'd8;
@@ -191,7 +192,8 @@ module dbf_meta_in (
     end
   end
 
-  assign window_rdata = bank_rdata[rdata_bank][95:0];
+  assign read_word = bank_rdata[rdata_bank];
+  assign window_rdata = read_word[95:0];
 
   // descriptor of the window being read
   assign window_valid = full[read_bank];

@@ -57,6 +57,8 @@ module dbf_regs (
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
   logic        write;
+  logic        table_access;
+  logic [23:0] table_word;
 
   logic [12:0]       pic_width;
   logic [12:0]       pic_height;
@@ -92,6 +94,8 @@ module dbf_regs (
   );
 
   assign write = access && access_we;
+  assign table_access = access_addr[15:6] == ADDR_CQP_TABLE[15:6] && access_addr[1:0] == 2'b00;
+  assign table_word = cqp_table[access_addr[5:2]];
 
   // configuration
   always_ff @(posedge clk) begin
@@ -105,9 +109,7 @@ module dbf_regs (
       cb_qp_offset <= '0;
       cr_qp_offset <= '0;
       for (int n = 0; n < 16; n++) begin
-        for (int k = 0; k < 4; k++) begin
-          cqp_table[n][6*k +: 6] <= 6'(4 * n + k);
-        end
+        cqp_table[n] <= {6'(4 * n + 3), 6'(4 * n + 2), 6'(4 * n + 1), 6'(4 * n)};
       end
     end else if (write) begin
       if (access_addr == ADDR_PIC_SIZE) begin
@@ -128,12 +130,8 @@ module dbf_regs (
         cr_offset <= access_wdata[7:0];
         cr_qp_offset <= access_wdata[21:16];
       end
-      for (int n = 0; n < 16; n++) begin
-        if (access_addr == ADDR_CQP_TABLE + 16'(4 * n)) begin
-          for (int k = 0; k < 4; k++) begin
-            cqp_table[n][6*k +: 6] <= access_wdata[8*k +: 6];
-          end
-        end
+      if (table_access) begin
+        cqp_table[access_addr[5:2]] <= {access_wdata[29:24], access_wdata[21:16], access_wdata[13:8], access_wdata[5:0]};
       end
     end
   end
@@ -205,12 +203,9 @@ module dbf_regs (
       ADDR_WINDOWS: access_rdata = {16'd0, windows};
       default: access_rdata = '0;
     endcase
-    for (int n = 0; n < 16; n++) begin
-      if (access_addr == ADDR_CQP_TABLE + 16'(4 * n)) begin
-        for (int k = 0; k < 4; k++) begin
-          access_rdata[8*k +: 6] = cqp_table[n][6*k +: 6];
-        end
-      end
+    if (table_access) begin
+      access_rdata = {2'b00, table_word[23:18], 2'b00, table_word[17:12],
+                      2'b00, table_word[11:6], 2'b00, table_word[5:0]};
     end
     for (int e = 0; e < 4; e++) begin
       if (access_addr == ADDR_FILTER_LAST + 16'(4 * e)) begin

@@ -166,6 +166,7 @@ module dbf_edge_tb;
   string       vector_dir;
   string       case_name;
   int          seed;
+  int          random_state;
   int          valid_percent;
   int          ready_percent;
   logic [127:0] meta_words [MAX_META];
@@ -352,7 +353,8 @@ module dbf_edge_tb;
     if (!$value$plusargs("done_delay=%d", done_delay)) begin
       done_delay = 1500;
     end
-    void'($urandom(seed));
+    random_state = seed;
+    void'($urandom(random_state));
 
     $readmemh({case_dir, "/", case_name, ".len"}, lengths);
     $readmemh({case_dir, "/", case_name, ".meta"}, meta_words, 0, int'(lengths[2]) - 1);

@@ -11,6 +11,7 @@ module dbf_reg_bridge_tb;
   int clk_ps;
   int reg_clk_ps;
   int seed;
+  int random_state;
   int rounds;
 
   logic clk = 1'b0;
@@ -34,7 +35,8 @@ module dbf_reg_bridge_tb;
     if (!$value$plusargs("rounds=%d", rounds)) begin
       rounds = 200;
     end
-    void'($urandom(seed));
+    random_state = seed;
+    void'($urandom(random_state));
   end
 
   initial begin

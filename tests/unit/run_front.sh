@@ -61,6 +61,20 @@ else
   failed=$((failed + 1))
 fi
 
+# the same bench in four-state simulation, where an unknown beat fails the compare
+if iverilog -g2012 -o icarus_edge.vvp "$rtl/dbf_pkg.sv" "$models/fakeram_256x128.sv" \
+    "$models/DFFASRHQNx1_ASAP7_75t_L.sv" "$rtl/dbf_sram_256x128.sv" "$rtl/dbf_sync.sv" "$rtl/dbf_reset_sync.sv" \
+    "$rtl/dbf_reg_bridge.sv" "$rtl/dbf_regs.sv" "$rtl/dbf_meta_in.sv" "$rtl/dbf_mv_close.sv" "$rtl/dbf_bs.sv" \
+    "$rtl/dbf_edge.sv" "$benches/dbf_edge_tb.sv" > build_icarus_edge.log 2>&1; then
+  for name in $names; do
+    run "icarus_edge_$name.log" vvp -n icarus_edge.vvp +case="$name" +cases="$cases" +vectors=vectors \
+      +valid=80 +ready=80 +seed=3
+  done
+else
+  echo "edge bench did not build in Icarus, see $build/build_icarus_edge.log"
+  failed=$((failed + 1))
+fi
+
 if verilate dbf_reg_bridge_tb "$models/DFFASRHQNx1_ASAP7_75t_L.sv" "$rtl/dbf_sync.sv" "$rtl/dbf_reset_sync.sv" \
     "$rtl/dbf_reg_bridge.sv" "$rtl/dbf_regs.sv" "$benches/dbf_reg_bridge_tb.sv"; then
   for periods in "943 4000" "4000 943" "943 1000" "1000 1000" "10000 943" "943 10000" "2500 3700"; do
