@@ -35,7 +35,22 @@ lib = { slow = "build/weta_dbf/views/dbf_engine_SS.lib", typical = "build/weta_d
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "each raw reset enters two-flop reset synchronizers that assert at once and release on the second edge of their own clock"
+reason = "each raw reset enters two-flop reset synchronizers of non-scan cells that assert at once and release on the second edge of their own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.request_toggle", "u_regs.u_bridge.ack_toggle"]
+reason = "one access a toggle; each toggle enters a two-flop synchronizer in the other clock and is compared with the last value seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_reset.u_second", "u_reg_bridge_reset.u_second"]
+reason = "each bridge half starts accesses only once a two-flop synchronizer shows the other half out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.held_we", "u_regs.u_bridge.held_addr", "u_regs.u_bridge.held_wdata", "u_regs.u_bridge.held_rdata"]
+reason = "held words: loaded with their toggle and read only once the synchronized toggle has changed, and stable until the other half answers"
 
 [[inserted]]
 hold = { scan_en = 0 }
