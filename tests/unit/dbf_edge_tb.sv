@@ -281,6 +281,18 @@ module dbf_edge_tb;
     end
   end
 
+  // single-ported macros: a read and a write never meet on one macro
+  always @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (u_meta_in.bank_we[b] && u_meta_in.window_read && u_meta_in.read_bank == 1'(b)) begin
+        fail($sformatf("metadata bank %0d read and written in one cycle", b));
+      end
+    end
+    if (u_edge.above_read && u_edge.above_write) begin
+      fail("above-line metadata read and written in one cycle");
+    end
+  end
+
   // edge stream checker
   int window_index = 0;
   int beat_index = 0;

@@ -123,6 +123,9 @@ module dbf_reg_bridge_tb;
 
   int failures = 0;
   int checks = 0;
+  int shortest = 1000;
+  int longest = 0;
+  int first_longest = 0;
 
   task automatic check(logic condition, string message);
     checks++;
@@ -232,6 +235,8 @@ module dbf_reg_bridge_tb;
     start_count = accesses;
     access(we, addr, wdata, acked, rdata, cycles);
     check(acked, $sformatf("access to %h not acknowledged", addr));
+    shortest = cycles + 1 < shortest ? cycles + 1 : shortest;
+    longest = cycles + 1 > longest ? cycles + 1 : longest;
     if (clk_ps == 943 && reg_clk_ps == 4000) begin
       check(cycles + 1 >= 6 && cycles + 1 <= 12, $sformatf("access took %0d cycles", cycles + 1));
     end
@@ -289,6 +294,10 @@ module dbf_reg_bridge_tb;
     check(accesses == accesses_before, $sformatf("%s: %0d accesses performed during reset", what, accesses - accesses_before));
     access(1'b0, ADDR_DISABLE, 32'd0, acked, rdata, cycles);
     check(acked, $sformatf("%s: first access not acknowledged", what));
+    if (clk_ps == 943 && reg_clk_ps == 4000) begin
+      check(cycles + 1 <= 12, $sformatf("%s: first access took %0d cycles", what, cycles + 1));
+    end
+    first_longest = cycles + 1 > first_longest ? cycles + 1 : first_longest;
     check(rdata == expect_disable, $sformatf("%s: DISABLE %h, expected %h", what, rdata, expect_disable));
     check(accesses == accesses_before + 1, $sformatf("%s: first access performed %0d times", what, accesses - accesses_before));
     check(clears == clears_before, $sformatf("%s: filter_clear pulsed after reset", what));
@@ -384,8 +393,8 @@ module dbf_reg_bridge_tb;
     end
 
     check(acks_in_reset == 0, $sformatf("%0d acknowledges while in reset", acks_in_reset));
-    $display("clk %0d ps, reg_clk %0d ps, seed %0d: %0d checks, %0d failures, %0d accesses",
-             clk_ps, reg_clk_ps, seed, checks, failures, accesses);
+    $display("clk %0d ps, reg_clk %0d ps, seed %0d: %0d checks, %0d failures, %0d accesses of %0d to %0d reg_clk cycles, %0d after a reset",
+             clk_ps, reg_clk_ps, seed, checks, failures, accesses, shortest, longest, first_longest);
     if (failures == 0) begin
       $display("PASS bridge clk %0d reg_clk %0d seed %0d", clk_ps, reg_clk_ps, seed);
     end else begin
