@@ -154,6 +154,7 @@ module weta_dbf_tb;
   logic hold_offer = 1'b0;
   logic traffic_random = 1'b0;
   logic out_stall = 1'b0;
+  logic meta_pause = 1'b0;
   logic [31:0] seed = 32'd1;
   logic sequence_running = 1'b0;
   logic sequence_abort = 1'b0;
@@ -605,7 +606,7 @@ module weta_dbf_tb;
       meta_probe <= 1'b0;
       // a beat offered during reset is withdrawn at release if its register writes are still to come
       if (!meta_in_valid || meta_in_ready || (meta_probe && !meta_allowed(meta_next))) begin
-        meta_in_valid <= meta_next < meta_total && meta_allowed(meta_next) && int'(meta_draw[7:0]) < meta_rate;
+        meta_in_valid <= meta_next < meta_total && meta_allowed(meta_next) && !meta_pause && int'(meta_draw[7:0]) < meta_rate;
         meta_in_data <= meta_mem[meta_next < META_DEPTH ? meta_next : 0];
       end
     end
@@ -1118,9 +1119,9 @@ module weta_dbf_tb;
     $display("FIGURE filter_cycles %0d", largest);
   endtask
 
-  task automatic test_random(input int number);
+  task automatic test_random();
     traffic_random = 1'b1;
-    load_cases('{$sformatf("random_%0d", number)});
+    load_cases('{"random_200x72", "random_136x200", "random_248x128"});
     run_sequence(1'b1);
     expect_live_config("setting after the sequence");
   endtask
@@ -1147,7 +1148,7 @@ module weta_dbf_tb;
   task automatic test_rst_idle();
     string names [$];
     int seen;
-    names = '{"width_176"};
+    names = '{"chroma_sections"};
     load_cases(names);
     run_sequence(1'b0);
     repeat (300) @(posedge clk);
@@ -1179,47 +1180,58 @@ module weta_dbf_tb;
     logic [31:0] new_value;
     logic [31:0] data;
     logic acked;
+    int step;
+    traffic_random = 1'b1;
     load_cases('{"sparse"});
     start_streams();
     sequence_running = 1'b1;
     fork
       wait_output();
       begin
-        while (write_done < write_total) begin
-          wait (meta_accepted >= write_beat[write_done]);
-          reg_write(write_addr[write_done], write_data[write_done]);
-          write_done++;
+        step = 0;
+        while (write_done < write_total || step < 4) begin
+          if (write_done < write_total && meta_accepted >= write_beat[write_done]) begin
+            reg_write(write_addr[write_done], write_data[write_done]);
+            write_done++;
+          end else if (step < 4 && out_accepted >= (step + 1) * out_total / 8) begin
+            if (out_accepted >= out_total) test_error($sformatf("reg_rst_n pulse %0d came after the output had ended", step));
+            case (step)
+              0: begin
+                pulse_reg_rst_n(-1, 1'b0, 16'h0, 32'h0, acked);
+                reg_expect(ADDR_PIC_SIZE, live_config[ADDR_PIC_SIZE >> 2], "setting kept through reg_rst_n");
+              end
+              1: begin
+                pulse_reg_rst_n(3, 1'b0, ADDR_WINDOWS, 32'h0, acked);
+                reg_expect_counter(ADDR_WINDOWS);
+              end
+              2: begin
+                address = ADDR_LUMA_OFFSET;
+                pulse_reg_rst_n(2, 1'b1, address, live_config[address >> 2], acked);
+                reg_expect(address, live_config[address >> 2], "setting kept through reg_rst_n");
+              end
+              default: begin
+                // no picture may start while the cut write may have changed DISABLE, so metadata pauses
+                meta_pause = 1'b1;
+                wait (!meta_in_valid);
+                address = ADDR_DISABLE;
+                old_value = live_config[address >> 2];
+                new_value = old_value ^ 32'h5;
+                pulse_reg_rst_n(4, 1'b1, address, new_value, acked);
+                reg_read(address, data);
+                if (data != old_value && data != new_value) begin
+                  register_errors++;
+                  $display("ERROR DISABLE read 0x%08h after a cut write, expected 0x%08h or 0x%08h", data, old_value, new_value);
+                end
+                $display("the cut write of DISABLE took effect: %0d", data == new_value);
+                if (data != old_value) reg_write(address, old_value);
+                meta_pause = 1'b0;
+              end
+            endcase
+            step++;
+          end else begin
+            @(posedge reg_clk);
+          end
         end
-        // with no access
-        wait (out_accepted >= out_total / 8);
-        pulse_reg_rst_n(-1, 1'b0, 16'h0, 32'h0, acked);
-        expect_live_config("setting kept through reg_rst_n");
-
-        // in a read
-        wait (out_accepted >= out_total / 4);
-        pulse_reg_rst_n(3, 1'b0, ADDR_WINDOWS, 32'h0, acked);
-        reg_expect_counter(ADDR_WINDOWS);
-
-        // in a write of the value already there
-        wait (out_accepted >= out_total / 2);
-        address = ADDR_LUMA_OFFSET;
-        pulse_reg_rst_n(2, 1'b1, address, live_config[address >> 2], acked);
-        expect_live_config("setting kept through reg_rst_n");
-
-        // in a write of a new value, once the last picture has sampled its settings
-        wait (meta_accepted > picture_first_meta[picture_total - 1]);
-        address = ADDR_DISABLE;
-        old_value = live_config[address >> 2];
-        new_value = old_value ^ 32'h5;
-        pulse_reg_rst_n(4, 1'b1, address, new_value, acked);
-        reg_read(address, data);
-        if (data != old_value && data != new_value) begin
-          register_errors++;
-          $display("ERROR DISABLE read 0x%08h after a cut write, expected 0x%08h or 0x%08h", data, old_value, new_value);
-        end
-        live_config[address >> 2] = data;
-        $display("the cut write of DISABLE took effect: %0d", data == new_value);
-        if (out_accepted >= out_total) test_error("the output ended before the last reg_rst_n pulse");
       end
     join
     sequence_running = 1'b0;
@@ -1288,7 +1300,7 @@ module weta_dbf_tb;
     expect_reset_values();
 
     // counters and filter maxima over two runs of one case
-    names = '{"random_1"};
+    names = '{"random_136x200"};
     for (int round = 0; round < 2; round++) begin
       load_cases(names);
       run_sequence(1'b1);
@@ -1314,7 +1326,7 @@ module weta_dbf_tb;
 
   task automatic test_widths();
     traffic_random = 1'b1;
-    load_cases('{"width_64", "width_176", "width_200", "width_4096"});
+    load_cases('{"widths"});
     run_sequence(1'b1);
   endtask
 
@@ -1341,7 +1353,7 @@ module weta_dbf_tb;
 
     case (test_name)
       "workload": test_workload();
-      "random": test_random(number);
+      "random": test_random();
       "widths": test_widths();
       "long": test_long();
       "review": test_review();
