@@ -28,9 +28,8 @@ module dbf_edge
   output logic [31:0]            edge_data
 );
 
-  // Beats travel issue, read, compare and record stages and land in the
-  // output queue; issue takes a credit for each queue entry, so nothing after
-  // issue ever stalls and the metadata read data is never lost.
+  // issue takes a credit for each entry of the output queue, so the read,
+  // compare and record stages never stall and no metadata read is lost
   localparam int QUEUE_DEPTH = 5;
   localparam int ABOVE_READ_BEAT = 2;
 
@@ -203,9 +202,8 @@ module dbf_edge
   assign window_addr = unit;
   assign window_release = issue && beat == 9'(EDGE_BEATS - 1);
 
-  // above-line metadata
-  // Column 0 is read a few header beats in, clear of the write of the last
-  // column of the window before; column j + 1 half way down column j.
+  // above-line metadata: column 0 is read at header beat 2, clear of the
+  // write-back of the window before, and column j + 1 half way down column j
   assign above_read = issue && !window_first_row
                       && (header ? beat == 9'(ABOVE_READ_BEAT) : unit[3:0] == 4'd8 && unit[7:4] != 4'd15);
   assign above_read_addr = {window_col, header ? 4'd0 : unit[7:4] + 4'd1};

@@ -74,9 +74,8 @@ module dbf_meta_in (
   assign accept = meta_in_valid && meta_in_ready;
   assign picture_start = accept && at_picture_start;
 
-  // window position in the picture
-  // The position flags are registered a window ahead of their use, so that
-  // meta_in_valid, which arrives late, only enables flops.
+  // window position, registered a window ahead of its use so that the late
+  // meta_in_valid only enables flops
   assign width = slot_width[newest_slot];
   assign height = slot_height[newest_slot];
   assign cols8_left = width[12:3] - {1'b0, col, 3'b000};
@@ -163,9 +162,7 @@ module dbf_meta_in (
     end
   end
 
-  // banks
-  // A bank is written only while it is not full and read only while it is,
-  // so the two ports never meet on one bank.
+  // a bank is written only while it is not full and read only while it is
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_we[b] = pending && pending_bank == 1'(b);

@@ -37,10 +37,9 @@ module dbf_reg_bridge (
   logic        ack_toggle;
   logic [31:0] held_rdata;
 
-  // reset state of the other half
-  // Each half waits until it sees the other half's reset released. Both
-  // resets assert together, so by then the other half's toggle has been
-  // cleared and no stale toggle can start or finish an access.
+  // each half waits until it sees the other half out of reset, because both
+  // resets assert together and by then the other half's toggle is cleared, so
+  // a stale toggle can neither start nor finish an access
   dbf_sync u_clk_side_up (
     .clk  (reg_clk),
     .rst_n(reg_bridge_rst_n),

@@ -1,10 +1,10 @@
-// Signals shared with dbf_meta_in and dbf_edge, wired name to name in the top:
-// picture_start comes from dbf_meta_in when it accepts the first metadata beat
-// of a picture, and takes a configuration snapshot into the slot that
-// newest_slot then points at. picture_slot_free is low while two pictures are
-// open. The slot_* ports carry both snapshots; dbf_meta_in reads its picture
-// size through newest_slot, dbf_edge reads the slot named in each window's
-// descriptor. slot_cqp[s][n] is CQP_TABLE[n] with its four 6-bit entries packed.
+// shared with dbf_meta_in and dbf_edge, wired name to name in the top:
+// dbf_meta_in raises picture_start as it accepts the first metadata beat of a
+// picture, which copies the configuration into the slot that newest_slot then
+// names, and picture_slot_free is low while two pictures are open. dbf_meta_in
+// reads its picture size through newest_slot, and dbf_edge reads the slot named
+// in each window's descriptor. slot_cqp[s][n] holds the four 6-bit entries of
+// CQP_TABLE[n].
 module dbf_regs (
   input  logic                  clk,
   input  logic                  rst_n,
