@@ -23,7 +23,7 @@ module weta_dbf_tb;
   localparam logic [15:0] ADDR_FILTER_LAST = 16'h0110;
   localparam logic [15:0] ADDR_FILTER_MAX = 16'h0120;
 
-  localparam int STALL_CYCLES = 200_000;
+  localparam int STALL_CYCLES = 50_000;
   localparam int ACCESS_CYCLES_MAX = 12;
   localparam int SHOWN_MISMATCHES = 8;
   localparam int SHOWN_PROTOCOL_ERRORS = 8;
