@@ -1,0 +1,985 @@
+module dbf_eng_issue (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_done,
+  output logic                     pass_idle,
+
+  // queues
+  input  logic                     luma_valid,
+  input  dbf_eng_pkg::luma_op_t    luma_head,
+  input  logic [3:0]               luma_count,
+  output logic                     luma_pop,
+  input  logic                     chroma_valid,
+  input  dbf_eng_pkg::chroma_op_t  chroma_head,
+  output logic                     chroma_pop,
+  input  logic                     carry_push,
+  input  dbf_eng_pkg::carry_op_t   carry_op,
+  output logic                     carry_full,
+
+  // pass accesses of the two pairs
+  output logic                     l_enable,
+  output logic                     l_write,
+  output logic [7:0]               l_address,
+  output logic [2:0]               l_source,
+  output logic                     c_enable,
+  output logic                     c_write,
+  output logic [7:0]               c_address,
+  output logic [2:0]               c_source,
+  output logic [2:0]               flush_lane,
+  output logic [1:0]               stage_slot_l,
+  output logic [1:0]               stage_slot_c,
+
+  // captures at the end of this cycle
+  output logic                     capture_l,
+  output logic [1:0]               capture_l_slot,
+  output logic                     capture_l_carry,
+  output logic                     capture_c,
+  output logic [1:0]               capture_c_slot,
+  output logic                     capture_c_carry,
+  output logic                     capture_c_above,
+  output logic                     capture_cr,
+  output logic [2:0]               capture_lane,
+  output logic                     capture_from_carry,
+  output logic [2:0]               capture_carry_lane,
+  output logic                     capture_out,
+
+  // filter
+  output logic                     in_valid,
+  output logic [1:0]               in_comp,
+  output logic                     in_boundary,
+  output logic [13:0]              in_record0,
+  output logic [13:0]              in_record1,
+  output logic [1:0]               in_tag,
+  output logic                     in_horizontal,
+  input  logic                     out_valid,
+  input  logic [1:0]               out_tag,
+  output logic                     out_horizontal,
+  output logic                     out_carry,
+  output logic [2:0]               out_lane,
+  output logic                     out_cr,
+
+  // right context reads
+  input  dbf_eng_pkg::key_t        probe_key,
+  output logic                     probe_safe,
+
+  // events
+  output logic                     right_mark,
+  output logic                     filter_start,
+  output logic                     pass_write
+);
+
+  import dbf_eng_pkg::*;
+
+  localparam int SLOT = SLOT_CYCLES;
+  localparam int RATIO = 3;
+  localparam int RES_W = 12;
+  localparam int WRITE_AT = 9;
+
+  // write-data sources
+  localparam logic [2:0] SOURCE_P = 3'd0;
+  localparam logic [2:0] SOURCE_Q = 3'd1;
+  localparam logic [2:0] SOURCE_ABOVE = 3'd2;
+  localparam logic [2:0] SOURCE_HOLD = 3'd3;
+  localparam logic [2:0] SOURCE_CARRY = 3'd4;
+  localparam logic [2:0] SOURCE_STAGE = 3'd5;
+
+  // staging slots
+  localparam logic [1:0] SLOT_PF = 2'd0;
+  localparam logic [1:0] SLOT_PN = 2'd1;
+  localparam logic [1:0] SLOT_QN = 2'd2;
+  localparam logic [1:0] SLOT_QF = 2'd3;
+
+  // slot timing: the decision and its reads in the last cycle of a slot, the
+  // read of P for a segment that reads both blocks from one pair a cycle
+  // earlier
+  logic [1:0] slot_phase;
+  logic       decide;
+  logic       early;
+
+  assign decide = slot_phase == 2'(SLOT - 1);
+  assign early = slot_phase == 2'(SLOT - 2);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_phase <= '0;
+    end else begin
+      slot_phase <= decide ? 2'd0 : slot_phase + 2'd1;
+    end
+  end
+
+  // luma head
+  logic        lh_valid;
+  logic        lh_mark;
+  logic        lh_horizontal;
+  logic        lh_boundary;
+  logic        lh_long;
+  logic        lh_pcar;
+  logic        lh_qcar;
+  logic [2:0]  lh_lane;
+  logic [13:0] lh_record;
+  key_t        lh_p;
+  key_t        lh_q;
+  key_t        lh_pf;
+  key_t        lh_qf;
+  logic        lh_two;
+  logic        lh_take;
+  logic        lh_load;
+
+  logic signed [5:0] op_row;
+  logic [4:0]        op_column;
+  key_t              dec_p;
+  key_t              dec_q;
+  key_t              dec_pf;
+  key_t              dec_qf;
+
+  assign op_row = {2'b00, luma_head.row};
+  assign op_column = luma_head.column;
+
+  always_comb begin
+    dec_q = luma_key(op_row, op_column);
+    if (luma_head.horizontal) begin
+      dec_p = luma_key(luma_head.boundary ? -6'sd1 : op_row - 6'sd1, op_column);
+      dec_pf = luma_key(op_row - 6'sd2, op_column);
+      dec_qf = luma_key(op_row + 6'sd1, op_column);
+    end else begin
+      dec_p = luma_key(op_row, op_column - 5'd1);
+      dec_pf = luma_key(op_row, op_column - 5'd2);
+      dec_qf = luma_key(op_row, op_column + 5'd1);
+    end
+  end
+
+  assign lh_load = luma_valid && (!lh_valid || lh_take);
+  assign luma_pop = lh_load;
+
+  always_ff @(posedge clk) begin
+    if (lh_load) begin
+      lh_mark <= luma_head.mark;
+      lh_horizontal <= luma_head.horizontal;
+      lh_boundary <= luma_head.boundary;
+      lh_long <= luma_head.long_filter;
+      lh_pcar <= luma_head.p_carry;
+      lh_qcar <= luma_head.q_carry;
+      lh_lane <= luma_head.lane;
+      lh_record <= luma_head.record;
+      lh_p <= dec_p;
+      lh_q <= dec_q;
+      lh_pf <= dec_pf;
+      lh_qf <= dec_qf;
+      lh_two <= !luma_head.p_carry && dec_p[8] == dec_q[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lh_valid <= 1'b0;
+    end else if (lh_load) begin
+      lh_valid <= 1'b1;
+    end else if (lh_take) begin
+      lh_valid <= 1'b0;
+    end
+  end
+
+  // chroma head
+  logic        ch_valid;
+  logic        ch_horizontal;
+  logic        ch_cr;
+  logic        ch_boundary;
+  logic [13:0] ch_record0;
+  logic [13:0] ch_record1;
+  key_t        ch_p;
+  key_t        ch_q;
+  logic        ch_take;
+  logic        ch_load;
+
+  logic signed [3:0] chroma_row;
+  key_t              dec_cp;
+  key_t              dec_cq;
+
+  assign chroma_row = {1'b0, chroma_head.row};
+
+  always_comb begin
+    dec_cq = chroma_key(chroma_head.cr, chroma_row, chroma_head.column);
+    if (chroma_head.horizontal) begin
+      dec_cp = chroma_key(chroma_head.cr, chroma_head.boundary ? -4'sd1 : chroma_row - 4'sd1, chroma_head.column);
+    end else begin
+      dec_cp = chroma_key(chroma_head.cr, chroma_row, chroma_head.column - 4'd1);
+    end
+  end
+
+  assign ch_load = chroma_valid && (!ch_valid || ch_take);
+  assign chroma_pop = ch_load;
+
+  always_ff @(posedge clk) begin
+    if (ch_load) begin
+      ch_horizontal <= chroma_head.horizontal;
+      ch_cr <= chroma_head.cr;
+      ch_boundary <= chroma_head.boundary;
+      ch_record0 <= chroma_head.record0;
+      ch_record1 <= chroma_head.record1;
+      ch_p <= dec_cp;
+      ch_q <= dec_cq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ch_valid <= 1'b0;
+    end else if (ch_load) begin
+      ch_valid <= 1'b1;
+    end else if (ch_take) begin
+      ch_valid <= 1'b0;
+    end
+  end
+
+  // blocks in flight: written back by an issued segment, busy up to and
+  // including the cycle of its last write
+  logic [7:0]  flight_busy;
+  logic [3:0]  flight_count [8];
+  key_t        flight_p [8];
+  key_t        flight_q [8];
+  logic [2:0]  flight_next;
+
+  function automatic logic in_flight(input key_t key, input logic [7:0] busy, input key_t p [8], input key_t q [8]);
+    in_flight = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      if (busy[n] && (p[n] == key || q[n] == key)) begin
+        in_flight = 1'b1;
+      end
+    end
+  endfunction
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      flight_busy[n] = flight_count[n] != 4'd0;
+    end
+  end
+
+  // carry tags: the block each lane's carry holds, and whether it differs
+  // from the pair's copy
+  logic [7:0] tag_valid;
+  logic [7:0] tag_dirty;
+  key_t       tag_key [8];
+
+  function automatic logic in_carry(input key_t key, input logic [7:0] valid, input key_t keys [8]);
+    in_carry = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      if (valid[n] && keys[n] == key) begin
+        in_carry = 1'b1;
+      end
+    end
+  endfunction
+
+  assign probe_safe = !in_flight(probe_key, flight_busy, flight_p, flight_q)
+                      && !in_carry(probe_key, tag_valid, tag_key);
+
+  // write reservations, bit k for k cycles ahead
+  logic [RES_W-1:0] reserve_l;
+  logic [RES_W-1:0] reserve_c;
+  logic [RES_W-1:0] new_reserve_l;
+  logic [RES_W-1:0] new_reserve_c;
+
+  // exclusive sequence of a long segment
+  typedef enum logic [2:0] {
+    X_IDLE,
+    X_READ,
+    X_GAP,
+    X_FILTER,
+    X_WAIT,
+    X_WRITE
+  } long_state_t;
+
+  long_state_t long_state;
+  logic        exclusive;
+  logic        long_ready;
+  logic [3:0]  long_read_l;
+  logic [3:0]  long_read_c;
+  logic [3:0]  long_write_l;
+  logic [3:0]  long_write_c;
+  key_t        long_key [4];
+
+  // a long segment at the luma head stops every other issue until it is done
+  logic long_head;
+
+  assign long_head = lh_valid && lh_long && !lh_mark;
+  assign exclusive = long_state != X_IDLE || long_head;
+
+  // luma candidate
+  logic lh_reads_l;
+  logic lh_reads_c;
+  logic lh_writes_q;
+  logic lh_second;
+  logic lh_hazard;
+  logic lh_ports;
+  logic lh_carry_ok;
+  logic lh_ok;
+  logic lh_segment;
+
+  assign lh_segment = lh_valid && !lh_mark && !lh_long;
+  assign lh_reads_l = (!lh_q[8]) || (!lh_pcar && !lh_two && !lh_p[8]);
+  assign lh_reads_c = lh_q[8] || (!lh_pcar && !lh_two && lh_p[8]);
+  assign lh_writes_q = !lh_qcar;
+  assign lh_second = lh_writes_q && lh_p[8] == lh_q[8];
+  assign lh_hazard = in_flight(lh_p, flight_busy, flight_p, flight_q) || in_flight(lh_q, flight_busy, flight_p, flight_q)
+                     || (!lh_pcar && in_carry(lh_p, tag_valid, tag_key)) || in_carry(lh_q, tag_valid, tag_key);
+  assign lh_carry_ok = (!lh_pcar || (tag_valid[lh_lane] && tag_key[lh_lane] == lh_p))
+                       && (!lh_qcar || !tag_valid[lh_lane] || lh_pcar);
+
+  always_comb begin
+    lh_ports = !(lh_reads_l && reserve_l[0]) && !(lh_reads_c && reserve_c[0]);
+    if (lh_p[8]) begin
+      lh_ports = lh_ports && !reserve_c[WRITE_AT];
+    end else begin
+      lh_ports = lh_ports && !reserve_l[WRITE_AT];
+    end
+    if (lh_writes_q) begin
+      if (lh_second) begin
+        lh_ports = lh_ports && !(lh_q[8] ? reserve_c[WRITE_AT+1] : reserve_l[WRITE_AT+1]);
+      end else begin
+        lh_ports = lh_ports && !(lh_q[8] ? reserve_c[WRITE_AT] : reserve_l[WRITE_AT]);
+      end
+    end
+  end
+
+  // chroma candidate
+  logic ch_hazard;
+  logic ch_ports;
+  logic ch_ok;
+
+  assign ch_hazard = in_flight(ch_p, flight_busy, flight_p, flight_q) || in_flight(ch_q, flight_busy, flight_p, flight_q);
+  assign ch_ports = !reserve_c[0] && !reserve_c[WRITE_AT] && !reserve_c[WRITE_AT+1];
+
+  // early reads of P for segments that read both blocks from one pair
+  logic spec_luma;
+  logic spec_chroma;
+  logic spec_luma_want;
+  logic spec_chroma_want;
+  logic spec_luma_done;
+  logic spec_chroma_done;
+  logic [3:0] since_chroma;
+  logic chroma_due;
+
+  assign chroma_due = since_chroma >= 4'(RATIO);
+  assign spec_chroma_want = ch_valid && !exclusive && !ch_hazard;
+  assign spec_luma_want = lh_segment && lh_two && !exclusive && !lh_hazard && lh_carry_ok;
+
+  always_comb begin
+    spec_luma = 1'b0;
+    spec_chroma = 1'b0;
+    if (early) begin
+      spec_chroma = spec_chroma_want && !reserve_c[0];
+      spec_luma = spec_luma_want && !(lh_p[8] ? reserve_c[0] : reserve_l[0]);
+      if (spec_luma && spec_chroma && lh_p[8]) begin
+        if (chroma_due) begin
+          spec_luma = 1'b0;
+        end else begin
+          spec_chroma = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign lh_ok = decide && lh_segment && !exclusive && !lh_hazard && lh_ports && lh_carry_ok
+                 && (!lh_two || spec_luma_done);
+  assign ch_ok = decide && ch_valid && !exclusive && !ch_hazard && ch_ports && spec_chroma_done;
+
+  logic issue_luma;
+  logic issue_chroma;
+
+  assign issue_chroma = ch_ok && (!lh_ok || chroma_due);
+  assign issue_luma = lh_ok && !issue_chroma;
+
+  // carry operations, each waits for the luma segments queued before it
+  carry_op_t  carry_entry [4];
+  logic [3:0] carry_ahead [4];
+  logic [1:0] carry_read;
+  logic [1:0] carry_write_ptr;
+  logic [2:0] carry_count;
+  logic       carry_valid;
+  carry_op_t  carry_head;
+  logic       luma_left;
+  logic [3:0] ahead_now;
+  logic       carry_go;
+  logic       carry_free;
+  logic       carry_port_busy;
+  logic       carry_needs_port;
+  logic       carry_pop;
+
+  assign carry_valid = carry_count != 3'd0;
+  assign carry_head = carry_entry[carry_read];
+  assign carry_full = carry_count == 3'd4;
+  assign luma_left = lh_take;
+  assign ahead_now = luma_count + {3'd0, lh_valid} - {3'd0, luma_left};
+
+  always_comb begin
+    carry_go = 1'b0;
+    carry_needs_port = 1'b0;
+    if (carry_valid && carry_ahead[carry_read] == 4'd0 && !exclusive) begin
+      if (carry_head.preload) begin
+        carry_go = !tag_valid[carry_head.lane]
+                   && !in_flight(carry_head.key, flight_busy, flight_p, flight_q)
+                   && !in_carry(carry_head.key, tag_valid, tag_key);
+        carry_needs_port = 1'b1;
+      end else if (tag_valid[carry_head.lane] && tag_dirty[carry_head.lane]) begin
+        carry_go = !in_flight(tag_key[carry_head.lane], flight_busy, flight_p, flight_q);
+        carry_needs_port = 1'b1;
+      end else begin
+        carry_go = 1'b1;
+      end
+    end
+  end
+
+  key_t carry_target;
+
+  assign carry_target = carry_head.preload ? carry_head.key : tag_key[carry_head.lane];
+
+  // port use by segments this cycle
+  logic use_l;
+  logic use_c;
+
+  assign use_l = reserve_l[0] || (issue_luma && lh_reads_l) || (spec_luma && !lh_p[8]) || (long_state == X_READ && long_read_l != 4'd0)
+                 || (long_state == X_WRITE && long_write_l != 4'd0);
+  assign use_c = reserve_c[0] || (issue_luma && lh_reads_c) || issue_chroma || (spec_luma && lh_p[8]) || spec_chroma
+                 || (long_state == X_READ && long_read_c != 4'd0) || (long_state == X_WRITE && long_write_c != 4'd0);
+  assign carry_port_busy = carry_target[8] ? use_c : use_l;
+  assign carry_free = carry_go && (!carry_needs_port || !carry_port_busy);
+  assign carry_pop = carry_free;
+
+  always_ff @(posedge clk) begin
+    if (carry_push) begin
+      carry_entry[carry_write_ptr] <= carry_op;
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (carry_push && 2'(n) == carry_write_ptr) begin
+        carry_ahead[n] <= ahead_now;
+      end else if (luma_left && carry_ahead[n] != 4'd0) begin
+        carry_ahead[n] <= carry_ahead[n] - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_read <= '0;
+      carry_write_ptr <= '0;
+      carry_count <= '0;
+    end else begin
+      if (carry_push) begin
+        carry_write_ptr <= carry_write_ptr + 2'd1;
+      end
+      if (carry_pop) begin
+        carry_read <= carry_read + 2'd1;
+      end
+      carry_count <= carry_count + {2'd0, carry_push} - {2'd0, carry_pop};
+    end
+  end
+
+  // the luma head leaves on an issue, a long start or as a mark
+  assign lh_take = issue_luma || long_ready || right_mark;
+  assign ch_take = issue_chroma;
+  assign right_mark = lh_valid && lh_mark && long_state == X_IDLE;
+
+  // lowest remaining block of a long segment on each pair
+  function automatic logic [1:0] lowest(input logic [3:0] mask);
+    lowest = 2'd3;
+    for (int n = 3; n >= 0; n--) begin
+      if (mask[n]) begin
+        lowest = 2'(n);
+      end
+    end
+  endfunction
+
+  logic [1:0] long_slot_l;
+  logic [1:0] long_slot_c;
+  logic [1:0] long_wslot_l;
+  logic [1:0] long_wslot_c;
+  logic [3:0] long_on_c;
+
+  assign long_slot_l = lowest(long_read_l);
+  assign long_slot_c = lowest(long_read_c);
+  assign long_wslot_l = lowest(long_write_l);
+  assign long_wslot_c = lowest(long_write_c);
+  assign long_on_c = {lh_qf[8], lh_q[8], lh_p[8], lh_pf[8]};
+
+  // meta of the segment between its issue and the filter input
+  logic        meta_horizontal;
+  logic [1:0]  meta_comp;
+  logic        meta_boundary;
+  logic [13:0] meta_record0;
+  logic [13:0] meta_record1;
+  key_t        meta_p;
+  key_t        meta_q;
+  logic        meta_qcar;
+  logic        meta_second;
+  logic        meta_above;
+  logic        meta_long;
+  logic [2:0]  meta_lane;
+  logic [1:0]  filter_pipe;
+  logic        long_filter_go;
+
+  always_ff @(posedge clk) begin
+    if (issue_luma || long_ready) begin
+      meta_horizontal <= lh_horizontal;
+      meta_comp <= 2'd0;
+      meta_boundary <= lh_boundary;
+      meta_record0 <= lh_record;
+      meta_record1 <= 14'd0;
+      meta_p <= lh_p;
+      meta_q <= lh_q;
+      meta_qcar <= lh_qcar;
+      meta_second <= lh_second;
+      meta_above <= 1'b0;
+      meta_long <= long_ready;
+      meta_lane <= lh_lane;
+    end else if (issue_chroma) begin
+      meta_horizontal <= ch_horizontal;
+      meta_comp <= {ch_cr, !ch_cr};
+      meta_boundary <= ch_boundary;
+      meta_record0 <= ch_record0;
+      meta_record1 <= ch_record1;
+      meta_p <= ch_p;
+      meta_q <= ch_q;
+      meta_qcar <= 1'b0;
+      meta_second <= 1'b1;
+      meta_above <= ch_horizontal && ch_boundary;
+      meta_long <= 1'b0;
+      meta_lane <= 3'd0;
+    end
+  end
+
+  // write-back descriptors, indexed by the filter tag
+  logic        wb_horizontal [4];
+  key_t        wb_p [4];
+  key_t        wb_q [4];
+  logic        wb_qcar [4];
+  logic        wb_second [4];
+  logic        wb_above [4];
+  logic        wb_long [4];
+  logic [2:0]  wb_lane [4];
+  logic        wb_cr [4];
+  logic [1:0]  wb_write_ptr;
+  logic [2:0]  wb_count;
+
+  assign in_valid = filter_pipe[1] || long_filter_go;
+  assign in_comp = meta_comp;
+  assign in_boundary = meta_boundary;
+  assign in_record0 = meta_record0;
+  assign in_record1 = meta_record1;
+  assign in_tag = wb_write_ptr;
+  assign in_horizontal = meta_horizontal;
+  assign filter_start = in_valid;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      wb_horizontal[wb_write_ptr] <= meta_horizontal;
+      wb_p[wb_write_ptr] <= meta_p;
+      wb_q[wb_write_ptr] <= meta_q;
+      wb_qcar[wb_write_ptr] <= meta_qcar;
+      wb_second[wb_write_ptr] <= meta_second;
+      wb_above[wb_write_ptr] <= meta_above;
+      wb_long[wb_write_ptr] <= meta_long;
+      wb_lane[wb_write_ptr] <= meta_lane;
+      wb_cr[wb_write_ptr] <= meta_comp[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_write_ptr <= '0;
+      wb_count <= '0;
+      filter_pipe <= '0;
+    end else begin
+      if (in_valid) begin
+        wb_write_ptr <= wb_write_ptr + 2'd1;
+      end
+      wb_count <= wb_count + {2'd0, in_valid} - {2'd0, out_valid};
+      filter_pipe <= {filter_pipe[0], issue_luma || issue_chroma};
+    end
+  end
+
+  // write-back at the filter output
+  key_t       out_p;
+  key_t       out_q;
+  logic       out_qcar;
+  logic       out_second;
+  logic       out_above;
+  logic       out_long;
+  logic       second_valid;
+  key_t       second_key;
+
+  assign out_horizontal = wb_horizontal[out_tag];
+  assign out_p = wb_p[out_tag];
+  assign out_q = wb_q[out_tag];
+  assign out_qcar = wb_qcar[out_tag];
+  assign out_second = wb_second[out_tag];
+  assign out_above = wb_above[out_tag];
+  assign out_long = wb_long[out_tag];
+  assign out_lane = wb_lane[out_tag];
+  assign out_cr = wb_cr[out_tag];
+  assign out_carry = out_valid && !out_long && out_qcar;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_valid <= 1'b0;
+    end else begin
+      second_valid <= out_valid && !out_long && !out_qcar && out_second;
+    end
+    second_key <= out_q;
+  end
+
+  // port commands
+  always_comb begin
+    l_enable = 1'b0;
+    l_write = 1'b0;
+    l_address = lh_q[7:0];
+    l_source = SOURCE_P;
+    c_enable = 1'b0;
+    c_write = 1'b0;
+    c_address = ch_q[7:0];
+    c_source = SOURCE_P;
+    flush_lane = carry_head.lane;
+    stage_slot_l = long_wslot_l;
+    stage_slot_c = long_wslot_c;
+
+    // reads of the issue
+    if (issue_luma) begin
+      if (!lh_q[8]) begin
+        l_enable = 1'b1;
+        l_address = lh_q[7:0];
+      end else begin
+        c_enable = 1'b1;
+        c_address = lh_q[7:0];
+      end
+      if (!lh_pcar && !lh_two) begin
+        if (!lh_p[8]) begin
+          l_enable = 1'b1;
+          l_address = lh_p[7:0];
+        end else begin
+          c_enable = 1'b1;
+          c_address = lh_p[7:0];
+        end
+      end
+    end
+    if (issue_chroma) begin
+      c_enable = 1'b1;
+      c_address = ch_q[7:0];
+    end
+    if (spec_luma) begin
+      if (!lh_p[8]) begin
+        l_enable = 1'b1;
+        l_address = lh_p[7:0];
+      end else begin
+        c_enable = 1'b1;
+        c_address = lh_p[7:0];
+      end
+    end
+    if (spec_chroma) begin
+      c_enable = 1'b1;
+      c_address = ch_p[7:0];
+    end
+
+    // long sequence
+    if (long_state == X_READ) begin
+      if (long_read_l != 4'd0) begin
+        l_enable = 1'b1;
+        l_address = long_key[long_slot_l][7:0];
+      end
+      if (long_read_c != 4'd0) begin
+        c_enable = 1'b1;
+        c_address = long_key[long_slot_c][7:0];
+      end
+    end
+    if (long_state == X_WRITE) begin
+      if (long_write_l != 4'd0) begin
+        l_enable = 1'b1;
+        l_write = 1'b1;
+        l_address = long_key[long_wslot_l][7:0];
+        l_source = SOURCE_STAGE;
+      end
+      if (long_write_c != 4'd0) begin
+        c_enable = 1'b1;
+        c_write = 1'b1;
+        c_address = long_key[long_wslot_c][7:0];
+        c_source = SOURCE_STAGE;
+      end
+    end
+
+    // write-back
+    if (out_valid && !out_long) begin
+      if (!out_p[8]) begin
+        l_enable = 1'b1;
+        l_write = 1'b1;
+        l_address = out_p[7:0];
+        l_source = SOURCE_P;
+      end else begin
+        c_enable = 1'b1;
+        c_write = 1'b1;
+        c_address = out_p[7:0];
+        c_source = out_above ? SOURCE_ABOVE : SOURCE_P;
+      end
+      if (!out_qcar && !out_second) begin
+        if (!out_q[8]) begin
+          l_enable = 1'b1;
+          l_write = 1'b1;
+          l_address = out_q[7:0];
+          l_source = SOURCE_Q;
+        end else begin
+          c_enable = 1'b1;
+          c_write = 1'b1;
+          c_address = out_q[7:0];
+          c_source = SOURCE_Q;
+        end
+      end
+    end
+    if (second_valid) begin
+      if (!second_key[8]) begin
+        l_enable = 1'b1;
+        l_write = 1'b1;
+        l_address = second_key[7:0];
+        l_source = SOURCE_HOLD;
+      end else begin
+        c_enable = 1'b1;
+        c_write = 1'b1;
+        c_address = second_key[7:0];
+        c_source = SOURCE_HOLD;
+      end
+    end
+
+    // carry operation in a free cycle
+    if (carry_pop && carry_needs_port) begin
+      if (!carry_target[8]) begin
+        l_enable = 1'b1;
+        l_write = !carry_head.preload;
+        l_address = carry_target[7:0];
+        l_source = SOURCE_CARRY;
+      end else begin
+        c_enable = 1'b1;
+        c_write = !carry_head.preload;
+        c_address = carry_target[7:0];
+        c_source = SOURCE_CARRY;
+      end
+    end
+  end
+
+  assign pass_write = (l_enable && l_write) || (c_enable && c_write);
+
+  // where read data goes, one cycle after the read
+  logic       read_l;
+  logic [1:0] read_l_slot;
+  logic       read_l_carry;
+  logic       read_l_early;
+  logic       read_c;
+  logic [1:0] read_c_slot;
+  logic       read_c_carry;
+  logic       read_c_early;
+  logic       read_c_above;
+  logic       read_c_cr;
+  logic       read_c_luma;
+  logic [2:0] read_lane;
+  logic       take_carry;
+  logic [2:0] take_carry_lane;
+  logic       early_luma_kept;
+  logic       early_chroma_kept;
+
+  // an early read counts only if its segment issues in the next cycle
+  assign early_luma_kept = issue_luma;
+  assign early_chroma_kept = issue_chroma;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_l <= 1'b0;
+      read_c <= 1'b0;
+      take_carry <= 1'b0;
+      spec_luma_done <= 1'b0;
+      spec_chroma_done <= 1'b0;
+    end else begin
+      read_l <= l_enable && !l_write;
+      read_c <= c_enable && !c_write;
+      take_carry <= issue_luma && lh_pcar;
+      spec_luma_done <= spec_luma;
+      spec_chroma_done <= spec_chroma;
+    end
+    read_l_early <= spec_luma && !lh_p[8];
+    read_c_early <= spec_chroma || (spec_luma && lh_p[8]);
+    read_c_luma <= spec_luma && lh_p[8];
+    read_l_carry <= carry_pop && carry_needs_port && carry_head.preload && !carry_target[8];
+    read_c_carry <= carry_pop && carry_needs_port && carry_head.preload && carry_target[8];
+    read_lane <= carry_head.lane;
+    take_carry_lane <= lh_lane;
+    read_c_above <= spec_chroma && ch_horizontal && ch_boundary;
+    read_c_cr <= ch_cr;
+    if (long_state == X_READ) begin
+      read_l_slot <= long_slot_l;
+      read_c_slot <= long_slot_c;
+    end else if (issue_luma) begin
+      read_l_slot <= lh_q[8] ? SLOT_PN : SLOT_QN;
+      read_c_slot <= lh_q[8] ? SLOT_QN : SLOT_PN;
+    end else begin
+      read_l_slot <= SLOT_PN;
+      read_c_slot <= issue_chroma ? SLOT_QN : SLOT_PN;
+    end
+  end
+
+  always_comb begin
+    capture_l = read_l && (!read_l_early || early_luma_kept);
+    capture_l_slot = read_l_slot;
+    capture_l_carry = read_l_carry;
+    capture_c = read_c && (!read_c_early || (read_c_luma ? early_luma_kept : early_chroma_kept));
+    capture_c_slot = read_c_slot;
+    capture_c_carry = read_c_carry;
+    capture_c_above = read_c_early && read_c_above && !read_c_luma;
+    capture_cr = read_c_cr;
+    capture_lane = read_lane;
+    capture_from_carry = take_carry;
+    capture_carry_lane = take_carry_lane;
+    capture_out = out_valid && out_long;
+  end
+
+  // state updates at an issue
+  always_comb begin
+    new_reserve_l = '0;
+    new_reserve_c = '0;
+    if (issue_luma) begin
+      if (lh_p[8]) begin
+        new_reserve_c[WRITE_AT] = 1'b1;
+      end else begin
+        new_reserve_l[WRITE_AT] = 1'b1;
+      end
+      if (lh_writes_q) begin
+        if (lh_q[8]) begin
+          new_reserve_c[lh_second ? WRITE_AT + 1 : WRITE_AT] = 1'b1;
+        end else begin
+          new_reserve_l[lh_second ? WRITE_AT + 1 : WRITE_AT] = 1'b1;
+        end
+      end
+    end
+    if (issue_chroma) begin
+      new_reserve_c[WRITE_AT] = 1'b1;
+      new_reserve_c[WRITE_AT+1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_l <= '0;
+      reserve_c <= '0;
+      flight_next <= '0;
+      since_chroma <= '0;
+      tag_valid <= '0;
+      tag_dirty <= '0;
+      for (int n = 0; n < 8; n++) begin
+        flight_count[n] <= '0;
+      end
+    end else begin
+      reserve_l <= (reserve_l | new_reserve_l) >> 1;
+      reserve_c <= (reserve_c | new_reserve_c) >> 1;
+      for (int n = 0; n < 8; n++) begin
+        if (flight_count[n] != 4'd0) begin
+          flight_count[n] <= flight_count[n] - 4'd1;
+        end
+      end
+      if (issue_luma || issue_chroma) begin
+        flight_next <= flight_next + 3'd1;
+        flight_count[flight_next] <= (issue_chroma || lh_second) ? 4'(WRITE_AT + 1) : 4'(WRITE_AT);
+        flight_p[flight_next] <= issue_chroma ? ch_p : lh_p;
+        flight_q[flight_next] <= issue_chroma ? ch_q : lh_q;
+      end
+      if (issue_chroma) begin
+        since_chroma <= '0;
+      end else if (issue_luma && !chroma_due) begin
+        since_chroma <= since_chroma + 4'd1;
+      end
+
+      if (issue_luma) begin
+        if (lh_qcar) begin
+          tag_valid[lh_lane] <= 1'b1;
+          tag_dirty[lh_lane] <= 1'b1;
+          tag_key[lh_lane] <= lh_q;
+        end else if (lh_pcar) begin
+          tag_valid[lh_lane] <= 1'b0;
+        end
+      end
+      if (carry_pop) begin
+        if (carry_head.preload) begin
+          tag_valid[carry_head.lane] <= 1'b1;
+          tag_dirty[carry_head.lane] <= 1'b0;
+          tag_key[carry_head.lane] <= carry_head.key;
+        end else begin
+          tag_valid[carry_head.lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // the long sequence waits for an empty pipeline and free carries
+  assign long_ready = long_head && long_state == X_IDLE && flight_busy == '0
+                      && reserve_l == '0 && reserve_c == '0 && wb_count == '0 && !second_valid && filter_pipe == '0
+                      && !in_carry(lh_pf, tag_valid, tag_key) && !in_carry(lh_p, tag_valid, tag_key)
+                      && !in_carry(lh_q, tag_valid, tag_key) && !in_carry(lh_qf, tag_valid, tag_key);
+
+  // long sequence
+  always_ff @(posedge clk) begin
+    if (long_ready) begin
+      long_key[0] <= lh_pf;
+      long_key[1] <= lh_p;
+      long_key[2] <= lh_q;
+      long_key[3] <= lh_qf;
+    end
+  end
+
+  assign long_filter_go = long_state == X_FILTER;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      long_state <= X_IDLE;
+      long_read_l <= '0;
+      long_read_c <= '0;
+      long_write_l <= '0;
+      long_write_c <= '0;
+    end else begin
+      case (long_state)
+        X_IDLE: begin
+          if (long_ready) begin
+            long_read_l <= ~long_on_c;
+            long_read_c <= long_on_c;
+            long_write_l <= ~long_on_c;
+            long_write_c <= long_on_c;
+            long_state <= X_READ;
+          end
+        end
+        X_READ: begin
+          long_read_l <= long_read_l & ~(4'd1 << long_slot_l);
+          long_read_c <= long_read_c & ~(4'd1 << long_slot_c);
+          if ((long_read_l & ~(4'd1 << long_slot_l)) == 4'd0 && (long_read_c & ~(4'd1 << long_slot_c)) == 4'd0) begin
+            long_state <= X_GAP;
+          end
+        end
+        X_GAP: begin
+          long_state <= X_FILTER;
+        end
+        X_FILTER: begin
+          long_state <= X_WAIT;
+        end
+        X_WAIT: begin
+          if (out_valid && out_long) begin
+            long_state <= X_WRITE;
+          end
+        end
+        X_WRITE: begin
+          long_write_l <= long_write_l & ~(4'd1 << long_wslot_l);
+          long_write_c <= long_write_c & ~(4'd1 << long_wslot_c);
+          if ((long_write_l & ~(4'd1 << long_wslot_l)) == 4'd0 && (long_write_c & ~(4'd1 << long_wslot_c)) == 4'd0) begin
+            long_state <= X_IDLE;
+          end
+        end
+        default: begin
+          long_state <= X_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign pass_idle = scan_done && !luma_valid && !lh_valid && !chroma_valid && !ch_valid && !carry_valid
+                     && flight_busy == '0 && reserve_l == '0 && reserve_c == '0 && tag_valid == '0
+                     && long_state == X_IDLE && wb_count == '0 && !second_valid && filter_pipe == '0;
+
+endmodule

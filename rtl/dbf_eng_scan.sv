@@ -1,0 +1,697 @@
+module dbf_eng_scan (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     pass_parity,
+  output logic                     scan_done,
+  output logic                     records_read,
+
+  // window
+  input  logic                     first_column,
+  input  logic                     last_column,
+  input  logic                     first_row,
+  input  logic [2:0]               cfg_disable,
+  input  logic                     left_done,
+  input  logic                     above_done,
+
+  // record words
+  output logic                     c_request,
+  output logic [7:0]               c_address,
+  input  logic                     c_grant,
+  input  logic [159:0]             c_rdata,
+
+  // queues
+  output logic                     luma_push,
+  output dbf_eng_pkg::luma_op_t    luma_op,
+  input  logic                     luma_full,
+  output logic                     chroma_push,
+  output dbf_eng_pkg::chroma_op_t  chroma_op,
+  input  logic                     chroma_full,
+  output logic                     carry_push,
+  output dbf_eng_pkg::carry_op_t   carry_op,
+  input  logic                     carry_full
+);
+
+  import dbf_eng_pkg::*;
+
+  typedef enum logic [3:0] {
+    S_IDLE,
+    S_PROLOGUE,
+    S_BAND,
+    S_MARK,
+    S_VTAIL_FETCH,
+    S_VTAIL_WAIT,
+    S_VTAIL,
+    S_HTAIL_WAIT,
+    S_HTAIL,
+    S_DONE
+  } state_t;
+
+  state_t     state;
+  logic       done_parity;
+  logic       horizontal;
+  logic [1:0] band;
+  logic [1:0] bands;
+  logic [4:0] band_start;
+  logic [3:0] band_width;
+  logic [3:0] step;
+  logic [3:0] first_step;
+  logic [2:0] lane;
+  logic [1:0] phase;
+  logic       tail_pending;
+  logic       row0_in_band;
+  logic [4:0] tail_column;
+  logic [4:0] tail_end;
+  logic [4:0] column_max;
+  logic       tail_cr;
+  logic [3:0] tail_row;
+  logic       tail_rows_all;
+  logic [13:0] tail_previous;
+  logic       positioned;
+
+  assign scan_done = done_parity == pass_parity;
+  assign positioned = state == S_BAND || state == S_VTAIL || state == S_HTAIL;
+  assign column_max = last_column ? 5'd17 : 5'd15;
+
+  // horizontal bands, highest columns first; the last band holds the left
+  // context columns and starts at the top edge when the above context is in
+  function automatic logic [8:0] band_geometry(input logic [1:0] n, input logic first, input logic last);
+    logic [4:0] start;
+    logic [3:0] width;
+    if (last && !first) begin
+      width = 4'd6;
+      start = (n == 2'd0) ? 5'd12 : (n == 2'd1) ? 5'd6 : 5'd0;
+    end else if (last) begin
+      width = 4'd8;
+      start = (n == 2'd0) ? 5'd10 : 5'd2;
+    end else if (first) begin
+      width = (n == 2'd0) ? 4'd8 : 4'd6;
+      start = (n == 2'd0) ? 5'd8 : 5'd2;
+    end else begin
+      width = 4'd8;
+      start = (n == 2'd0) ? 5'd8 : 5'd0;
+    end
+    band_geometry = {start, width};
+  endfunction
+
+  logic [8:0] next_geometry;
+  logic [7:0] next_lanes;
+
+  assign bands = (last_column && !first_column) ? 2'd3 : 2'd2;
+  assign next_geometry = band_geometry(band + 2'd1, first_column, last_column);
+  assign next_lanes = (next_geometry[3:0] == 4'd8) ? 8'hFF : 8'h3F;
+
+  always_comb begin
+    {band_start, band_width} = band_geometry(band, first_column, last_column);
+    if (!horizontal) begin
+      band_width = 4'd8;
+      band_start = {1'b0, band[0], 3'd0};
+    end
+  end
+
+  // record buffers: a word of eight records each
+  logic [111:0] record_word [8];
+  logic [7:0]   word_address [8];
+  logic [7:0]   word_valid;
+  logic         fetch_busy;
+  logic [2:0]   fetch_buffer;
+  logic [7:0]   fetch_address;
+  logic [7:0]   refill;
+  logic [7:0]   refill_half;
+
+  // the record the current position needs
+  logic [2:0]  need_buffer;
+  logic [7:0]  need_address;
+  logic [2:0]  need_slot;
+  logic        need_word;
+  logic        have_word;
+  logic [13:0] record;
+  logic [13:0] record_previous;
+  logic [4:0]  column;
+  logic [3:0]  row;
+  logic [2:0]  previous_buffer;
+  logic [2:0]  previous_slot;
+
+  always_comb begin
+    need_word = 1'b0;
+    need_buffer = '0;
+    need_address = '0;
+    need_slot = '0;
+    previous_buffer = '0;
+    previous_slot = '0;
+    column = '0;
+    row = '0;
+    case (state)
+      S_BAND: begin
+        need_word = 1'b1;
+        if (horizontal) begin
+          column = band_start + {2'd0, lane};
+          row = step;
+          need_buffer = lane;
+          need_address = TOP_RECORD_BASE + {2'd0, column, 1'b0} + {7'd0, step[3]};
+          need_slot = step[2:0];
+          previous_buffer = lane - 3'd1;
+          previous_slot = need_slot;
+        end else begin
+          column = {1'b0, step} + 5'd2;
+          row = {band[0], lane};
+          need_buffer = {2'd0, step[0]};
+          need_address = LEFT_RECORD_BASE + {3'd0, step, 1'b0} + {7'd0, band[0]};
+          need_slot = lane;
+          previous_buffer = need_buffer;
+          previous_slot = lane - 3'd1;
+        end
+      end
+      S_VTAIL: begin
+        need_word = 1'b1;
+        column = 5'd2;
+        row = tail_row;
+        need_buffer = {2'd1, tail_row[3]};
+        need_address = LEFT_RECORD_BASE + {7'd0, tail_row[3]};
+        need_slot = tail_row[2:0];
+        previous_buffer = need_buffer;
+        previous_slot = tail_row[2:0] - 3'd1;
+      end
+      S_HTAIL: begin
+        need_word = 1'b1;
+        column = tail_column;
+        need_buffer = {2'd0, tail_column[0]};
+        need_address = TOP_RECORD_BASE + {2'd0, tail_column, 1'b0};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign have_word = word_valid[need_buffer] && word_address[need_buffer] == need_address
+                     && !(fetch_busy && fetch_buffer == need_buffer);
+  assign record = record_word[need_buffer][14*need_slot +: 14];
+  assign record_previous = (state == S_HTAIL) ? tail_previous : record_word[previous_buffer][14*previous_slot +: 14];
+
+  // the top edge's Cr segments wait a row behind their Cb segments, which
+  // write the same above-context words
+  logic [13:0] cr_record;
+  logic [13:0] cr_record_previous;
+
+  assign cr_record = cr_deferred ? record_word[need_buffer][13:0] : record;
+  assign cr_record_previous = cr_deferred ? record_word[previous_buffer][13:0] : record_previous;
+
+  // fetch: the current need first, then the next word of a buffer
+  logic       fetch_want;
+  logic [2:0] fetch_want_buffer;
+  logic [7:0] fetch_want_address;
+  logic [2:0] refill_lane;
+  logic       refill_any;
+  logic [4:0] refill_column;
+  logic [3:0] next_step;
+  logic [7:0] next_address;
+
+  assign next_step = step + 4'd1;
+  assign next_address = LEFT_RECORD_BASE + {3'd0, next_step, 1'b0} + {7'd0, band[0]};
+
+  always_comb begin
+    refill_any = 1'b0;
+    refill_lane = '0;
+    for (int n = 7; n >= 0; n--) begin
+      if (refill[n]) begin
+        refill_any = 1'b1;
+        refill_lane = 3'(n);
+      end
+    end
+  end
+
+  assign refill_column = band_start + {2'd0, refill_lane};
+
+  always_comb begin
+    fetch_want = 1'b0;
+    fetch_want_buffer = need_buffer;
+    fetch_want_address = need_address;
+    if (need_word && !have_word && !(fetch_busy && fetch_buffer == need_buffer)) begin
+      fetch_want = 1'b1;
+    end else if (state == S_VTAIL_FETCH) begin
+      fetch_want = 1'b1;
+      fetch_want_buffer = word_valid[2] && word_address[2] == LEFT_RECORD_BASE ? 3'd3 : 3'd2;
+      fetch_want_address = LEFT_RECORD_BASE + {7'd0, fetch_want_buffer[0]};
+    end else if (state == S_BAND && horizontal && refill_any) begin
+      fetch_want = 1'b1;
+      fetch_want_buffer = refill_lane;
+      fetch_want_address = TOP_RECORD_BASE + {2'd0, refill_column, 1'b0} + {7'd0, refill_half[refill_lane]};
+    end else if (state == S_BAND && !horizontal && step != 4'd15
+                 && !(word_valid[{2'd0, next_step[0]}] && word_address[{2'd0, next_step[0]}] == next_address)
+                 && !(fetch_busy && fetch_buffer == {2'd0, next_step[0]})) begin
+      fetch_want = 1'b1;
+      fetch_want_buffer = {2'd0, next_step[0]};
+      fetch_want_address = next_address;
+    end else if (state == S_HTAIL && tail_column != tail_end) begin
+      fetch_want = !(word_valid[{2'd0, !tail_column[0]}] && word_address[{2'd0, !tail_column[0]}]
+                     == TOP_RECORD_BASE + {2'd0, tail_column + 5'd1, 1'b0})
+                   && !(fetch_busy && fetch_buffer == {2'd0, !tail_column[0]});
+      fetch_want_buffer = {2'd0, !tail_column[0]};
+      fetch_want_address = TOP_RECORD_BASE + {2'd0, tail_column + 5'd1, 1'b0};
+    end
+  end
+
+  assign c_request = fetch_want && !fetch_busy;
+  assign c_address = fetch_want_address;
+
+  always_ff @(posedge clk) begin
+    if (fetch_busy) begin
+      record_word[fetch_buffer] <= c_rdata[111:0];
+      word_address[fetch_buffer] <= fetch_address;
+    end
+    if (c_request && c_grant) begin
+      fetch_buffer <= fetch_want_buffer;
+      fetch_address <= fetch_want_address;
+    end
+  end
+
+  // what the current position pushes, in four phases: a flush before, a
+  // preload, the luma segment with its Cb segment, and the Cr segment with a
+  // flush after
+  logic [7:0]  held_valid;
+  logic [3:0]  held_step [8];
+  logic        luma_here;
+  logic        long_here;
+  logic        long_allowed;
+  logic        context_start;
+  logic        chained;
+  logic        last_step;
+  logic        chroma_place;
+  logic        cb_here;
+  logic        cr_here;
+  logic        cr_deferred;
+  logic [3:0]  work;
+  logic        flush_before;
+  logic        preload;
+  logic        flush_after;
+  logic        keep_after;
+  logic [1:0]  do_phase;
+  logic        any_work;
+  logic        more_work;
+  logic        room;
+  logic        position_done;
+  logic [3:0]  chroma_row;
+  logic [3:0]  chroma_column;
+  logic        pcar;
+  logic        qcar;
+
+  assign luma_here = record[1:0] != 2'd0 && !cfg_disable[0] && !(state == S_HTAIL && tail_cr);
+  assign chained = held_valid[lane] && held_step[lane] == step - 4'd1 && step != 4'd0;
+  assign context_start = step == 4'd0;
+  assign last_step = step == 4'd15;
+
+  always_comb begin
+    if (state == S_VTAIL) begin
+      long_allowed = 1'b1;
+    end else if (horizontal) begin
+      long_allowed = step != 4'd0 && step != 4'd15 && (step != 4'd1 || !first_row);
+    end else begin
+      long_allowed = step != 4'd15 && (step > 4'd1 || !first_column);
+    end
+  end
+
+  assign long_here = long_allowed && record_long(record);
+
+  // chroma segments sit on every fourth unit row or column, at odd lanes
+  always_comb begin
+    chroma_place = 1'b0;
+    cr_deferred = 1'b0;
+    chroma_row = '0;
+    chroma_column = '0;
+    if (state == S_BAND && lane[0]) begin
+      if (horizontal) begin
+        chroma_place = step[1:0] == 2'd0;
+        cr_deferred = step == 4'd1 && first_step == 4'd0;
+        chroma_row = {1'b0, step[3:1]};
+        chroma_column = column[4:1];
+      end else begin
+        chroma_place = step[1:0] == 2'd0;
+        chroma_row = {1'b0, band[0], lane[2:1]};
+        chroma_column = step[3:1] + 4'd1;
+      end
+      if (cr_deferred) begin
+        chroma_row = 4'd0;
+      end
+    end else if (state == S_VTAIL && tail_row[0]) begin
+      chroma_place = 1'b1;
+      chroma_row = {1'b0, tail_row[3:1]};
+      chroma_column = 4'd1;
+    end else if (state == S_HTAIL && tail_column[0]) begin
+      chroma_place = 1'b1;
+      chroma_column = tail_column[4:1];
+    end
+  end
+
+  assign cb_here = chroma_place && (record[12] || record_previous[12]) && !cfg_disable[1]
+                   && !(state == S_HTAIL && tail_cr);
+  assign cr_here = (chroma_place && !(horizontal && state == S_BAND && step == 4'd0) || cr_deferred)
+                   && (cr_record[13] || cr_record_previous[13]) && !cfg_disable[2]
+                   && !(state == S_HTAIL && !tail_cr);
+
+  always_comb begin
+    flush_before = 1'b0;
+    preload = 1'b0;
+    flush_after = 1'b0;
+    pcar = 1'b0;
+    qcar = 1'b0;
+    keep_after = held_valid[lane];
+    if (state == S_BAND) begin
+      if (luma_here && long_here) begin
+        flush_before = held_valid[lane];
+        keep_after = 1'b0;
+      end else if (luma_here) begin
+        pcar = chained || !context_start;
+        qcar = 1'b1;
+        flush_before = held_valid[lane] && !chained;
+        preload = !chained && !context_start;
+        keep_after = 1'b1;
+      end else if (chained) begin
+        flush_after = 1'b1;
+        keep_after = 1'b0;
+      end
+      if (last_step && keep_after) begin
+        flush_after = 1'b1;
+      end
+    end
+  end
+
+  assign work[0] = flush_before;
+  assign work[1] = preload;
+  assign work[2] = luma_here || cb_here;
+  assign work[3] = cr_here || flush_after;
+
+  always_comb begin
+    do_phase = 2'd3;
+    any_work = 1'b0;
+    for (int p = 3; p >= 0; p--) begin
+      if (work[p] && 2'(p) >= phase) begin
+        do_phase = 2'(p);
+        any_work = 1'b1;
+      end
+    end
+    more_work = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (work[p] && 2'(p) > do_phase) begin
+        more_work = 1'b1;
+      end
+    end
+  end
+
+  // the phase's pushes
+  always_comb begin
+    luma_op = '0;
+    luma_op.horizontal = horizontal && state != S_VTAIL;
+    luma_op.row = row;
+    luma_op.column = column;
+    luma_op.boundary = (state == S_HTAIL) || (horizontal && state == S_BAND && step == 4'd0);
+    luma_op.long_filter = long_here;
+    luma_op.p_carry = pcar;
+    luma_op.q_carry = qcar;
+    luma_op.lane = lane;
+    luma_op.record = record;
+    if (state == S_MARK) begin
+      luma_op.mark = 1'b1;
+    end
+    chroma_op.horizontal = horizontal && state != S_VTAIL;
+    chroma_op.cr = do_phase == 2'd3;
+    chroma_op.row = chroma_row[2:0];
+    chroma_op.column = chroma_column;
+    chroma_op.boundary = chroma_op.horizontal && chroma_row == 4'd0;
+    chroma_op.record0 = (do_phase == 2'd3) ? cr_record_previous : record_previous;
+    chroma_op.record1 = (do_phase == 2'd3) ? cr_record : record;
+    carry_op.preload = state == S_PROLOGUE || do_phase == 2'd1;
+    carry_op.lane = lane;
+    if (state == S_PROLOGUE) begin
+      carry_op.key = horizontal ? luma_key(6'sd0, band_start + {2'd0, lane}) : luma_key({2'b00, band[0], lane}, 5'd2);
+    end else if (horizontal) begin
+      carry_op.key = luma_key({2'b00, step} - 6'sd1, column);
+    end else begin
+      carry_op.key = luma_key({2'b00, row}, column - 5'd1);
+    end
+  end
+
+  always_comb begin
+    luma_push = 1'b0;
+    chroma_push = 1'b0;
+    carry_push = 1'b0;
+    room = 1'b1;
+    position_done = 1'b0;
+    case (state)
+      S_PROLOGUE: begin
+        carry_push = !carry_full;
+      end
+      S_MARK: begin
+        luma_push = !luma_full;
+      end
+      S_BAND, S_VTAIL, S_HTAIL: begin
+        if (have_word) begin
+          if (!any_work) begin
+            position_done = 1'b1;
+          end else begin
+            case (do_phase)
+              2'd0, 2'd1: begin
+                room = !carry_full;
+                carry_push = room;
+              end
+              2'd2: begin
+                room = !(luma_here && luma_full) && !(cb_here && chroma_full);
+                luma_push = room && luma_here;
+                chroma_push = room && cb_here;
+              end
+              default: begin
+                room = !(cr_here && chroma_full) && !(flush_after && carry_full);
+                chroma_push = room && cr_here;
+                carry_push = room && flush_after;
+              end
+            endcase
+            position_done = room && !more_work;
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // sequencing
+  logic       band_last;
+  logic       position_last;
+  logic       last_band_row0;
+  logic [4:0] tail_first;
+  logic [7:0] band_lanes;
+
+  assign band_last = band == bands - 2'd1;
+  assign position_last = last_step && lane == band_width[2:0] - 3'd1;
+  assign last_band_row0 = !first_row && above_done;
+  assign tail_first = row0_in_band ? band_start + {1'b0, band_width} : (first_column ? 5'd2 : 5'd0);
+  assign band_lanes = (band_width == 4'd8) ? 8'hFF : 8'h3F;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      done_parity <= 1'b0;
+      horizontal <= 1'b0;
+      band <= '0;
+      step <= '0;
+      first_step <= '0;
+      lane <= '0;
+      phase <= '0;
+      tail_pending <= 1'b0;
+      row0_in_band <= 1'b0;
+      tail_column <= '0;
+      tail_end <= '0;
+      tail_cr <= 1'b0;
+      tail_row <= '0;
+      tail_rows_all <= 1'b1;
+      held_valid <= '0;
+      word_valid <= '0;
+      fetch_busy <= 1'b0;
+      refill <= '0;
+      refill_half <= '0;
+      records_read <= 1'b0;
+    end else begin
+      records_read <= 1'b0;
+      fetch_busy <= c_request && c_grant;
+      if (fetch_busy) begin
+        word_valid[fetch_buffer] <= 1'b1;
+      end
+
+      if (luma_push && state == S_BAND) begin
+        held_valid[lane] <= qcar;
+        held_step[lane] <= step;
+      end
+      if (carry_push && state == S_BAND && do_phase == 2'd3) begin
+        held_valid[lane] <= 1'b0;
+      end
+      if (carry_push && state == S_PROLOGUE) begin
+        held_valid[lane] <= 1'b1;
+        held_step[lane] <= 4'd0;
+      end
+
+      if (state == S_BAND && horizontal && position_done && step == 4'd7) begin
+        refill[lane] <= 1'b1;
+        refill_half[lane] <= 1'b1;
+      end
+      if (c_request && c_grant && state == S_BAND && horizontal && refill_any
+          && fetch_want_buffer == refill_lane && !(need_word && !have_word)) begin
+        refill[refill_lane] <= 1'b0;
+      end
+
+      if (positioned && have_word) begin
+        if (position_done) begin
+          phase <= 2'd0;
+        end else if (room) begin
+          phase <= do_phase + 2'd1;
+        end
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (!scan_done) begin
+            state <= S_PROLOGUE;
+            horizontal <= 1'b0;
+            band <= 2'd0;
+            lane <= '0;
+            first_step <= 4'd1;
+            step <= 4'd1;
+            held_valid <= '0;
+            word_valid <= '0;
+            refill <= '0;
+            tail_pending <= 1'b0;
+          end
+        end
+        S_PROLOGUE: begin
+          if (carry_push) begin
+            lane <= lane + 3'd1;
+            if (lane == band_width[2:0] - 3'd1) begin
+              lane <= '0;
+              phase <= 2'd0;
+              if (horizontal) begin
+                refill <= band_lanes;
+                refill_half <= '0;
+              end
+              if (tail_pending && !first_column) begin
+                state <= S_VTAIL_FETCH;
+              end else begin
+                records_read <= tail_pending;
+                tail_pending <= 1'b0;
+                state <= S_BAND;
+              end
+            end
+          end
+        end
+        S_BAND: begin
+          if (position_done) begin
+            lane <= lane + 3'd1;
+            if (lane == band_width[2:0] - 3'd1) begin
+              lane <= '0;
+              step <= step + 4'd1;
+            end
+            if (position_last) begin
+              if (!horizontal) begin
+                if (band == 2'd0) begin
+                  band <= 2'd1;
+                  tail_rows_all <= !(!first_column && left_done);
+                  if (!first_column && left_done) begin
+                    first_step <= 4'd0;
+                    step <= 4'd0;
+                    state <= S_BAND;
+                  end else begin
+                    first_step <= 4'd1;
+                    step <= 4'd1;
+                    state <= S_PROLOGUE;
+                  end
+                end else begin
+                  state <= S_MARK;
+                end
+              end else if (!band_last) begin
+                band <= band + 2'd1;
+                if (band + 2'd1 == bands - 2'd1 && last_band_row0) begin
+                  first_step <= 4'd0;
+                  step <= 4'd0;
+                  row0_in_band <= 1'b1;
+                  state <= S_BAND;
+                end else begin
+                  first_step <= 4'd1;
+                  step <= 4'd1;
+                  state <= S_PROLOGUE;
+                end
+                refill <= next_lanes;
+                refill_half <= '0;
+              end else begin
+                tail_end <= column_max;
+                tail_column <= tail_first;
+                tail_cr <= 1'b0;
+                state <= first_row ? S_DONE : S_HTAIL_WAIT;
+              end
+            end
+          end
+        end
+        S_MARK: begin
+          if (luma_push) begin
+            horizontal <= 1'b1;
+            band <= 2'd0;
+            lane <= '0;
+            first_step <= 4'd1;
+            step <= 4'd1;
+            row0_in_band <= 1'b0;
+            tail_pending <= 1'b1;
+            state <= S_PROLOGUE;
+          end
+        end
+        S_VTAIL_FETCH: begin
+          if (word_valid[2] && word_address[2] == LEFT_RECORD_BASE
+              && word_valid[3] && word_address[3] == LEFT_RECORD_BASE + 8'd1 && !fetch_busy) begin
+            records_read <= 1'b1;
+            state <= S_VTAIL_WAIT;
+          end
+        end
+        S_VTAIL_WAIT: begin
+          if (left_done) begin
+            tail_row <= 4'd0;
+            phase <= 2'd0;
+            state <= S_VTAIL;
+          end
+        end
+        S_VTAIL: begin
+          if (position_done) begin
+            tail_row <= tail_row + 4'd1;
+            if (tail_row == (tail_rows_all ? 4'd15 : 4'd7)) begin
+              tail_pending <= 1'b0;
+              refill <= band_lanes;
+              refill_half <= '0;
+              state <= S_BAND;
+            end
+          end
+        end
+        S_HTAIL_WAIT: begin
+          if (above_done) begin
+            phase <= 2'd0;
+            state <= S_HTAIL;
+          end
+        end
+        S_HTAIL: begin
+          if (position_done) begin
+            tail_previous <= record;
+            tail_column <= tail_column + 5'd1;
+            if (tail_column == tail_end) begin
+              if (tail_cr) begin
+                state <= S_DONE;
+              end else begin
+                tail_cr <= 1'b1;
+                tail_column <= tail_first;
+              end
+            end
+          end
+        end
+        S_DONE: begin
+          done_parity <= pass_parity;
+          state <= S_IDLE;
+        end
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
