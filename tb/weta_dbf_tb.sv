@@ -1,9 +1,9 @@
 module weta_dbf_tb;
 
-  localparam int PIX_DEPTH = 1 << 18;
-  localparam int META_DEPTH = 1 << 19;
-  localparam int OUT_DEPTH = 1 << 18;
-  localparam int WINDOW_DEPTH = 1 << 13;
+  localparam int PIX_DEPTH = 1 << 16;
+  localparam int META_DEPTH = 1 << 17;
+  localparam int OUT_DEPTH = 1 << 16;
+  localparam int WINDOW_DEPTH = 1 << 12;
   localparam int PICTURE_DEPTH = 1 << 8;
   localparam int WRITE_DEPTH = 1 << 12;
   localparam int CASE_DEPTH = 16;
@@ -730,9 +730,9 @@ module weta_dbf_tb;
   // edge, because Verilator lets a task's nonblocking assignment at an edge reach the logic clocked by that edge.
   localparam real DRIVE_NS = 0.25;
 
-  function automatic bit at_drive_point();
+  function automatic bit at_reg_phase(input real offset);
     real phase;
-    phase = $realtime - 3.37 - DRIVE_NS;
+    phase = $realtime - 3.37 - offset;
     phase = phase - 4.0 * $floor(phase / 4.0 + 0.5);
     return phase < 0.0005 && phase > -0.0005;
   endfunction
@@ -742,7 +742,9 @@ module weta_dbf_tb;
                             output logic [31:0] read_data, output logic acked);
     int waited;
     logic clean;
-    if (!at_drive_point()) begin
+    if (at_reg_phase(0.0) && reg_clk) begin
+      #(DRIVE_NS);
+    end else if (!at_reg_phase(DRIVE_NS)) begin
       @(posedge reg_clk);
       #(DRIVE_NS);
     end
