@@ -2,10 +2,20 @@
   "top": "weta_dbf",
   "files": [
     "rtl/dbf_pkg.sv",
+    "rtl/dbf_eng_pkg.sv",
     "rtl/dbf_bs.sv",
     "rtl/dbf_clock_gate.sv",
     "rtl/dbf_dispatch.sv",
     "rtl/dbf_edge.sv",
+    "rtl/dbf_eng_ctl.sv",
+    "rtl/dbf_eng_fifo.sv",
+    "rtl/dbf_eng_issue.sv",
+    "rtl/dbf_eng_load.sv",
+    "rtl/dbf_eng_path.sv",
+    "rtl/dbf_eng_scan.sv",
+    "rtl/dbf_eng_skid.sv",
+    "rtl/dbf_eng_unload.sv",
+    "rtl/dbf_engine.sv",
     "rtl/dbf_filter.sv",
     "rtl/dbf_filter_decide.sv",
     "rtl/dbf_filter_line.sv",
@@ -22,7 +32,6 @@
     "rtl/dbf_sram_256x256.sv",
     "rtl/dbf_sram_256x32.sv",
     "rtl/dbf_sync.sv",
-    "rtl/dbf_engine.sv",
     "rtl/weta_dbf.sv"
   ],
   "inc": [],

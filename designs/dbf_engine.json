@@ -2,9 +2,18 @@
   "top": "dbf_engine",
   "files": [
     "rtl/dbf_pkg.sv",
+    "rtl/dbf_eng_pkg.sv",
     "rtl/dbf_clock_gate.sv",
     "rtl/dbf_sram_256x128.sv",
     "rtl/dbf_sram_256x32.sv",
+    "rtl/dbf_eng_ctl.sv",
+    "rtl/dbf_eng_fifo.sv",
+    "rtl/dbf_eng_issue.sv",
+    "rtl/dbf_eng_load.sv",
+    "rtl/dbf_eng_path.sv",
+    "rtl/dbf_eng_scan.sv",
+    "rtl/dbf_eng_skid.sv",
+    "rtl/dbf_eng_unload.sv",
     "rtl/dbf_filter.sv",
     "rtl/dbf_filter_decide.sv",
     "rtl/dbf_filter_line.sv",
