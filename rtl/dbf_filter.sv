@@ -92,9 +92,38 @@ module dbf_filter #(
   logic         p_wide_1;
   logic         q_wide_1;
 
+  // The group 0 part of the first register feeds the line filters. It takes
+  // group g of a segment g cycles after the segment, so the groups need no
+  // select after the register.
+  logic [GROUP_W-1:0] later_p [GROUPS];
+  logic [GROUP_W-1:0] later_q [GROUPS];
+  logic [GROUP_W-1:0] first_p;
+  logic [GROUP_W-1:0] first_q;
+
+  always_comb begin
+    first_p = in_p[GROUP_W-1:0];
+    first_q = in_q[GROUP_W-1:0];
+    for (int g = 1; g < GROUPS; g++) begin
+      if (valid[g]) begin
+        first_p = later_p[g];
+        first_q = later_q[g];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    p_1 <= in_p;
-    q_1 <= in_q;
+    p_1[GROUP_W-1:0] <= first_p;
+    q_1[GROUP_W-1:0] <= first_q;
+  end
+
+  if (GROUPS > 1) begin : g_rest
+    always_ff @(posedge clk) begin
+      p_1[319:GROUP_W] <= in_p[319:GROUP_W];
+      q_1[319:GROUP_W] <= in_q[319:GROUP_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     chroma_1 <= chroma;
     active_1 <= active;
     strong_allowed_1 <= strong_allowed;
@@ -173,35 +202,32 @@ module dbf_filter #(
     end
   end
 
-  // group g waits g cycles before the line filters
-  logic [GROUP_W-1:0] entry_p [GROUPS];
-  logic [GROUP_W-1:0] entry_q [GROUPS];
-
-  assign entry_p[0] = p_1[GROUP_W-1:0];
-  assign entry_q[0] = q_1[GROUP_W-1:0];
-
+  // group g waits in the first register and g - 2 more
   for (genvar g = 1; g < GROUPS; g++) begin : g_wait
-    logic [GROUP_W-1:0] wait_p [g];
-    logic [GROUP_W-1:0] wait_q [g];
+    if (g == 1) begin : g_first
+      assign later_p[g] = p_1[GROUP_W +: GROUP_W];
+      assign later_q[g] = q_1[GROUP_W +: GROUP_W];
+    end else begin : g_chain
+      logic [GROUP_W-1:0] wait_p [g-1];
+      logic [GROUP_W-1:0] wait_q [g-1];
 
-    always_ff @(posedge clk) begin
-      wait_p[0] <= p_1[GROUP_W*g +: GROUP_W];
-      wait_q[0] <= q_1[GROUP_W*g +: GROUP_W];
-      for (int m = 1; m < g; m++) begin
-        wait_p[m] <= wait_p[m-1];
-        wait_q[m] <= wait_q[m-1];
+      always_ff @(posedge clk) begin
+        wait_p[0] <= p_1[GROUP_W*g +: GROUP_W];
+        wait_q[0] <= q_1[GROUP_W*g +: GROUP_W];
+        for (int m = 1; m < g - 1; m++) begin
+          wait_p[m] <= wait_p[m-1];
+          wait_q[m] <= wait_q[m-1];
+        end
       end
-    end
 
-    assign entry_p[g] = wait_p[g-1];
-    assign entry_q[g] = wait_q[g-1];
+      assign later_p[g] = wait_p[g-2];
+      assign later_q[g] = wait_q[g-2];
+    end
   end
 
-  // Select the group in each line filter stage. Segments are at least GROUPS
-  // cycles apart, so at most one group is in a stage and the last group needs
-  // no valid term.
-  logic [GROUP_W-1:0] issue_p;
-  logic [GROUP_W-1:0] issue_q;
+  // Select the controls of the group in each line filter stage. Segments are
+  // at least GROUPS cycles apart, so at most one group is in a stage and the
+  // last group needs no valid term.
   logic               issue_chroma;
   logic [17:0]        stage2_tc;
   logic [41:0]        stage3_mode;
@@ -209,8 +235,6 @@ module dbf_filter #(
   logic [GROUPS-1:0]  stage3_group;
 
   always_comb begin
-    issue_p = entry_p[GROUPS-1];
-    issue_q = entry_q[GROUPS-1];
     issue_chroma = group_chroma[GROUPS-1];
     stage2_tc = group_tc[GROUPS-1];
     stage3_mode = group_mode[GROUPS-1];
@@ -220,8 +244,6 @@ module dbf_filter #(
     stage3_group[GROUPS-1] = 1'b1;
     for (int g = GROUPS - 2; g >= 0; g--) begin
       if (valid[1+g]) begin
-        issue_p = entry_p[g];
-        issue_q = entry_q[g];
         issue_chroma = group_chroma[g];
       end
       if (valid[2+g]) begin
@@ -272,8 +294,8 @@ module dbf_filter #(
 
     dbf_filter_line u_line (
       .clk       (clk),
-      .p_in      (issue_p[80*j +: 80]),
-      .q_in      (issue_q[80*j +: 80]),
+      .p_in      (p_1[80*j +: 80]),
+      .q_in      (q_1[80*j +: 80]),
       .chroma    (issue_chroma),
       .tc        (tc),
       .long_en   (long_en),
