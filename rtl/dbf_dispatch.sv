@@ -340,16 +340,16 @@ module dbf_dispatch (
   logic [3:0] right_select;
   logic [3:0] right_taken;
   logic [3:0] own_offer;
-  logic [3:0] own_held;
+  logic [3:0] right_held;
 
-  // left context has priority on win_in because it is short and its sender
-  // holds the whole win_out stream of the engine to the left, but a block
+  // own blocks have priority on win_in, because the engine filters the
+  // vertical edge that needs its left context last, but a left context beat
   // already offered stays until taken
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       right_offer[e] = head_valid[(e + 3) % 4] && head_tag[(e + 3) % 4] == WIN_OUT_RIGHT && left_open[e];
       own_offer[e] = own_engine == 2'(e) && own_open[e] && own_block_valid;
-      right_select[e] = right_offer[e] & !own_held[e];
+      right_select[e] = right_offer[e] & (right_held[e] | !own_offer[e]);
       win_in_valid[e] = right_offer[e] | own_offer[e];
       win_in_tag[e] = right_select[e];
       win_in_data[e] = right_select[e] ? head_data[(e + 3) % 4] : own_block;
@@ -362,9 +362,9 @@ module dbf_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      own_held <= 4'b0000;
+      right_held <= 4'b0000;
     end else begin
-      own_held <= own_offer & ~right_select & ~win_in_ready;
+      right_held <= right_select & ~win_in_ready;
     end
   end
 
