@@ -149,7 +149,10 @@ as 19.5 fF and its RC delay as 20 ps.
 The two sides need about 345 ps of the 943 ps period. Shared evenly, the
 remaining time would put the budget outside the engine at about 520 ps for
 inputs and 495 ps for outputs. Both are set to 500 ps, which leaves between
-275 ps and 320 ps of margin on each side of the boundary.
+275 ps and 320 ps of margin on each side of the boundary. Inside the engine
+that margin also covers the few gates between some ports and their
+registers: the load enables of the input skid buffers, which fan out to a
+whole data word, and the select of the output stream.
 
 .. list-table::
    :header-rows: 1
