@@ -152,7 +152,7 @@ inputs and 495 ps for outputs. Both are set to 500 ps, which leaves between
 275 ps and 320 ps of margin on each side of the boundary. Inside the engine
 that margin also covers the few gates between some ports and their
 registers: the load enables of the input skid buffers, which fan out to a
-whole data word, and the select of the output stream.
+whole data word, and the read select of the output queue.
 
 .. list-table::
    :header-rows: 1
