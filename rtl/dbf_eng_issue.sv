@@ -14,6 +14,7 @@ module dbf_eng_issue (
   output logic                     chroma_pop,
   input  logic                     carry_push,
   input  dbf_eng_pkg::carry_op_t   carry_op,
+  input  logic                     luma_push,
   output logic                     carry_full,
 
   // pass accesses of the two pairs
@@ -74,6 +75,8 @@ module dbf_eng_issue (
   localparam int RATIO = 3;
   localparam int RES_W = 12;
   localparam int WRITE_AT = 9;
+  localparam int CARRY_OPS = 8;
+  localparam int CARRY_W = $clog2(CARRY_OPS);
 
   // write-data sources
   localparam logic [2:0] SOURCE_P = 3'd0;
@@ -385,15 +388,19 @@ module dbf_eng_issue (
   logic issue_luma;
   logic issue_chroma;
 
-  assign issue_chroma = ch_ok && (!lh_ok || chroma_due);
+  // a chroma segment in place of a luma one frees pair l for a waiting carry
+  // operation
+  logic carry_waits_l;
+
+  assign issue_chroma = ch_ok && (!lh_ok || chroma_due || carry_waits_l);
   assign issue_luma = lh_ok && !issue_chroma;
 
   // carry operations, each waits for the luma segments queued before it
-  carry_op_t  carry_entry [4];
-  logic [3:0] carry_ahead [4];
-  logic [1:0] carry_read;
-  logic [1:0] carry_write_ptr;
-  logic [2:0] carry_count;
+  carry_op_t          carry_entry [CARRY_OPS];
+  logic [3:0]         carry_ahead [CARRY_OPS];
+  logic [CARRY_W-1:0] carry_read;
+  logic [CARRY_W-1:0] carry_write_ptr;
+  logic [CARRY_W:0]   carry_count;
   logic       carry_valid;
   carry_op_t  carry_head;
   logic       luma_left;
@@ -404,11 +411,12 @@ module dbf_eng_issue (
   logic       carry_needs_port;
   logic       carry_pop;
 
-  assign carry_valid = carry_count != 3'd0;
+  assign carry_valid = carry_count != '0;
   assign carry_head = carry_entry[carry_read];
-  assign carry_full = carry_count == 3'd4;
+  assign carry_full = carry_count == (CARRY_W+1)'(CARRY_OPS);
   assign luma_left = lh_take;
-  assign ahead_now = luma_count + {3'd0, lh_valid} - {3'd0, luma_left};
+  // a carry operation pushed with a luma segment comes after it
+  assign ahead_now = luma_count + {3'd0, lh_valid} + {3'd0, luma_push} - {3'd0, luma_left};
 
   always_comb begin
     carry_go = 1'b0;
@@ -431,6 +439,7 @@ module dbf_eng_issue (
   key_t carry_target;
 
   assign carry_target = carry_head.preload ? carry_head.key : tag_key[carry_head.lane];
+  assign carry_waits_l = carry_go && carry_needs_port && !carry_target[8] && !reserve_l[0];
 
   // port use by segments this cycle
   logic use_l;
@@ -448,8 +457,8 @@ module dbf_eng_issue (
     if (carry_push) begin
       carry_entry[carry_write_ptr] <= carry_op;
     end
-    for (int n = 0; n < 4; n++) begin
-      if (carry_push && 2'(n) == carry_write_ptr) begin
+    for (int n = 0; n < CARRY_OPS; n++) begin
+      if (carry_push && CARRY_W'(n) == carry_write_ptr) begin
         carry_ahead[n] <= ahead_now;
       end else if (luma_left && carry_ahead[n] != 4'd0) begin
         carry_ahead[n] <= carry_ahead[n] - 4'd1;
@@ -464,12 +473,12 @@ module dbf_eng_issue (
       carry_count <= '0;
     end else begin
       if (carry_push) begin
-        carry_write_ptr <= carry_write_ptr + 2'd1;
+        carry_write_ptr <= carry_write_ptr + 1'b1;
       end
       if (carry_pop) begin
-        carry_read <= carry_read + 2'd1;
+        carry_read <= carry_read + 1'b1;
       end
-      carry_count <= carry_count + {2'd0, carry_push} - {2'd0, carry_pop};
+      carry_count <= carry_count + {{CARRY_W{1'b0}}, carry_push} - {{CARRY_W{1'b0}}, carry_pop};
     end
   end
 

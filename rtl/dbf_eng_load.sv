@@ -141,7 +141,7 @@ module dbf_eng_load (
       if (edge_count >= 9'(EDGE_BEAT_OWN)) begin
         left_word[14*own_index[2:0] +: 14] <= edge_data[13:0];
         top_word[14*own_index[2:0] +: 14] <= edge_data[29:16];
-        left_address <= LEFT_RECORD_BASE + {3'd0, own_index[7:3]};
+        left_address <= LEFT_RECORD_BASE + {3'd0, own_index[3], own_index[7:4]};
         top_address <= TOP_RECORD_BASE + 8'd4 + {3'd0, own_index[7:3]};
       end
     end

@@ -8,8 +8,8 @@ package dbf_eng_pkg;
   localparam logic [7:0] LEFT_CHROMA_BASE = 8'd160;
   localparam logic [7:0] LEFT_RECORD_BASE = 8'd176;
   localparam logic [7:0] ABOVE_LUMA_BASE = 8'd176;
-  localparam logic [7:0] ABOVE_CHROMA_BASE = 8'd200;
   localparam logic [7:0] TOP_RECORD_BASE = 8'd209;
+  localparam logic [7:0] ABOVE_CHROMA_BASE = 8'd245;
 
   // a block is named by its pair (1 for pair c) and word address
   typedef logic [8:0] key_t;

@@ -43,6 +43,7 @@ module dbf_eng_scan (
     S_VTAIL,
     S_HTAIL_WAIT,
     S_HTAIL,
+    S_NEXT,
     S_DONE
   } state_t;
 
@@ -57,7 +58,6 @@ module dbf_eng_scan (
   logic [3:0] first_step;
   logic [2:0] lane;
   logic [1:0] phase;
-  logic       tail_pending;
   logic       row0_in_band;
   logic [4:0] tail_column;
   logic [4:0] tail_end;
@@ -65,6 +65,12 @@ module dbf_eng_scan (
   logic       tail_cr;
   logic [3:0] tail_row;
   logic       tail_rows_all;
+  logic       tail_upper_fetched;
+  logic       records_pending;
+  logic [4:0] tail_start;
+  logic       tail_between;
+  logic       tail_return;
+  logic [4:0] row0_from;
   logic [13:0] tail_previous;
   logic       positioned;
 
@@ -155,7 +161,7 @@ module dbf_eng_scan (
           column = {1'b0, step} + 5'd2;
           row = {band[0], lane};
           need_buffer = {2'd0, step[0]};
-          need_address = LEFT_RECORD_BASE + {3'd0, step, 1'b0} + {7'd0, band[0]};
+          need_address = LEFT_RECORD_BASE + {3'd0, band[0], step};
           need_slot = lane;
           previous_buffer = need_buffer;
           previous_slot = lane - 3'd1;
@@ -166,7 +172,7 @@ module dbf_eng_scan (
         column = 5'd2;
         row = tail_row;
         need_buffer = {2'd1, tail_row[3]};
-        need_address = LEFT_RECORD_BASE + {7'd0, tail_row[3]};
+        need_address = LEFT_RECORD_BASE + {3'd0, tail_row[3], 4'd0};
         need_slot = tail_row[2:0];
         previous_buffer = need_buffer;
         previous_slot = tail_row[2:0] - 3'd1;
@@ -206,7 +212,7 @@ module dbf_eng_scan (
   logic [7:0] next_address;
 
   assign next_step = step + 4'd1;
-  assign next_address = LEFT_RECORD_BASE + {3'd0, next_step, 1'b0} + {7'd0, band[0]};
+  assign next_address = LEFT_RECORD_BASE + {3'd0, band[0], next_step};
 
   always_comb begin
     refill_any = 1'b0;
@@ -228,10 +234,10 @@ module dbf_eng_scan (
     if (need_word && !have_word && !(fetch_busy && fetch_buffer == need_buffer)) begin
       fetch_want = 1'b1;
     end else if (state == S_VTAIL_FETCH) begin
-      fetch_want = 1'b1;
-      fetch_want_buffer = word_valid[2] && word_address[2] == LEFT_RECORD_BASE ? 3'd3 : 3'd2;
-      fetch_want_address = LEFT_RECORD_BASE + {7'd0, fetch_want_buffer[0]};
-    end else if (state == S_BAND && horizontal && refill_any) begin
+      fetch_want = !fetch_busy;
+      fetch_want_buffer = tail_upper_fetched ? 3'd3 : 3'd2;
+      fetch_want_address = LEFT_RECORD_BASE + {3'd0, fetch_want_buffer[0], 4'd0};
+    end else if (state == S_BAND && horizontal && refill_any && !(fetch_busy && fetch_buffer == refill_lane)) begin
       fetch_want = 1'b1;
       fetch_want_buffer = refill_lane;
       fetch_want_address = TOP_RECORD_BASE + {2'd0, refill_column, 1'b0} + {7'd0, refill_half[refill_lane]};
@@ -250,7 +256,7 @@ module dbf_eng_scan (
     end
   end
 
-  assign c_request = fetch_want && !fetch_busy;
+  assign c_request = fetch_want;
   assign c_address = fetch_want_address;
 
   always_ff @(posedge clk) begin
@@ -376,8 +382,8 @@ module dbf_eng_scan (
 
   assign work[0] = flush_before;
   assign work[1] = preload;
-  assign work[2] = luma_here || cb_here;
-  assign work[3] = cr_here || flush_after;
+  assign work[2] = luma_here || cb_here || flush_after;
+  assign work[3] = cr_here;
 
   always_comb begin
     do_phase = 2'd3;
@@ -412,13 +418,13 @@ module dbf_eng_scan (
       luma_op.mark = 1'b1;
     end
     chroma_op.horizontal = horizontal && state != S_VTAIL;
-    chroma_op.cr = do_phase == 2'd3;
     chroma_op.row = chroma_row[2:0];
     chroma_op.column = chroma_column;
     chroma_op.boundary = chroma_op.horizontal && chroma_row == 4'd0;
     chroma_op.record0 = (do_phase == 2'd3) ? cr_record_previous : record_previous;
     chroma_op.record1 = (do_phase == 2'd3) ? cr_record : record;
     carry_op.preload = state == S_PROLOGUE || do_phase == 2'd1;
+    chroma_op.cr = do_phase == 2'd3;
     carry_op.lane = lane;
     if (state == S_PROLOGUE) begin
       carry_op.key = horizontal ? luma_key(6'sd0, band_start + {2'd0, lane}) : luma_key({2'b00, band[0], lane}, 5'd2);
@@ -453,14 +459,14 @@ module dbf_eng_scan (
                 carry_push = room;
               end
               2'd2: begin
-                room = !(luma_here && luma_full) && !(cb_here && chroma_full);
+                room = !(luma_here && luma_full) && !(cb_here && chroma_full) && !(flush_after && carry_full);
                 luma_push = room && luma_here;
                 chroma_push = room && cb_here;
+                carry_push = room && flush_after;
               end
               default: begin
-                room = !(cr_here && chroma_full) && !(flush_after && carry_full);
-                chroma_push = room && cr_here;
-                carry_push = room && flush_after;
+                room = !chroma_full;
+                chroma_push = room;
               end
             endcase
             position_done = room && !more_work;
@@ -482,7 +488,7 @@ module dbf_eng_scan (
   assign band_last = band == bands - 2'd1;
   assign position_last = last_step && lane == band_width[2:0] - 3'd1;
   assign last_band_row0 = !first_row && above_done;
-  assign tail_first = row0_in_band ? band_start + {1'b0, band_width} : (first_column ? 5'd2 : 5'd0);
+  assign tail_first = row0_in_band ? band_start + {1'b0, band_width} : band_start;
   assign band_lanes = (band_width == 4'd8) ? 8'hFF : 8'h3F;
 
   always_ff @(posedge clk) begin
@@ -495,7 +501,6 @@ module dbf_eng_scan (
       first_step <= '0;
       lane <= '0;
       phase <= '0;
-      tail_pending <= 1'b0;
       row0_in_band <= 1'b0;
       tail_column <= '0;
       tail_end <= '0;
@@ -519,7 +524,7 @@ module dbf_eng_scan (
         held_valid[lane] <= qcar;
         held_step[lane] <= step;
       end
-      if (carry_push && state == S_BAND && do_phase == 2'd3) begin
+      if (carry_push && state == S_BAND && do_phase == 2'd2) begin
         held_valid[lane] <= 1'b0;
       end
       if (carry_push && state == S_PROLOGUE) begin
@@ -531,9 +536,8 @@ module dbf_eng_scan (
         refill[lane] <= 1'b1;
         refill_half[lane] <= 1'b1;
       end
-      if (c_request && c_grant && state == S_BAND && horizontal && refill_any
-          && fetch_want_buffer == refill_lane && !(need_word && !have_word)) begin
-        refill[refill_lane] <= 1'b0;
+      if (c_request && c_grant && state == S_BAND && horizontal) begin
+        refill[fetch_want_buffer] <= 1'b0;
       end
 
       if (positioned && have_word) begin
@@ -542,6 +546,13 @@ module dbf_eng_scan (
         end else if (room) begin
           phase <= do_phase + 2'd1;
         end
+      end
+
+      // the above context may come once the left-edge record words under it
+      // are read: those of the upper band and the first two of the lower
+      if (state == S_BAND && !horizontal && band[0] && step == 4'd2 && lane == 3'd0 && records_pending) begin
+        records_read <= 1'b1;
+        records_pending <= 1'b0;
       end
 
       case (state)
@@ -556,7 +567,9 @@ module dbf_eng_scan (
             held_valid <= '0;
             word_valid <= '0;
             refill <= '0;
-            tail_pending <= 1'b0;
+            tail_between <= 1'b0;
+            tail_rows_all <= !first_column;
+            records_pending <= 1'b1;
           end
         end
         S_PROLOGUE: begin
@@ -569,13 +582,7 @@ module dbf_eng_scan (
                 refill <= band_lanes;
                 refill_half <= '0;
               end
-              if (tail_pending && !first_column) begin
-                state <= S_VTAIL_FETCH;
-              end else begin
-                records_read <= tail_pending;
-                tail_pending <= 1'b0;
-                state <= S_BAND;
-              end
+              state <= S_BAND;
             end
           end
         end
@@ -590,40 +597,72 @@ module dbf_eng_scan (
               if (!horizontal) begin
                 if (band == 2'd0) begin
                   band <= 2'd1;
-                  tail_rows_all <= !(!first_column && left_done);
+                  phase <= 2'd0;
                   if (!first_column && left_done) begin
-                    first_step <= 4'd0;
-                    step <= 4'd0;
-                    state <= S_BAND;
+                    // the left edge of the upper rows fills the change of band
+                    tail_rows_all <= 1'b0;
+                    tail_between <= 1'b1;
+                    tail_row <= 4'd0;
+                    state <= S_VTAIL;
                   end else begin
                     first_step <= 4'd1;
                     step <= 4'd1;
-                    state <= S_PROLOGUE;
+                    tail_upper_fetched <= 1'b0;
+                    state <= first_column ? S_PROLOGUE : S_VTAIL_FETCH;
                   end
                 end else begin
                   state <= S_MARK;
                 end
-              end else if (!band_last) begin
-                band <= band + 2'd1;
-                if (band + 2'd1 == bands - 2'd1 && last_band_row0) begin
-                  first_step <= 4'd0;
-                  step <= 4'd0;
-                  row0_in_band <= 1'b1;
-                  state <= S_BAND;
-                end else begin
-                  first_step <= 4'd1;
-                  step <= 4'd1;
-                  state <= S_PROLOGUE;
-                end
-                refill <= next_lanes;
-                refill_half <= '0;
               end else begin
-                tail_end <= column_max;
+                // the top edge of columns left without it, once the above
+                // context is in
                 tail_column <= tail_first;
+                tail_start <= tail_first;
+                tail_end <= row0_from - 5'd1;
                 tail_cr <= 1'b0;
-                state <= first_row ? S_DONE : S_HTAIL_WAIT;
+                tail_return <= !band_last;
+                phase <= 2'd0;
+                if (first_row || tail_first >= row0_from) begin
+                  if (row0_in_band) begin
+                    row0_from <= band_start;
+                  end
+                  state <= band_last ? S_DONE : S_NEXT;
+                end else if (above_done) begin
+                  row0_from <= band_start;
+                  state <= S_HTAIL;
+                end else begin
+                  state <= band_last ? S_HTAIL_WAIT : S_NEXT;
+                end
+                band <= band_last ? band : band + 2'd1;
               end
             end
+          end
+        end
+        S_VTAIL_FETCH: begin
+          // the left-edge records of the window's left edge wait in buffers 2
+          // and 3 while the above context overwrites their words
+          if (fetch_busy) begin
+            tail_upper_fetched <= 1'b1;
+            if (tail_upper_fetched) begin
+              state <= S_PROLOGUE;
+            end
+          end
+        end
+        S_NEXT: begin
+          lane <= '0;
+          phase <= 2'd0;
+          refill <= band_lanes;
+          refill_half <= '0;
+          if (!first_row && above_done) begin
+            first_step <= 4'd0;
+            step <= 4'd0;
+            row0_in_band <= 1'b1;
+            state <= S_BAND;
+          end else begin
+            first_step <= 4'd1;
+            step <= 4'd1;
+            row0_in_band <= 1'b0;
+            state <= S_PROLOGUE;
           end
         end
         S_MARK: begin
@@ -631,18 +670,8 @@ module dbf_eng_scan (
             horizontal <= 1'b1;
             band <= 2'd0;
             lane <= '0;
-            first_step <= 4'd1;
-            step <= 4'd1;
-            row0_in_band <= 1'b0;
-            tail_pending <= 1'b1;
-            state <= S_PROLOGUE;
-          end
-        end
-        S_VTAIL_FETCH: begin
-          if (word_valid[2] && word_address[2] == LEFT_RECORD_BASE
-              && word_valid[3] && word_address[3] == LEFT_RECORD_BASE + 8'd1 && !fetch_busy) begin
-            records_read <= 1'b1;
-            state <= S_VTAIL_WAIT;
+            row0_from <= column_max + 5'd1;
+            state <= tail_rows_all ? S_VTAIL_WAIT : S_NEXT;
           end
         end
         S_VTAIL_WAIT: begin
@@ -656,10 +685,16 @@ module dbf_eng_scan (
           if (position_done) begin
             tail_row <= tail_row + 4'd1;
             if (tail_row == (tail_rows_all ? 4'd15 : 4'd7)) begin
-              tail_pending <= 1'b0;
-              refill <= band_lanes;
-              refill_half <= '0;
-              state <= S_BAND;
+              phase <= 2'd0;
+              tail_rows_all <= 1'b0;
+              if (tail_between) begin
+                tail_between <= 1'b0;
+                first_step <= 4'd0;
+                step <= 4'd0;
+                state <= S_BAND;
+              end else begin
+                state <= S_NEXT;
+              end
             end
           end
         end
@@ -675,10 +710,10 @@ module dbf_eng_scan (
             tail_column <= tail_column + 5'd1;
             if (tail_column == tail_end) begin
               if (tail_cr) begin
-                state <= S_DONE;
+                state <= tail_return ? S_NEXT : S_DONE;
               end else begin
                 tail_cr <= 1'b1;
-                tail_column <= tail_first;
+                tail_column <= tail_start;
               end
             end
           end

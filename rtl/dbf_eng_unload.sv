@@ -144,7 +144,9 @@ module dbf_eng_unload (
   end
 
   // issue the reads, with room kept in the output buffer for every beat in
-  // flight
+  // flight; three entries keep one read a cycle going across the read latency
+  localparam int OUT_ENTRIES = 3;
+
   logic [1:0] out_count;
   logic       final_pending;
   logic       read_a_now;
@@ -158,7 +160,7 @@ module dbf_eng_unload (
   assign read_final = read_a_now ? !has_b : 1'b1;
   assign probe_key = key_a;
   assign read_go = active && state != U_DONE && (!needs_probe || probe_safe)
-                   && ({1'b0, out_count} + {2'd0, final_pending} < 3'd2);
+                   && ({1'b0, out_count} + {2'd0, final_pending} < 3'(OUT_ENTRIES));
   assign l_request = read_go && !read_key[8];
   assign c_request = read_go && read_key[8];
   assign address = read_key[7:0];
@@ -317,10 +319,10 @@ module dbf_eng_unload (
 
   assign push = data_valid && data_final;
 
-  // two-entry output buffer
-  logic [162:0] entry [2];
-  logic         read_ptr;
-  logic         write_ptr;
+  // output buffer
+  logic [162:0] entry [OUT_ENTRIES];
+  logic [1:0]   read_ptr;
+  logic [1:0]   write_ptr;
   logic         pop;
 
   assign pop = win_out_valid && win_out_ready;
@@ -337,14 +339,14 @@ module dbf_eng_unload (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count <= '0;
-      read_ptr <= 1'b0;
-      write_ptr <= 1'b0;
+      read_ptr <= '0;
+      write_ptr <= '0;
     end else begin
       if (push) begin
-        write_ptr <= !write_ptr;
+        write_ptr <= (write_ptr == 2'(OUT_ENTRIES - 1)) ? 2'd0 : write_ptr + 2'd1;
       end
       if (pop) begin
-        read_ptr <= !read_ptr;
+        read_ptr <= (read_ptr == 2'(OUT_ENTRIES - 1)) ? 2'd0 : read_ptr + 2'd1;
       end
       out_count <= out_count + {1'b0, push} - {1'b0, pop};
     end

@@ -352,6 +352,7 @@ module dbf_engine (
     .carry_push        (carry_push),
     .carry_op          (carry_op),
     .carry_full        (carry_full),
+    .luma_push         (luma_push),
     .l_enable          (pass_l_enable),
     .l_write           (pass_l_write),
     .l_address         (pass_l_address),
