@@ -370,6 +370,7 @@ module dbf_dispatch (
 
   // output blocks
   logic [1:0] bottom_engine;
+  logic [9:0] bottom_base;
   logic       bottom_skip;
   logic       bottom_done;
 
@@ -389,7 +390,8 @@ module dbf_dispatch (
   assign bottom_valid = head_valid[bottom_engine] && head_tag[bottom_engine] == WIN_OUT_BOTTOM && bottom_pending[bottom_engine] && !slot_last_row[bottom_engine];
   assign bottom_data = head_data[bottom_engine];
   assign bottom_last = head_last[bottom_engine];
-  assign bottom_pair = slot_base[bottom_engine][9:1];
+  assign bottom_base = slot_base[bottom_engine];
+  assign bottom_pair = bottom_base[9:1];
   assign bottom_done = bottom_valid & bottom_last;
 
   always_comb begin

@@ -60,6 +60,7 @@ module dbf_line_buf (
   logic [3:0][255:0]  bank_wdata;
   logic [3:0][255:0]  bank_rdata;
   logic [1:0]         read_bank;
+  logic [255:0]       read_word;
 
   // the write takes its cycle from any read, because bottom beats never wait
   assign read_ready = !write;
@@ -94,6 +95,7 @@ module dbf_line_buf (
     end
   end
 
-  assign read_data = bank_rdata[read_bank][239:0];
+  assign read_word = bank_rdata[read_bank];
+  assign read_data = read_word[239:0];
 
 endmodule
