@@ -155,6 +155,7 @@ module weta_dbf_tb;
   logic traffic_random = 1'b0;
   logic out_stall = 1'b0;
   logic meta_pause = 1'b0;
+  logic meta_one_ahead = 1'b0;
   logic [31:0] seed = 32'd1;
   logic sequence_running = 1'b0;
   logic sequence_abort = 1'b0;
@@ -266,6 +267,24 @@ module weta_dbf_tb;
 
   function automatic bit meta_allowed(input int beat);
     return write_done >= write_total || write_beat[write_done] > beat;
+  endfunction
+
+  function automatic int pictures_started(input int beats);
+    int count;
+    count = 0;
+    for (int picture = 0; picture < picture_total; picture++) begin
+      if (picture_first_meta[picture] < beats) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int pictures_done(input int windows);
+    int count;
+    count = 0;
+    for (int window = 0; window < windows && window < window_total; window++) begin
+      if (window_closes_picture[window]) count++;
+    end
+    return count;
   endfunction
 
   function automatic string picture_label(input int picture);
@@ -606,7 +625,8 @@ module weta_dbf_tb;
       meta_probe <= 1'b0;
       // a beat offered during reset is withdrawn at release if its register writes are still to come
       if (!meta_in_valid || meta_in_ready || (meta_probe && !meta_allowed(meta_next))) begin
-        meta_in_valid <= meta_next < meta_total && meta_allowed(meta_next) && !meta_pause && int'(meta_draw[7:0]) < meta_rate;
+        meta_in_valid <= meta_next < meta_total && meta_allowed(meta_next) && !meta_pause && int'(meta_draw[7:0]) < meta_rate
+                         && (!meta_one_ahead || meta_next / 256 <= pix_accepted / 192 + 1);
         meta_in_data <= meta_mem[meta_next < META_DEPTH ? meta_next : 0];
       end
     end
@@ -664,6 +684,8 @@ module weta_dbf_tb;
   logic [319:0] out_data_q = '0;
   logic out_live_q = 1'b0;
   logic ack_q = 1'b0;
+  int opening;
+  int closed;
 
   task automatic protocol_error(input string message);
     protocol_errors++;
@@ -693,6 +715,18 @@ module weta_dbf_tb;
         else if (pix_out_data != out_data_q) protocol_error("pix_out_data changed before the beat was taken");
       end
       if (scan_out != 8'h0) protocol_error("scan_out is not low in functional operation");
+      if (!stream_hold && meta_in_valid && meta_in_ready) begin
+        opening = pictures_started(meta_accepted);
+        closed = pictures_done(out_window);
+        if (pix_out_valid && pix_out_ready && out_accepted < out_total && out_accepted + 1 == window_end[out_window]
+            && window_closes_picture[out_window]) begin
+          closed++;
+        end
+        if (opening < picture_total && picture_first_meta[opening] == meta_accepted && opening >= 2 && closed < opening - 1) begin
+          protocol_error($sformatf("meta_in took the first beat of picture %0d while pictures %0d and %0d were open", opening,
+                                   opening - 2, opening - 1));
+        end
+      end
     end
   end
 
@@ -837,24 +871,6 @@ module weta_dbf_tb;
       $display("ERROR counter at 0x%04h read 0x%08h, while the output completed %0d to %0d", address, data, low, high);
     end
   endtask
-
-  function automatic int pictures_started(input int beats);
-    int count;
-    count = 0;
-    for (int picture = 0; picture < picture_total; picture++) begin
-      if (picture_first_meta[picture] < beats) count++;
-    end
-    return count;
-  endfunction
-
-  function automatic int pictures_done(input int windows);
-    int count;
-    count = 0;
-    for (int window = 0; window < windows && window < window_total; window++) begin
-      if (window_closes_picture[window]) count++;
-    end
-    return count;
-  endfunction
 
   // each STATUS bit is checked only where the stream settles it for the whole access
   task automatic reg_expect_status();
@@ -1123,14 +1139,24 @@ module weta_dbf_tb;
 
   task automatic test_random();
     traffic_random = 1'b1;
+    meta_one_ahead = seed[0] == 1'b0;
     load_cases('{"random_200x72", "random_136x200", "random_248x128"});
     run_sequence(1'b1);
     expect_live_config("setting after the sequence");
   endtask
 
+  // the output starts stalled, so that a third picture meets two open ones
   task automatic test_config_change();
     load_cases('{"config_change"});
-    run_sequence(1'b1);
+    out_stall = 1'b1;
+    fork
+      run_sequence(1'b1);
+      begin
+        repeat (4000) @(posedge clk);
+        #(0.2);
+        out_stall = 1'b0;
+      end
+    join
   endtask
 
   task automatic test_rst_busy();
@@ -1328,11 +1354,13 @@ module weta_dbf_tb;
 
   task automatic test_widths();
     traffic_random = 1'b1;
+    meta_one_ahead = 1'b1;
     load_cases('{"widths"});
     run_sequence(1'b1);
   endtask
 
   task automatic test_long();
+    meta_one_ahead = 1'b1;
     load_cases('{"long"});
     run_sequence(1'b1);
   endtask
