@@ -232,7 +232,9 @@ outputs luma columns 56 to 119 (16 by 16 blocks), and window 2 luma columns 120
 to 175 (14 by 16 blocks).
 
 Back-pressure on ``pix_out_ready`` stalls the block without loss. The
-metadata input runs at most one window ahead of the sample input.
+sample and metadata inputs are independent: the block takes either stream as
+far ahead of the other as its buffers allow, and the sender needs no limit of
+its own.
 
 Register port
 -------------
@@ -241,10 +243,14 @@ A master starts an access by raising ``reg_req`` with ``reg_we``,
 ``reg_addr`` and ``reg_wdata``, and holds all four until the block raises
 ``reg_ack`` for one ``reg_clk`` cycle. For a read, ``reg_rdata`` is valid in
 that cycle. The master lowers ``reg_req`` or presents the next access in the
-cycle after ``reg_ack``. An access takes between 6 and 12 ``reg_clk`` cycles
-at the stated clock periods. Addresses are byte addresses of 32-bit registers.
-A read of an unlisted address returns zero and a write to it has no effect.
-Bits not listed read as zero.
+cycle after ``reg_ack``. Counted from the ``reg_clk`` edge that first
+samples ``reg_req`` high to the edge that samples ``reg_ack`` high, an access
+takes at most 12 cycles at the stated clock periods. A request still high when
+a reset is released is a new access. Addresses are byte addresses of 32-bit
+registers, and an address that is not a multiple of 4 is unlisted. A read of
+an unlisted address returns zero and a write to it has no effect. Bits not
+listed read as zero. Fields store any value written, and values outside the
+stated ranges give unspecified output.
 
 Register map
 ~~~~~~~~~~~~
@@ -294,7 +300,7 @@ Register map
    * - 0x0100
      - ``STATUS``
      - RO
-     - ``[0]`` busy: a window is in the block. ``[1]`` a picture is open.
+     - ``[0]`` busy: an engine holds a window. ``[1]`` a picture is open.
    * - 0x0104
      - ``PICTURES``
      - RO
@@ -312,6 +318,9 @@ Register map
      - RW
      - ``[15:0]`` largest filtering phase of engine e over its interior
        windows since reset or since the last write, which clears it.
+
+``PICTURES`` and ``WINDOWS`` count up in the cycle after the last output beat
+of a picture or window. The engine registers reset to zero.
 
 The filtering phase of a window runs from the first filter decision after the
 engine has received all of the window's blocks to the last write-back of its
