@@ -123,8 +123,14 @@ module dbf_filter #(
     end
   end
 
+  // chroma stays for the groups, the next segment comes GROUPS cycles later
   always_ff @(posedge clk) begin
-    chroma_1 <= chroma;
+    if (in_valid) begin
+      chroma_1 <= chroma;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     active_1 <= active;
     strong_allowed_1 <= strong_allowed;
     long_allowed_1 <= long_allowed;
@@ -133,8 +139,8 @@ module dbf_filter #(
   end
 
   // beta and tc of both sections
-  logic [13:0] beta_2;
-  logic [17:0] tc_2;
+  logic [13:0] beta_next;
+  logic [17:0] tc_next;
 
   for (genvar t = 0; t < 2; t++) begin : g_table
     dbf_filter_table u_table (
@@ -146,20 +152,30 @@ module dbf_filter #(
       .offsets     (offsets),
       .cqp_offsets (cfg_cqp_offsets),
       .cqp_table   (cfg_cqp_table),
-      .beta        (beta_2[7*t +: 7]),
-      .tc          (tc_2[9*t +: 9])
+      .beta        (beta_next[7*t +: 7]),
+      .tc          (tc_next[9*t +: 9])
     );
   end
 
+  logic [13:0] beta_2;
+  logic [17:0] tc_2;
+
+  always_ff @(posedge clk) begin
+    if (valid[1]) begin
+      beta_2 <= beta_next;
+      tc_2 <= tc_next;
+    end
+  end
+
   // decisions
-  logic [1:0]  long_en_3;
-  logic [1:0]  strong_en_3;
-  logic [1:0]  normal_en_3;
-  logic [1:0]  p1_en_3;
-  logic [1:0]  q1_en_3;
-  logic [8:0]  luma_tc_3;
-  logic [10:0] luma_tc3_3;
-  logic [11:0] luma_tc5_3;
+  logic [1:0]  long_next;
+  logic [1:0]  strong_next;
+  logic [1:0]  normal_next;
+  logic [1:0]  p1_next;
+  logic [1:0]  q1_next;
+  logic [8:0]  luma_tc_next;
+  logic [10:0] luma_tc3_next;
+  logic [11:0] luma_tc5_next;
 
   dbf_filter_decide u_decide (
     .clk            (clk),
@@ -173,32 +189,27 @@ module dbf_filter #(
     .q_wide         (q_wide_1),
     .beta           (beta_2),
     .tc             (tc_2),
-    .long_en        (long_en_3),
-    .strong_en      (strong_en_3),
-    .normal_en      (normal_en_3),
-    .p1_en          (p1_en_3),
-    .q1_en          (q1_en_3),
-    .luma_tc        (luma_tc_3),
-    .luma_tc3       (luma_tc3_3),
-    .luma_tc5       (luma_tc5_3)
+    .long_en        (long_next),
+    .strong_en      (strong_next),
+    .normal_en      (normal_next),
+    .p1_en          (p1_next),
+    .q1_en          (q1_next),
+    .luma_tc        (luma_tc_next),
+    .luma_tc3       (luma_tc3_next),
+    .luma_tc5       (luma_tc5_next)
   );
 
-  // per-segment controls, held while the groups pass the line filters
-  logic [GROUPS-1:0] group_chroma;
-  logic [17:0]       group_tc [GROUPS];
-  logic [41:0]       group_mode [GROUPS];
+  logic [9:0]  mode_3;
+  logic [8:0]  luma_tc_3;
+  logic [10:0] luma_tc3_3;
+  logic [11:0] luma_tc5_3;
 
-  assign group_chroma[0] = chroma_1;
-  assign group_tc[0] = tc_2;
-  assign group_mode[0] = {luma_tc5_3, luma_tc3_3, luma_tc_3, q1_en_3, p1_en_3, normal_en_3, strong_en_3, long_en_3};
-
-  if (GROUPS > 1) begin : g_hold
-    always_ff @(posedge clk) begin
-      for (int g = 1; g < GROUPS; g++) begin
-        group_chroma[g] <= group_chroma[g-1];
-        group_tc[g] <= group_tc[g-1];
-        group_mode[g] <= group_mode[g-1];
-      end
+  always_ff @(posedge clk) begin
+    if (valid[2]) begin
+      mode_3 <= {q1_next, p1_next, normal_next, strong_next, long_next};
+      luma_tc_3 <= luma_tc_next;
+      luma_tc3_3 <= luma_tc3_next;
+      luma_tc5_3 <= luma_tc5_next;
     end
   end
 
@@ -225,36 +236,24 @@ module dbf_filter #(
     end
   end
 
-  // Select the controls of the group in each line filter stage. Segments are
-  // at least GROUPS cycles apart, so at most one group is in a stage and the
-  // last group needs no valid term.
-  logic               issue_chroma;
-  logic [17:0]        stage2_tc;
-  logic [41:0]        stage3_mode;
-  logic [GROUPS-1:0]  stage2_group;
-  logic [GROUPS-1:0]  stage3_group;
+  // Each line filter takes the tc and filter choice of its line's section in
+  // registers loaded a cycle ahead, so the select is off the datapath. Group g
+  // is in stage 2 at cycle 2 + g and in stage 3 at cycle 3 + g.
+  logic [8:0] line_tc [LINES];
+  logic [4:0] line_mode [LINES];
 
-  always_comb begin
-    issue_chroma = group_chroma[GROUPS-1];
-    stage2_tc = group_tc[GROUPS-1];
-    stage3_mode = group_mode[GROUPS-1];
-    stage2_group = '0;
-    stage3_group = '0;
-    stage2_group[GROUPS-1] = 1'b1;
-    stage3_group[GROUPS-1] = 1'b1;
-    for (int g = GROUPS - 2; g >= 0; g--) begin
-      if (valid[1+g]) begin
-        issue_chroma = group_chroma[g];
-      end
-      if (valid[2+g]) begin
-        stage2_tc = group_tc[g];
-        stage2_group = '0;
-        stage2_group[g] = 1'b1;
-      end
-      if (valid[3+g]) begin
-        stage3_mode = group_mode[g];
-        stage3_group = '0;
-        stage3_group[g] = 1'b1;
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LINES; j++) begin
+      line_tc[j] <= tc_next[9*(j/2) +: 9];
+      line_mode[j] <= {q1_next[j/2], p1_next[j/2], normal_next[j/2], strong_next[j/2], long_next[j/2]};
+      for (int g = 1; g < GROUPS; g++) begin
+        if (valid[1+g]) begin
+          line_tc[j] <= tc_2[9*((g*LINES+j)/2) +: 9];
+        end
+        if (valid[2+g]) begin
+          line_mode[j] <= {mode_3[8+(g*LINES+j)/2], mode_3[6+(g*LINES+j)/2], mode_3[4+(g*LINES+j)/2],
+                           mode_3[2+(g*LINES+j)/2], mode_3[(g*LINES+j)/2]};
+        end
       end
     end
   end
@@ -264,48 +263,20 @@ module dbf_filter #(
   logic [GROUP_W-1:0] filtered_q;
 
   for (genvar j = 0; j < LINES; j++) begin : g_line
-    logic [8:0] tc;
-    logic       long_en;
-    logic       strong_en;
-    logic       normal_en;
-    logic       p1_en;
-    logic       q1_en;
-
-    always_comb begin
-      tc = '0;
-      long_en = 1'b0;
-      strong_en = 1'b0;
-      normal_en = 1'b0;
-      p1_en = 1'b0;
-      q1_en = 1'b0;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (stage2_group[g]) begin
-          tc = stage2_tc[9*((g*LINES+j)/2) +: 9];
-        end
-        if (stage3_group[g]) begin
-          long_en = stage3_mode[(g*LINES+j)/2];
-          strong_en = stage3_mode[2+(g*LINES+j)/2];
-          normal_en = stage3_mode[4+(g*LINES+j)/2];
-          p1_en = stage3_mode[6+(g*LINES+j)/2];
-          q1_en = stage3_mode[8+(g*LINES+j)/2];
-        end
-      end
-    end
-
     dbf_filter_line u_line (
       .clk       (clk),
       .p_in      (p_1[80*j +: 80]),
       .q_in      (q_1[80*j +: 80]),
-      .chroma    (issue_chroma),
-      .tc        (tc),
-      .long_en   (long_en),
-      .strong_en (strong_en),
-      .normal_en (normal_en),
-      .p1_en     (p1_en),
-      .q1_en     (q1_en),
-      .luma_tc   (stage3_mode[18:10]),
-      .luma_tc3  (stage3_mode[29:19]),
-      .luma_tc5  (stage3_mode[41:30]),
+      .chroma    (chroma_1),
+      .tc        (line_tc[j]),
+      .long_en   (line_mode[j][0]),
+      .strong_en (line_mode[j][1]),
+      .normal_en (line_mode[j][2]),
+      .p1_en     (line_mode[j][3]),
+      .q1_en     (line_mode[j][4]),
+      .luma_tc   (luma_tc_3),
+      .luma_tc3  (luma_tc3_3),
+      .luma_tc5  (luma_tc5_3),
       .p_out     (filtered_p[80*j +: 80]),
       .q_out     (filtered_q[80*j +: 80])
     );

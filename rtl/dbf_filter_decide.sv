@@ -161,39 +161,26 @@ module dbf_filter_decide (
   end
 
   // section controls, luma drives both sections alike
-  logic [1:0] long_next;
-  logic [1:0] strong_next;
-  logic [1:0] normal_next;
-  logic [1:0] p1_next;
-  logic [1:0] q1_next;
-
   always_comb begin
     for (int t = 0; t < 2; t++) begin
       if (chroma_2) begin
-        long_next[t] = 1'b0;
-        strong_next[t] = active_2[t] && chroma_on[t] && chroma_strong[t];
-        normal_next[t] = active_2[t] && chroma_on[t] && !chroma_strong[t];
-        p1_next[t] = 1'b0;
-        q1_next[t] = 1'b0;
+        long_en[t] = 1'b0;
+        strong_en[t] = active_2[t] && chroma_on[t] && chroma_strong[t];
+        normal_en[t] = active_2[t] && chroma_on[t] && !chroma_strong[t];
+        p1_en[t] = 1'b0;
+        q1_en[t] = 1'b0;
       end else begin
-        long_next[t] = active_2[0] && long_on;
-        strong_next[t] = active_2[0] && !long_on && luma_on && luma_strong;
-        normal_next[t] = active_2[0] && !long_on && luma_on && !luma_strong;
-        p1_next[t] = p_wide_2 && p_flat;
-        q1_next[t] = q_wide_2 && q_flat;
+        long_en[t] = active_2[0] && long_on;
+        strong_en[t] = active_2[0] && !long_on && luma_on && luma_strong;
+        normal_en[t] = active_2[0] && !long_on && luma_on && !luma_strong;
+        p1_en[t] = p_wide_2 && p_flat;
+        q1_en[t] = q_wide_2 && q_flat;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    long_en <= long_next;
-    strong_en <= strong_next;
-    normal_en <= normal_next;
-    p1_en <= p1_next;
-    q1_en <= q1_next;
-    luma_tc <= tc_q[0];
-    luma_tc3 <= {1'b0, tc_q[0], 1'b0} + {2'b00, tc_q[0]};
-    luma_tc5 <= tc5[0];
-  end
+  assign luma_tc = tc_q[0];
+  assign luma_tc3 = {1'b0, tc_q[0], 1'b0} + {2'b00, tc_q[0]};
+  assign luma_tc5 = tc5[0];
 
 endmodule

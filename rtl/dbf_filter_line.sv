@@ -145,7 +145,6 @@ module dbf_filter_line (
 
   for (genvar s = 0; s < 2; s++) begin : g_side_2
     logic signed [11:0] second_sum;
-    logic signed [10:0] spread;
     logic signed [17:0] long_sum [7];
 
     assign second_sum = s == 0 ? 12'(half_1[s]) + 12'(delta_clipped) : 12'(half_1[s]) - 12'(delta_clipped);
@@ -157,20 +156,24 @@ module dbf_filter_line (
       end
     end
 
-    // 64 * (v - x) = 64 * (ref - x) + F * (mid - ref) + 32, F as shifts
-    assign spread = {1'b0, mid_1} - {1'b0, ref_1[s]};
+    // 64 * (v - x) = F * mid + (64 - F) * ref + 32 - 64 * x, weights as shifts
+    logic [17:0] mid_wide;
+    logic [17:0] ref_wide;
+
+    assign mid_wide = {8'd0, mid_1};
+    assign ref_wide = {8'd0, ref_1[s]};
 
     always_comb begin
       for (int i = 0; i < 7; i++) begin
-        long_sum[i] = {2'b00, ref_1[s], 6'd0} - {2'b00, x_1[s][i], 6'd0} + 18'sd32;
+        long_sum[i] = 18'sd32 - {2'b00, x_1[s][i], 6'd0};
         case (i)
-          0: long_sum[i] = long_sum[i] + (18'(spread) <<< 6) - (18'(spread) <<< 2) - 18'(spread);
-          1: long_sum[i] = long_sum[i] + (18'(spread) <<< 5) + (18'(spread) <<< 4) + (18'(spread) <<< 1);
-          2: long_sum[i] = long_sum[i] + (18'(spread) <<< 5) + (18'(spread) <<< 3) + 18'(spread);
-          3: long_sum[i] = long_sum[i] + (18'(spread) <<< 5);
-          4: long_sum[i] = long_sum[i] + (18'(spread) <<< 4) + (18'(spread) <<< 3) - 18'(spread);
-          5: long_sum[i] = long_sum[i] + (18'(spread) <<< 4) - (18'(spread) <<< 1);
-          default: long_sum[i] = long_sum[i] + (18'(spread) <<< 2) + 18'(spread);
+          0: long_sum[i] = long_sum[i] + (mid_wide << 6) - (mid_wide << 2) - mid_wide + (ref_wide << 2) + ref_wide;
+          1: long_sum[i] = long_sum[i] + (mid_wide << 5) + (mid_wide << 4) + (mid_wide << 1) + (ref_wide << 4) - (ref_wide << 1);
+          2: long_sum[i] = long_sum[i] + (mid_wide << 5) + (mid_wide << 3) + mid_wide + (ref_wide << 4) + (ref_wide << 3) - ref_wide;
+          3: long_sum[i] = long_sum[i] + (mid_wide << 5) + (ref_wide << 5);
+          4: long_sum[i] = long_sum[i] + (mid_wide << 4) + (mid_wide << 3) - mid_wide + (ref_wide << 5) + (ref_wide << 3) + ref_wide;
+          5: long_sum[i] = long_sum[i] + (mid_wide << 4) - (mid_wide << 1) + (ref_wide << 5) + (ref_wide << 4) + (ref_wide << 1);
+          default: long_sum[i] = long_sum[i] + (mid_wide << 2) + mid_wide + (ref_wide << 6) - (ref_wide << 2) - ref_wide;
         endcase
         long_next[s][i] = 11'(long_sum[i] >>> 6);
       end

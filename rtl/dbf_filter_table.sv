@@ -158,9 +158,7 @@ module dbf_filter_table (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    beta <= beta_value;
-    tc <= tc_value;
-  end
+  assign beta = beta_value;
+  assign tc = tc_value;
 
 endmodule
