@@ -30,7 +30,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "dbf_engine"
 lef = "build/weta_dbf/views/dbf_engine.lef"
 gds = "build/weta_dbf/views/dbf_engine.gds"
-lib = { slow = "build/weta_dbf/views/dbf_engine_SS.lib", typical = "build/weta_dbf/views/dbf_engine_TT.lib", fast = "build/weta_dbf/views/dbf_engine_FF.lib" }
+lib = { slow = "build/weta_dbf/views/dbf_engine_slow.lib", typical = "build/weta_dbf/views/dbf_engine_typical.lib", fast = "build/weta_dbf/views/dbf_engine_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
