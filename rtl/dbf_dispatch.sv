@@ -428,10 +428,10 @@ module dbf_dispatch (
   logic             read_inflight;
   logic [1:0]       inflight_engine;
 
-  logic [2:0][239:0] lb_entry;
-  logic [2:0][1:0]   lb_engine;
-  logic [1:0]        lb_write;
-  logic [1:0]        lb_read;
+  logic [1:0][239:0] lb_entry;
+  logic [1:0][1:0]   lb_engine;
+  logic              lb_write;
+  logic              lb_read;
   logic [1:0]        lb_count;
   logic [1:0]        lb_head_engine;
   logic              lb_pop;
@@ -440,9 +440,10 @@ module dbf_dispatch (
   assign above_skip = above_pending[above_engine] & slot_first_row[above_engine];
   assign above_ready = above_pending[above_engine] && !slot_first_row[above_engine] && {4'd0, lead} < slot_columns[above_engine];
 
-  // three entries keep lb_in at one beat a cycle across the read latency with
-  // a credit taken from flops only, so lb_in_ready does not reach the SRAMs
-  assign lb_room = {1'b0, lb_count} + {2'b00, read_inflight} < 3'd3;
+  // The read credit is taken from flops only, so lb_in_ready does not reach
+  // the SRAMs. Two entries then give two beats in three cycles, which the
+  // engine does not take faster.
+  assign lb_room = {1'b0, lb_count} + {2'b00, read_inflight} < 3'd2;
   assign read_valid = above_ready & lb_room;
   assign read_slice = slot_base[above_engine] + {5'd0, above_slice};
   assign read_fire = read_valid & read_ready;
@@ -491,15 +492,15 @@ module dbf_dispatch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lb_write <= 2'd0;
-      lb_read <= 2'd0;
+      lb_write <= 1'b0;
+      lb_read <= 1'b0;
       lb_count <= 2'd0;
     end else begin
       if (read_inflight) begin
-        lb_write <= lb_write == 2'd2 ? 2'd0 : lb_write + 2'd1;
+        lb_write <= !lb_write;
       end
       if (lb_pop) begin
-        lb_read <= lb_read == 2'd2 ? 2'd0 : lb_read + 2'd1;
+        lb_read <= !lb_read;
       end
       lb_count <= lb_count + {1'b0, read_inflight} - {1'b0, lb_pop};
     end
