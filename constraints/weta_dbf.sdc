@@ -5,6 +5,9 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {func shift}} {
+  error "SIGNOFF_MODE is $mode, and these constraints know func and shift"
+}
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
