@@ -1,0 +1,79 @@
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+}
+
+proc die_box {} {
+  set die [[ord::get_db_block] getDieArea]
+  return [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+}
+
+# instances of a master, sorted by name
+proc insts_of_master {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -index 0 $found] {lindex $entry 1}]
+}
+
+proc require_count {insts count what} {
+  if {[llength $insts] != $count} {
+    utl::error FLW 901 "expected $count $what, found [llength $insts]"
+  }
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    return ""
+  }
+  return [[$iterm getNet] getName]
+}
+
+# macros that share an address net form one logical memory
+proc pair_by_net {wides narrows pin} {
+  set pairs {}
+  foreach wide $wides {
+    set net [net_of $wide $pin]
+    set partner ""
+    foreach narrow $narrows {
+      if {$net != "" && [net_of $narrow $pin] == $net} {
+        set partner $narrow
+      }
+    }
+    if {$partner == ""} {
+      utl::error FLW 902 "[$wide getName]: no macro shares its $pin net"
+    }
+    lappend pairs [list $wide $partner]
+  }
+  return $pairs
+}
+
+# lower-left corner at x y on the core's site grid; place_macro then moves it by
+# less than a track so that its pins sit on the routing tracks
+proc place_box {inst x y orient} {
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  set site [$row getSite]
+  set step_x [um [$site getWidth]]
+  set step_y [um [$site getHeight]]
+  lassign [core_box] core_x core_y
+  set x [expr {$core_x + round(($x - $core_x) / $step_x) * $step_x}]
+  set y [expr {$core_y + floor(($y - $core_y) / $step_y + 1e-6) * $step_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+}

@@ -1,0 +1,53 @@
+source $::env(FLOW_LIB)/floorplan.tcl
+
+lassign [core_box] core_x core_y core_right core_top
+
+# engines 2x2 in the north-east corner, mirrored so that every engine's pins face
+# the central channel and each hands its right context to a neighbour
+set engines [insts_of_master dbf_engine]
+require_count $engines 4 "dbf_engine blocks"
+set channel 12.0
+lassign [master_size [lindex $engines 0]] engine_width engine_height
+set west [expr {$core_right - 2 * $engine_width - $channel}]
+set east [expr {$core_right - $engine_width}]
+set south [expr {$core_top - 2 * $engine_height - $channel}]
+set north [expr {$core_top - $engine_height}]
+set slots [dict create \
+  u_engine0 [list $west $north R0] \
+  u_engine1 [list $east $north MY] \
+  u_engine3 [list $west $south MX] \
+  u_engine2 [list $east $south R180]]
+foreach engine $engines {
+  set name [$engine getName]
+  if {![dict exists $slots $name]} {
+    utl::error FLW 921 "engine $name has no slot"
+  }
+  lassign [dict get $slots $name] x y orient
+  place_box $engine $x $y $orient
+}
+
+# west column, north to south in rows of one line-pixel SRAM with one or two
+# metadata SRAMs east of it, pins east; the top routes over them on M5 to M7
+set pixel [insts_of_master fakeram7_256x256]
+set metadata [insts_of_master fakeram_256x128]
+require_count $pixel 4 "fakeram7_256x256 macros"
+require_count $metadata 6 "fakeram_256x128 macros"
+
+# rows of logic along the west edge take the input pins' buffers
+set intake 12.0
+set gap 4.0
+set row_gap 8.0
+set y $core_top
+for {set row 0} {$row < 4} {incr row} {
+  set members [list [lindex $pixel $row] [lindex $metadata $row]]
+  if {$row < 2} {
+    lappend members [lindex $metadata [expr {4 + $row}]]
+  }
+  set x [expr {$core_x + $intake}]
+  set y [expr {$y - [lindex [master_size [lindex $members 0]] 1]}]
+  foreach inst $members {
+    place_box $inst $x $y MY
+    set x [expr {$x + [lindex [master_size $inst] 0] + $gap}]
+  }
+  set y [expr {$y - $row_gap}]
+}

@@ -1,0 +1,30 @@
+source $::env(FLOW_LIB)/floorplan.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2, M5 and M7 straps up to the M8 and M9 mesh; M6 is left to
+# signals, which cross the SRAMs there
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# engines: their M6 straps are their supply pins, reached from the M7 straps
+define_pdn_grid -name engine -macro -cells dbf_engine -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAM supply pins are M4 bars, reached from the M5 straps over them
+set sram_masters [lsort -unique [lmap inst [insts_of_master fakeram*] {[$inst getMaster] getName}]]
+define_pdn_grid -name sram -macro -cells $sram_masters -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
