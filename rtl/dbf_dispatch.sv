@@ -221,21 +221,36 @@ module dbf_dispatch (
   // sample input, one beat split into two blocks
   logic [319:0] sample_beat;
   logic         sample_full;
+  logic         sample_full_next;
   logic [159:0] sample_upper;
   logic         upper_valid;
+  logic         upper_valid_next;
   logic [159:0] own_block;
-  logic         own_block_valid;
   logic [1:0]   own_engine;
+  logic [1:0]   own_engine_next;
   logic [8:0]   own_count;
+  logic         own_last;
   logic         own_taken;
+  logic [3:0]   own_open_next;
+  logic [3:0]   own_offer;
 
   // pix_in_ready comes from a flop and is cleared at once by the reset
   assign pix_in_ready = !sample_full & rst_n;
   assign own_block = upper_valid ? sample_upper : sample_beat[159:0];
-  assign own_block_valid = upper_valid | sample_full;
+  assign own_last = own_count == 9'(OWN_BLOCKS - 1);
+
+  assign sample_full_next = (pix_in_valid & pix_in_ready) | (sample_full & !(own_taken & !upper_valid));
+  assign upper_valid_next = upper_valid ^ own_taken;
+  assign own_engine_next = own_engine + {1'b0, own_taken & own_last};
+  assign own_open_next = start | (own_open & ~own_close);
+
+  always_comb begin
+    own_close = 4'b0000;
+    own_close[own_engine] = own_taken & own_last;
+  end
 
   always_ff @(posedge clk) begin
-    if (pix_in_ready) begin
+    if (!sample_full) begin
       sample_beat <= pix_in_data;
     end
     if (own_taken && !upper_valid) begin
@@ -243,94 +258,69 @@ module dbf_dispatch (
     end
   end
 
+  // own_offer is kept in flops, because it selects 160 bits of win_in on
+  // their way to the engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sample_full <= 1'b0;
       upper_valid <= 1'b0;
       own_engine <= 2'd0;
       own_count <= 9'd0;
+      own_offer <= 4'b0000;
     end else begin
-      if (pix_in_valid && pix_in_ready) begin
-        sample_full <= 1'b1;
-      end else if (own_taken && !upper_valid) begin
-        sample_full <= 1'b0;
-      end
+      sample_full <= sample_full_next;
+      upper_valid <= upper_valid_next;
+      own_engine <= own_engine_next;
       if (own_taken) begin
-        upper_valid <= !upper_valid;
-        if (own_count == 9'(OWN_BLOCKS - 1)) begin
-          own_count <= 9'd0;
-          own_engine <= own_engine + 2'd1;
-        end else begin
-          own_count <= own_count + 9'd1;
-        end
+        own_count <= own_last ? 9'd0 : own_count + 9'd1;
+      end
+      for (int e = 0; e < 4; e++) begin
+        own_offer[e] <= own_engine_next == 2'(e) && own_open_next[e] && (sample_full_next || upper_valid_next);
       end
     end
   end
 
-  always_comb begin
-    own_close = 4'b0000;
-    own_close[own_engine] = own_taken && own_count == 9'(OWN_BLOCKS - 1);
-  end
+  // win_out of each engine lands in a two-entry buffer, so that
+  // win_out_ready comes from flops and no path runs from one engine's pins to
+  // another's through this unit. A pop only moves the read pointer.
+  logic [3:0][1:0][162:0] out_entry;
+  logic [3:0]             out_write;
+  logic [3:0]             out_read;
+  logic [3:0][1:0]        out_count;
+  logic [3:0][162:0]      head;
+  logic [3:0]             head_valid;
+  logic [3:0][159:0]      head_data;
+  logic [3:0][1:0]        head_tag;
+  logic [3:0]             head_last;
+  logic [3:0]             push;
+  logic [3:0]             pop;
 
-  // win_out of each engine lands in a two-entry skid buffer, so that
-  // win_out_ready comes from a flop and no path runs from one engine's pins to
-  // another's through this unit
-  logic [3:0]         head_valid;
-  logic [3:0][159:0]  head_data;
-  logic [3:0][1:0]    head_tag;
-  logic [3:0]         head_last;
-  logic [3:0]         skid_valid;
-  logic [3:0][159:0]  skid_data;
-  logic [3:0][1:0]    skid_tag;
-  logic [3:0]         skid_last;
-  logic [3:0]         push;
-  logic [3:0]         pop;
-  logic [3:0]         head_load;
+  for (genvar e = 0; e < 4; e++) begin : g_out
+    assign win_out_ready[e] = out_count[e] != 2'd2;
+    assign push[e] = win_out_valid[e] & win_out_ready[e];
+    assign head[e] = out_entry[e][out_read[e]];
+    assign head_valid[e] = out_count[e] != 2'd0;
+    assign head_data[e] = head[e][159:0];
+    assign head_tag[e] = head[e][161:160];
+    assign head_last[e] = head[e][162];
 
-  assign win_out_ready = ~skid_valid;
-  assign push = win_out_valid & win_out_ready;
-
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      head_load[e] = push[e] && (!head_valid[e] || pop[e]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (pop[e] && skid_valid[e]) begin
-        head_data[e] <= skid_data[e];
-        head_tag[e] <= skid_tag[e];
-        head_last[e] <= skid_last[e];
-      end else if (head_load[e]) begin
-        head_data[e] <= win_out_data[e];
-        head_tag[e] <= win_out_tag[e];
-        head_last[e] <= win_out_last[e];
-      end
-      if (push[e] && !head_load[e]) begin
-        skid_data[e] <= win_out_data[e];
-        skid_tag[e] <= win_out_tag[e];
-        skid_last[e] <= win_out_last[e];
+    always_ff @(posedge clk) begin
+      if (push[e]) begin
+        out_entry[e][out_write[e]] <= {win_out_last[e], win_out_tag[e], win_out_data[e]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 4'b0000;
-      skid_valid <= 4'b0000;
+      out_write <= 4'b0000;
+      out_read <= 4'b0000;
+      out_count <= '0;
     end else begin
+      out_write <= out_write ^ push;
+      out_read <= out_read ^ pop;
       for (int e = 0; e < 4; e++) begin
-        if (pop[e] && skid_valid[e]) begin
-          skid_valid[e] <= 1'b0;
-        end else if (push[e] && !head_load[e]) begin
-          skid_valid[e] <= 1'b1;
-        end
-        if (pop[e] && !skid_valid[e] && !push[e]) begin
-          head_valid[e] <= 1'b0;
-        end else if (head_load[e]) begin
-          head_valid[e] <= 1'b1;
-        end
+        out_count[e] <= out_count[e] + {1'b0, push[e]} - {1'b0, pop[e]};
       end
     end
   end
@@ -339,38 +329,35 @@ module dbf_dispatch (
   logic [3:0] right_offer;
   logic [3:0] right_select;
   logic [3:0] right_taken;
-  logic [3:0] own_offer;
   logic [3:0] right_held;
 
-  // own blocks have priority on win_in, because the engine filters the
-  // vertical edge that needs its left context last, but a left context beat
-  // already offered stays until taken
+  // Own blocks have priority on win_in, because the engine filters the
+  // vertical edge that needs its left context last. A left context beat
+  // already offered stays until taken.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       right_offer[e] = head_valid[(e + 3) % 4] && head_tag[(e + 3) % 4] == WIN_OUT_RIGHT && left_open[e];
-      own_offer[e] = own_engine == 2'(e) && own_open[e] && own_block_valid;
-      right_select[e] = right_offer[e] & (right_held[e] | !own_offer[e]);
-      win_in_valid[e] = right_offer[e] | own_offer[e];
+      right_select[e] = right_held[e] | !own_offer[e];
+      win_in_valid[e] = right_select[e] ? right_offer[e] : own_offer[e];
       win_in_tag[e] = right_select[e];
       win_in_data[e] = right_select[e] ? head_data[(e + 3) % 4] : own_block;
-      right_taken[(e + 3) % 4] = right_select[e] & win_in_ready[e];
+      right_taken[(e + 3) % 4] = right_select[e] & right_offer[e] & win_in_ready[e];
       left_close[e] = right_taken[(e + 3) % 4] & head_last[(e + 3) % 4];
     end
   end
 
-  assign own_taken = own_offer[own_engine] & !right_select[own_engine] & win_in_ready[own_engine];
+  assign own_taken = own_offer[own_engine] & !right_held[own_engine] & win_in_ready[own_engine];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       right_held <= 4'b0000;
     end else begin
-      right_held <= right_select & ~win_in_ready;
+      right_held <= right_select & right_offer & ~win_in_ready;
     end
   end
 
   // output blocks
   logic [1:0] bottom_engine;
-  logic [9:0] bottom_base;
   logic       bottom_skip;
   logic       bottom_done;
 
@@ -390,8 +377,7 @@ module dbf_dispatch (
   assign bottom_valid = head_valid[bottom_engine] && head_tag[bottom_engine] == WIN_OUT_BOTTOM && bottom_pending[bottom_engine] && !slot_last_row[bottom_engine];
   assign bottom_data = head_data[bottom_engine];
   assign bottom_last = head_last[bottom_engine];
-  assign bottom_base = slot_base[bottom_engine];
-  assign bottom_pair = bottom_base[9:1];
+  assign bottom_pair = 9'(slot_base[bottom_engine] >> 1);
   assign bottom_done = bottom_valid & bottom_last;
 
   always_comb begin
@@ -428,12 +414,11 @@ module dbf_dispatch (
   logic             read_inflight;
   logic [1:0]       inflight_engine;
 
-  logic [1:0][239:0] lb_entry;
-  logic [1:0][1:0]   lb_engine;
-  logic              lb_write;
-  logic              lb_read;
-  logic [1:0]        lb_count;
+  logic [239:0]      lb_head;
   logic [1:0]        lb_head_engine;
+  logic [239:0]      lb_second;
+  logic [1:0]        lb_second_engine;
+  logic [1:0]        lb_count;
   logic              lb_pop;
   logic              lb_room;
 
@@ -474,8 +459,9 @@ module dbf_dispatch (
     end
   end
 
-  assign lb_head_engine = lb_engine[lb_read];
-  assign lb_in_data = lb_entry[lb_read];
+  // lb_in is driven straight from the head register. The credit keeps a
+  // returning read from finding both entries full.
+  assign lb_in_data = lb_head;
   assign lb_pop = lb_count != 2'd0 && lb_in_ready[lb_head_engine];
 
   always_comb begin
@@ -484,24 +470,23 @@ module dbf_dispatch (
   end
 
   always_ff @(posedge clk) begin
-    if (read_inflight) begin
-      lb_entry[lb_write] <= read_data;
-      lb_engine[lb_write] <= inflight_engine;
+    if (lb_pop && lb_count == 2'd2) begin
+      lb_head <= lb_second;
+      lb_head_engine <= lb_second_engine;
+    end else if (read_inflight && (lb_count == 2'd0 || lb_pop)) begin
+      lb_head <= read_data;
+      lb_head_engine <= inflight_engine;
+    end
+    if (read_inflight && lb_count == 2'd1 && !lb_pop) begin
+      lb_second <= read_data;
+      lb_second_engine <= inflight_engine;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lb_write <= 1'b0;
-      lb_read <= 1'b0;
       lb_count <= 2'd0;
     end else begin
-      if (read_inflight) begin
-        lb_write <= !lb_write;
-      end
-      if (lb_pop) begin
-        lb_read <= !lb_read;
-      end
       lb_count <= lb_count + {1'b0, read_inflight} - {1'b0, lb_pop};
     end
   end
