@@ -4,6 +4,7 @@ module dbf_eng_fifo #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -23,10 +24,14 @@ module dbf_eng_fifo #(
   assign head_data = entry[read_ptr];
   assign full = count == DEPTH[PTR_W:0];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= push_data;
-    end
+  for (genvar n = 0; n < DEPTH; n++) begin : g_entry
+    dbf_eng_reg #(.WIDTH(WIDTH)) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (push && write_ptr == PTR_W'(n)),
+      .d      (push_data),
+      .q      (entry[n])
+    );
   end
 
   always_ff @(posedge clk) begin

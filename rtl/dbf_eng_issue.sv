@@ -1,6 +1,7 @@
 module dbf_eng_issue (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     scan_done,
   output logic                     pass_idle,
 
@@ -27,8 +28,6 @@ module dbf_eng_issue (
   output logic [7:0]               c_address,
   output logic [2:0]               c_source,
   output logic [2:0]               flush_lane,
-  output logic [1:0]               stage_slot_l,
-  output logic [1:0]               stage_slot_c,
 
   // captures at the end of this cycle
   output logic                     capture_l,
@@ -42,7 +41,6 @@ module dbf_eng_issue (
   output logic [2:0]               capture_lane,
   output logic                     capture_from_carry,
   output logic [2:0]               capture_carry_lane,
-  output logic                     capture_out,
 
   // filter
   output logic                     in_valid,
@@ -84,7 +82,8 @@ module dbf_eng_issue (
   localparam logic [2:0] SOURCE_ABOVE = 3'd2;
   localparam logic [2:0] SOURCE_HOLD = 3'd3;
   localparam logic [2:0] SOURCE_CARRY = 3'd4;
-  localparam logic [2:0] SOURCE_STAGE = 3'd5;
+  localparam logic [2:0] SOURCE_PF = 3'd5;
+  localparam logic [2:0] SOURCE_QF = 3'd6;
 
   // staging slots
   localparam logic [1:0] SLOT_PF = 2'd0;
@@ -154,23 +153,16 @@ module dbf_eng_issue (
   assign lh_load = luma_valid && (!lh_valid || lh_take);
   assign luma_pop = lh_load;
 
-  always_ff @(posedge clk) begin
-    if (lh_load) begin
-      lh_mark <= luma_head.mark;
-      lh_horizontal <= luma_head.horizontal;
-      lh_boundary <= luma_head.boundary;
-      lh_long <= luma_head.long_filter;
-      lh_pcar <= luma_head.p_carry;
-      lh_qcar <= luma_head.q_carry;
-      lh_lane <= luma_head.lane;
-      lh_record <= luma_head.record;
-      lh_p <= dec_p;
-      lh_q <= dec_q;
-      lh_pf <= dec_pf;
-      lh_qf <= dec_qf;
-      lh_two <= !luma_head.p_carry && dec_p[8] == dec_q[8];
-    end
-  end
+  dbf_eng_reg #(.WIDTH(60)) u_luma_head (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (lh_load),
+    .d      ({luma_head.mark, luma_head.horizontal, luma_head.boundary, luma_head.long_filter,
+              luma_head.p_carry, luma_head.q_carry, luma_head.lane, luma_head.record,
+              dec_p, dec_q, dec_pf, dec_qf, !luma_head.p_carry && dec_p[8] == dec_q[8]}),
+    .q      ({lh_mark, lh_horizontal, lh_boundary, lh_long, lh_pcar, lh_qcar, lh_lane, lh_record,
+              lh_p, lh_q, lh_pf, lh_qf, lh_two})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,17 +204,14 @@ module dbf_eng_issue (
   assign ch_load = chroma_valid && (!ch_valid || ch_take);
   assign chroma_pop = ch_load;
 
-  always_ff @(posedge clk) begin
-    if (ch_load) begin
-      ch_horizontal <= chroma_head.horizontal;
-      ch_cr <= chroma_head.cr;
-      ch_boundary <= chroma_head.boundary;
-      ch_record0 <= chroma_head.record0;
-      ch_record1 <= chroma_head.record1;
-      ch_p <= dec_cp;
-      ch_q <= dec_cq;
-    end
-  end
+  dbf_eng_reg #(.WIDTH(49)) u_chroma_head (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (ch_load),
+    .d      ({chroma_head.horizontal, chroma_head.cr, chroma_head.boundary, chroma_head.record0,
+              chroma_head.record1, dec_cp, dec_cq}),
+    .q      ({ch_horizontal, ch_cr, ch_boundary, ch_record0, ch_record1, ch_p, ch_q})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,8 +267,10 @@ module dbf_eng_issue (
   // write reservations, bit k for k cycles ahead
   logic [RES_W-1:0] reserve_l;
   logic [RES_W-1:0] reserve_c;
+  logic [RES_W-1:0] reserve_k;
   logic [RES_W-1:0] new_reserve_l;
   logic [RES_W-1:0] new_reserve_c;
+  logic [RES_W-1:0] new_reserve_k;
 
   // exclusive sequence of a long segment
   typedef enum logic [2:0] {
@@ -287,8 +278,7 @@ module dbf_eng_issue (
     X_READ,
     X_GAP,
     X_FILTER,
-    X_WAIT,
-    X_WRITE
+    X_WAIT
   } long_state_t;
 
   long_state_t long_state;
@@ -296,8 +286,8 @@ module dbf_eng_issue (
   logic        long_ready;
   logic [3:0]  long_read_l;
   logic [3:0]  long_read_c;
-  logic [3:0]  long_write_l;
-  logic [3:0]  long_write_c;
+  logic [1:0]  long_step;
+  logic [1:0]  long_space;
   key_t        long_key [4];
 
   // a long segment at the luma head stops every other issue until it is done
@@ -396,6 +386,9 @@ module dbf_eng_issue (
   assign issue_luma = lh_ok && !issue_chroma;
 
   // carry operations, each waits for the luma segments queued before it
+  logic       take_carry;
+  logic [2:0] take_carry_lane;
+
   carry_op_t          carry_entry [CARRY_OPS];
   logic [3:0]         carry_ahead [CARRY_OPS];
   logic [CARRY_W-1:0] carry_read;
@@ -422,13 +415,15 @@ module dbf_eng_issue (
     carry_go = 1'b0;
     carry_needs_port = 1'b0;
     if (carry_valid && carry_ahead[carry_read] == 4'd0 && !exclusive) begin
+      // the carries take one write and one read a cycle: a preload's data
+      // must not meet a segment's output, a flush not a capture
       if (carry_head.preload) begin
-        carry_go = !tag_valid[carry_head.lane]
+        carry_go = !tag_valid[carry_head.lane] && !reserve_k[1]
                    && !in_flight(carry_head.key, flight_busy, flight_p, flight_q)
                    && !in_carry(carry_head.key, tag_valid, tag_key);
         carry_needs_port = 1'b1;
       end else if (tag_valid[carry_head.lane] && tag_dirty[carry_head.lane]) begin
-        carry_go = !in_flight(tag_key[carry_head.lane], flight_busy, flight_p, flight_q);
+        carry_go = !take_carry && !in_flight(tag_key[carry_head.lane], flight_busy, flight_p, flight_q);
         carry_needs_port = 1'b1;
       end else begin
         carry_go = 1'b1;
@@ -445,10 +440,8 @@ module dbf_eng_issue (
   logic use_l;
   logic use_c;
 
-  assign use_l = reserve_l[0] || (issue_luma && lh_reads_l) || (spec_luma && !lh_p[8]) || (long_state == X_READ && long_read_l != 4'd0)
-                 || (long_state == X_WRITE && long_write_l != 4'd0);
-  assign use_c = reserve_c[0] || (issue_luma && lh_reads_c) || issue_chroma || (spec_luma && lh_p[8]) || spec_chroma
-                 || (long_state == X_READ && long_read_c != 4'd0) || (long_state == X_WRITE && long_write_c != 4'd0);
+  assign use_l = reserve_l[0] || (issue_luma && lh_reads_l) || (spec_luma && !lh_p[8]);
+  assign use_c = reserve_c[0] || (issue_luma && lh_reads_c) || issue_chroma || (spec_luma && lh_p[8]) || spec_chroma;
   assign carry_port_busy = carry_target[8] ? use_c : use_l;
   assign carry_free = carry_go && (!carry_needs_port || !carry_port_busy);
   assign carry_pop = carry_free;
@@ -499,14 +492,10 @@ module dbf_eng_issue (
 
   logic [1:0] long_slot_l;
   logic [1:0] long_slot_c;
-  logic [1:0] long_wslot_l;
-  logic [1:0] long_wslot_c;
   logic [3:0] long_on_c;
 
   assign long_slot_l = lowest(long_read_l);
   assign long_slot_c = lowest(long_read_c);
-  assign long_wslot_l = lowest(long_write_l);
-  assign long_wslot_c = lowest(long_write_c);
   assign long_on_c = {lh_qf[8], lh_q[8], lh_p[8], lh_pf[8]};
 
   // meta of the segment between its issue and the filter input
@@ -525,35 +514,22 @@ module dbf_eng_issue (
   logic [1:0]  filter_pipe;
   logic        long_filter_go;
 
-  always_ff @(posedge clk) begin
-    if (issue_luma || long_ready) begin
-      meta_horizontal <= lh_horizontal;
-      meta_comp <= 2'd0;
-      meta_boundary <= lh_boundary;
-      meta_record0 <= lh_record;
-      meta_record1 <= 14'd0;
-      meta_p <= lh_p;
-      meta_q <= lh_q;
-      meta_qcar <= lh_qcar;
-      meta_second <= lh_second;
-      meta_above <= 1'b0;
-      meta_long <= long_ready;
-      meta_lane <= lh_lane;
-    end else if (issue_chroma) begin
-      meta_horizontal <= ch_horizontal;
-      meta_comp <= {ch_cr, !ch_cr};
-      meta_boundary <= ch_boundary;
-      meta_record0 <= ch_record0;
-      meta_record1 <= ch_record1;
-      meta_p <= ch_p;
-      meta_q <= ch_q;
-      meta_qcar <= 1'b0;
-      meta_second <= 1'b1;
-      meta_above <= ch_horizontal && ch_boundary;
-      meta_long <= 1'b0;
-      meta_lane <= 3'd0;
-    end
-  end
+  logic [62:0] meta_luma;
+  logic [62:0] meta_chroma;
+
+  assign meta_luma = {lh_horizontal, 2'd0, lh_boundary, lh_record, 14'd0, lh_p, lh_q, lh_qcar, lh_second,
+                      1'b0, long_ready, lh_lane};
+  assign meta_chroma = {ch_horizontal, ch_cr, !ch_cr, ch_boundary, ch_record0, ch_record1, ch_p, ch_q, 1'b0, 1'b1,
+                        ch_horizontal && ch_boundary, 1'b0, 3'd0};
+
+  dbf_eng_reg #(.WIDTH(63)) u_meta (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (issue_luma || long_ready || issue_chroma),
+    .d      (issue_chroma ? meta_chroma : meta_luma),
+    .q      ({meta_horizontal, meta_comp, meta_boundary, meta_record0, meta_record1, meta_p, meta_q, meta_qcar,
+              meta_second, meta_above, meta_long, meta_lane})
+  );
 
   // write-back descriptors, indexed by the filter tag
   logic        wb_horizontal [4];
@@ -577,18 +553,16 @@ module dbf_eng_issue (
   assign in_horizontal = meta_horizontal;
   assign filter_start = in_valid;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      wb_horizontal[wb_write_ptr] <= meta_horizontal;
-      wb_p[wb_write_ptr] <= meta_p;
-      wb_q[wb_write_ptr] <= meta_q;
-      wb_qcar[wb_write_ptr] <= meta_qcar;
-      wb_second[wb_write_ptr] <= meta_second;
-      wb_above[wb_write_ptr] <= meta_above;
-      wb_long[wb_write_ptr] <= meta_long;
-      wb_lane[wb_write_ptr] <= meta_lane;
-      wb_cr[wb_write_ptr] <= meta_comp[1];
-    end
+  for (genvar n = 0; n < 4; n++) begin : g_write_back
+    dbf_eng_reg #(.WIDTH(27)) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (in_valid && wb_write_ptr == 2'(n)),
+      .d      ({meta_horizontal, meta_p, meta_q, meta_qcar, meta_second, meta_above, meta_long,
+                meta_long ? {1'b0, long_step} : meta_lane, meta_comp[1]}),
+      .q      ({wb_horizontal[n], wb_p[n], wb_q[n], wb_qcar[n], wb_second[n], wb_above[n], wb_long[n], wb_lane[n],
+                wb_cr[n]})
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -635,6 +609,17 @@ module dbf_eng_issue (
     second_key <= out_q;
   end
 
+  logic [2:0] long_source;
+
+  always_comb begin
+    case (out_lane[1:0])
+      2'd0: long_source = SOURCE_PF;
+      2'd1: long_source = SOURCE_P;
+      2'd2: long_source = SOURCE_Q;
+      default: long_source = SOURCE_QF;
+    endcase
+  end
+
   // port commands
   always_comb begin
     l_enable = 1'b0;
@@ -646,8 +631,6 @@ module dbf_eng_issue (
     c_address = ch_q[7:0];
     c_source = SOURCE_P;
     flush_lane = carry_head.lane;
-    stage_slot_l = long_wslot_l;
-    stage_slot_c = long_wslot_c;
 
     // reads of the issue
     if (issue_luma) begin
@@ -697,18 +680,18 @@ module dbf_eng_issue (
         c_address = long_key[long_slot_c][7:0];
       end
     end
-    if (long_state == X_WRITE) begin
-      if (long_write_l != 4'd0) begin
+    // each of the four filter passes of a long segment writes one block
+    if (out_valid && out_long) begin
+      if (!long_key[out_lane[1:0]][8]) begin
         l_enable = 1'b1;
         l_write = 1'b1;
-        l_address = long_key[long_wslot_l][7:0];
-        l_source = SOURCE_STAGE;
-      end
-      if (long_write_c != 4'd0) begin
+        l_address = long_key[out_lane[1:0]][7:0];
+        l_source = long_source;
+      end else begin
         c_enable = 1'b1;
         c_write = 1'b1;
-        c_address = long_key[long_wslot_c][7:0];
-        c_source = SOURCE_STAGE;
+        c_address = long_key[out_lane[1:0]][7:0];
+        c_source = long_source;
       end
     end
 
@@ -784,8 +767,6 @@ module dbf_eng_issue (
   logic       read_c_cr;
   logic       read_c_luma;
   logic [2:0] read_lane;
-  logic       take_carry;
-  logic [2:0] take_carry_lane;
   logic       early_luma_kept;
   logic       early_chroma_kept;
 
@@ -840,13 +821,24 @@ module dbf_eng_issue (
     capture_lane = read_lane;
     capture_from_carry = take_carry;
     capture_carry_lane = take_carry_lane;
-    capture_out = out_valid && out_long;
+  end
+
+  for (genvar n = 0; n < 8; n++) begin : g_flight
+    dbf_eng_reg #(.WIDTH(18)) u_keys (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   ((issue_luma || issue_chroma) && flight_next == 3'(n)),
+      .d      (issue_chroma ? {ch_p, ch_q} : {lh_p, lh_q}),
+      .q      ({flight_p[n], flight_q[n]})
+    );
   end
 
   // state updates at an issue
   always_comb begin
     new_reserve_l = '0;
     new_reserve_c = '0;
+    new_reserve_k = '0;
+    new_reserve_k[WRITE_AT] = issue_luma && lh_qcar;
     if (issue_luma) begin
       if (lh_p[8]) begin
         new_reserve_c[WRITE_AT] = 1'b1;
@@ -871,6 +863,7 @@ module dbf_eng_issue (
     if (!rst_n) begin
       reserve_l <= '0;
       reserve_c <= '0;
+      reserve_k <= '0;
       flight_next <= '0;
       since_chroma <= '0;
       tag_valid <= '0;
@@ -881,6 +874,7 @@ module dbf_eng_issue (
     end else begin
       reserve_l <= (reserve_l | new_reserve_l) >> 1;
       reserve_c <= (reserve_c | new_reserve_c) >> 1;
+      reserve_k <= (reserve_k | new_reserve_k) >> 1;
       for (int n = 0; n < 8; n++) begin
         if (flight_count[n] != 4'd0) begin
           flight_count[n] <= flight_count[n] - 4'd1;
@@ -889,8 +883,6 @@ module dbf_eng_issue (
       if (issue_luma || issue_chroma) begin
         flight_next <= flight_next + 3'd1;
         flight_count[flight_next] <= (issue_chroma || lh_second) ? 4'(WRITE_AT + 1) : 4'(WRITE_AT);
-        flight_p[flight_next] <= issue_chroma ? ch_p : lh_p;
-        flight_q[flight_next] <= issue_chroma ? ch_q : lh_q;
       end
       if (issue_chroma) begin
         since_chroma <= '0;
@@ -935,23 +927,25 @@ module dbf_eng_issue (
     end
   end
 
-  assign long_filter_go = long_state == X_FILTER;
+  // A long segment goes through the filter four times with the same input,
+  // and each pass writes one of its blocks from the filter output.
+  assign long_filter_go = long_state == X_FILTER && long_space == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       long_state <= X_IDLE;
       long_read_l <= '0;
       long_read_c <= '0;
-      long_write_l <= '0;
-      long_write_c <= '0;
+      long_step <= '0;
+      long_space <= '0;
     end else begin
       case (long_state)
         X_IDLE: begin
           if (long_ready) begin
             long_read_l <= ~long_on_c;
             long_read_c <= long_on_c;
-            long_write_l <= ~long_on_c;
-            long_write_c <= long_on_c;
+            long_step <= '0;
+            long_space <= '0;
             long_state <= X_READ;
           end
         end
@@ -966,17 +960,16 @@ module dbf_eng_issue (
           long_state <= X_FILTER;
         end
         X_FILTER: begin
-          long_state <= X_WAIT;
-        end
-        X_WAIT: begin
-          if (out_valid && out_long) begin
-            long_state <= X_WRITE;
+          long_space <= (long_space == 2'(SLOT - 1)) ? 2'd0 : long_space + 2'd1;
+          if (long_filter_go) begin
+            long_step <= long_step + 2'd1;
+            if (long_step == 2'd3) begin
+              long_state <= X_WAIT;
+            end
           end
         end
-        X_WRITE: begin
-          long_write_l <= long_write_l & ~(4'd1 << long_wslot_l);
-          long_write_c <= long_write_c & ~(4'd1 << long_wslot_c);
-          if ((long_write_l & ~(4'd1 << long_wslot_l)) == 4'd0 && (long_write_c & ~(4'd1 << long_wslot_c)) == 4'd0) begin
+        X_WAIT: begin
+          if (out_valid && out_long && out_lane[1:0] == 2'd3) begin
             long_state <= X_IDLE;
           end
         end

@@ -1,6 +1,7 @@
 module dbf_eng_load (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         window_end,
   input  logic         lb_open,
 
@@ -129,23 +130,49 @@ module dbf_eng_load (
       if (edge_count == 9'(EDGE_BEAT_CQP_OFFSETS)) begin
         cfg_cqp_offsets <= edge_data[13:0];
       end
-      for (int n = 0; n < 16; n++) begin
-        if (edge_count == 9'(EDGE_BEAT_CQP_TABLE + n)) begin
-          cfg_cqp_table[24*n +: 24] <= {edge_data[29:24], edge_data[21:16], edge_data[13:8], edge_data[5:0]};
-        end
-      end
       if (edge_count >= 9'(EDGE_BEAT_BORROWED) && edge_count < 9'(EDGE_BEAT_OWN)) begin
-        top_word[14*borrowed_index[2:0] +: 14] <= edge_data[29:16];
         top_address <= TOP_RECORD_BASE + {3'd0, borrowed_index[7:3]};
       end
       if (edge_count >= 9'(EDGE_BEAT_OWN)) begin
-        left_word[14*own_index[2:0] +: 14] <= edge_data[13:0];
-        top_word[14*own_index[2:0] +: 14] <= edge_data[29:16];
         left_address <= LEFT_RECORD_BASE + {3'd0, own_index[3], own_index[7:4]};
         top_address <= TOP_RECORD_BASE + 8'd4 + {3'd0, own_index[7:3]};
       end
     end
   end
+
+  // the chroma QP table and the record words fill by shifting, the first
+  // entry ending at the low end
+  logic cqp_beat;
+  logic borrowed_beat;
+  logic own_beat;
+
+  assign cqp_beat = edge_pop && edge_count >= 9'(EDGE_BEAT_CQP_TABLE) && edge_count < 9'(EDGE_BEAT_BORROWED);
+  assign borrowed_beat = edge_pop && edge_count >= 9'(EDGE_BEAT_BORROWED) && edge_count < 9'(EDGE_BEAT_OWN);
+  assign own_beat = edge_pop && edge_count >= 9'(EDGE_BEAT_OWN);
+
+  dbf_eng_reg #(.WIDTH(384)) u_cqp_table (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (cqp_beat),
+    .d      ({edge_data[29:24], edge_data[21:16], edge_data[13:8], edge_data[5:0], cfg_cqp_table[383:24]}),
+    .q      (cfg_cqp_table)
+  );
+
+  dbf_eng_reg #(.WIDTH(112)) u_left_word (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (own_beat),
+    .d      ({edge_data[13:0], left_word[111:14]}),
+    .q      (left_word)
+  );
+
+  dbf_eng_reg #(.WIDTH(112)) u_top_word (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (borrowed_beat || own_beat),
+    .d      ({edge_data[29:16], top_word[111:14]}),
+    .q      (top_word)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

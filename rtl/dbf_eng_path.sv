@@ -1,5 +1,6 @@
 module dbf_eng_path (
   input  logic         clk,
+  input  logic         scan_en,
 
   // read data of the pairs
   input  logic [159:0] l_rdata,
@@ -17,7 +18,6 @@ module dbf_eng_path (
   input  logic [2:0]   capture_lane,
   input  logic         capture_from_carry,
   input  logic [2:0]   capture_carry_lane,
-  input  logic         capture_out,
 
   // filter
   input  logic         in_horizontal,
@@ -35,8 +35,6 @@ module dbf_eng_path (
   input  logic [2:0]   l_source,
   input  logic [2:0]   c_source,
   input  logic [2:0]   flush_lane,
-  input  logic [1:0]   stage_slot_l,
-  input  logic [1:0]   stage_slot_c,
   output logic [159:0] l_wdata,
   output logic [159:0] c_wdata
 );
@@ -78,75 +76,117 @@ module dbf_eng_path (
     end
   endfunction
 
-  // staging of the filter inputs: far P, near P, near Q, far Q
-  logic [159:0] stage [4];
-  logic [159:0] carry [8];
-  logic [159:0] hold;
-  logic [159:0] above_near;
   logic [319:0] out_p_blocks;
   logic [319:0] out_q_blocks;
-
-  // above context of a chroma top edge: the component's rows 30 and 31 as
-  // rows 2 and 3 of near P; far P keeps the whole word, which the filter
-  // passes through unchanged
-  assign above_near = {capture_cr ? c_rdata[159:80] : c_rdata[79:0], 80'd0};
 
   assign out_p_blocks = side_blocks(out_p, out_horizontal, 1'b1);
   assign out_q_blocks = side_blocks(out_q, out_horizontal, 1'b0);
 
-  always_ff @(posedge clk) begin
+  // carries: one write and one read a cycle; the issue stage keeps a flush
+  // off the cycle of a capture and a preload off the cycle of an output
+  logic [159:0] carry [8];
+  logic [159:0] carry_in;
+  logic [159:0] carry_out;
+  logic         carry_write;
+  logic [2:0]   carry_lane;
+
+  assign carry_write = out_carry || (capture_l && capture_l_carry) || (capture_c && capture_c_carry);
+  assign carry_lane = out_carry ? out_lane : capture_lane;
+
+  always_comb begin
+    if (out_carry) begin
+      carry_in = out_q_blocks[159:0];
+    end else if (capture_l && capture_l_carry) begin
+      carry_in = l_rdata;
+    end else begin
+      carry_in = c_rdata;
+    end
+  end
+
+  assign carry_out = carry[capture_from_carry ? capture_carry_lane : flush_lane];
+
+  for (genvar n = 0; n < 8; n++) begin : g_carry
+    dbf_eng_reg #(.WIDTH(160)) u_carry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (carry_write && carry_lane == 3'(n)),
+      .d      (carry_in),
+      .q      (carry[n])
+    );
+  end
+
+  // staging of the filter inputs: far P, near P, near Q, far Q
+  logic [159:0] stage [4];
+  logic [3:0]   stage_load;
+  logic [159:0] stage_in [4];
+
+  // above context of a chroma top edge: the component's rows 30 and 31 as
+  // rows 2 and 3 of near P; far P keeps the whole word, which the filter
+  // passes through unchanged
+  logic [159:0] above_near;
+
+  assign above_near = {capture_cr ? c_rdata[159:80] : c_rdata[79:0], 80'd0};
+
+  always_comb begin
     for (int s = 0; s < 4; s++) begin
-      if (capture_out) begin
-        stage[s] <= (s < 2) ? out_p_blocks[160*(1-s) +: 160] : out_q_blocks[160*(s-2) +: 160];
-      end else if (capture_l && !capture_l_carry && capture_l_slot == 2'(s)) begin
-        stage[s] <= l_rdata;
+      stage_load[s] = 1'b0;
+      stage_in[s] = c_rdata;
+      if (capture_l && !capture_l_carry && capture_l_slot == 2'(s)) begin
+        stage_load[s] = 1'b1;
+        stage_in[s] = l_rdata;
       end else if (capture_c && !capture_c_carry && capture_c_slot == 2'(s)) begin
-        stage[s] <= capture_c_above ? above_near : c_rdata;
+        stage_load[s] = 1'b1;
+        stage_in[s] = capture_c_above ? above_near : c_rdata;
       end else if (capture_c_above && s == 0) begin
-        stage[s] <= c_rdata;
+        stage_load[s] = 1'b1;
+        stage_in[s] = c_rdata;
       end else if (capture_from_carry && s == 1) begin
-        stage[s] <= carry[capture_carry_lane];
+        stage_load[s] = 1'b1;
+        stage_in[s] = carry_out;
       end
     end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_stage
+    dbf_eng_reg #(.WIDTH(160)) u_stage (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (stage_load[s]),
+      .d      (stage_in[s]),
+      .q      (stage[s])
+    );
   end
 
   assign in_p = side_lines(stage[1], stage[0], in_horizontal, 1'b1);
   assign in_q = side_lines(stage[2], stage[3], in_horizontal, 1'b0);
 
-  // carries and the hold of the second write
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 8; n++) begin
-      if (out_carry && out_lane == 3'(n)) begin
-        carry[n] <= out_q_blocks[159:0];
-      end else if (capture_l && capture_l_carry && capture_lane == 3'(n)) begin
-        carry[n] <= l_rdata;
-      end else if (capture_c && capture_c_carry && capture_lane == 3'(n)) begin
-        carry[n] <= c_rdata;
-      end
-    end
-    if (out_valid) begin
-      hold <= out_q_blocks[159:0];
-    end
-  end
+  // near Q for the second write of a segment with both blocks on one pair
+  logic [159:0] hold;
+
+  dbf_eng_reg #(.WIDTH(160)) u_hold (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (out_valid),
+    .d      (out_q_blocks[159:0]),
+    .q      (hold)
+  );
 
   // write data
-  function automatic logic [159:0] write_data(input logic [2:0] source,
-                                              input logic [319:0] p_blocks, input logic [159:0] q_near,
-                                              input logic cr, input logic [159:0] held,
-                                              input logic [159:0] flushed, input logic [159:0] staged);
+  function automatic logic [159:0] write_data(input logic [2:0] source, input logic [319:0] p_blocks,
+                                              input logic [319:0] q_blocks, input logic cr,
+                                              input logic [159:0] held, input logic [159:0] flushed);
     case (source)
       3'd0: write_data = p_blocks[159:0];
-      3'd1: write_data = q_near;
+      3'd1: write_data = q_blocks[159:0];
       3'd2: write_data = cr ? {p_blocks[159:80], p_blocks[239:160]} : {p_blocks[319:240], p_blocks[159:80]};
       3'd3: write_data = held;
       3'd4: write_data = flushed;
-      default: write_data = staged;
+      3'd5: write_data = p_blocks[319:160];
+      default: write_data = q_blocks[319:160];
     endcase
   endfunction
 
-  assign l_wdata = write_data(l_source, out_p_blocks, out_q_blocks[159:0], out_cr, hold,
-                              carry[flush_lane], stage[stage_slot_l]);
-  assign c_wdata = write_data(c_source, out_p_blocks, out_q_blocks[159:0], out_cr, hold,
-                              carry[flush_lane], stage[stage_slot_c]);
+  assign l_wdata = write_data(l_source, out_p_blocks, out_q_blocks, out_cr, hold, carry_out);
+  assign c_wdata = write_data(c_source, out_p_blocks, out_q_blocks, out_cr, hold, carry_out);
 
 endmodule

@@ -1,6 +1,7 @@
 module dbf_eng_scan (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     pass_parity,
   output logic                     scan_done,
   output logic                     records_read,
@@ -71,7 +72,6 @@ module dbf_eng_scan (
   logic       tail_between;
   logic       tail_return;
   logic [4:0] row0_from;
-  logic [13:0] tail_previous;
   logic       positioned;
 
   assign scan_done = done_parity == pass_parity;
@@ -114,36 +114,40 @@ module dbf_eng_scan (
     end
   end
 
-  // record buffers: a word of eight records each
-  logic [111:0] record_word [8];
-  logic [7:0]   word_address [8];
-  logic [7:0]   word_valid;
+  // record buffers of four records each, named by the word and its half;
+  // a vertical step uses a pair of them for the eight rows of a band
+  logic [55:0]  quarter [8];
+  logic [8:0]   quarter_tag [8];
+  logic [7:0]   quarter_valid;
   logic         fetch_busy;
   logic [2:0]   fetch_buffer;
   logic [7:0]   fetch_address;
+  logic         fetch_half;
+  logic         fetch_pair;
   logic [7:0]   refill;
-  logic [7:0]   refill_half;
+  logic [1:0]   refill_quarter [8];
 
   // the record the current position needs
   logic [2:0]  need_buffer;
-  logic [7:0]  need_address;
-  logic [2:0]  need_slot;
+  logic [8:0]  need_tag;
+  logic [1:0]  need_slot;
   logic        need_word;
   logic        have_word;
   logic [13:0] record;
   logic [13:0] record_previous;
   logic [4:0]  column;
   logic [3:0]  row;
-  logic [2:0]  previous_buffer;
-  logic [2:0]  previous_slot;
+
+  function automatic logic busy_on(input logic busy, input logic [2:0] buffer, input logic pair,
+                                   input logic [2:0] target);
+    busy_on = busy && (buffer == target || (pair && buffer + 3'd1 == target));
+  endfunction
 
   always_comb begin
     need_word = 1'b0;
     need_buffer = '0;
-    need_address = '0;
+    need_tag = '0;
     need_slot = '0;
-    previous_buffer = '0;
-    previous_slot = '0;
     column = '0;
     row = '0;
     case (state)
@@ -153,66 +157,59 @@ module dbf_eng_scan (
           column = band_start + {2'd0, lane};
           row = step;
           need_buffer = lane;
-          need_address = TOP_RECORD_BASE + {2'd0, column, 1'b0} + {7'd0, step[3]};
-          need_slot = step[2:0];
-          previous_buffer = lane - 3'd1;
-          previous_slot = need_slot;
+          need_tag = {TOP_RECORD_BASE + {2'd0, column, 1'b0} + {7'd0, step[3]}, step[2]};
+          need_slot = step[1:0];
         end else begin
           column = {1'b0, step} + 5'd2;
           row = {band[0], lane};
-          need_buffer = {2'd0, step[0]};
-          need_address = LEFT_RECORD_BASE + {3'd0, band[0], step};
-          need_slot = lane;
-          previous_buffer = need_buffer;
-          previous_slot = lane - 3'd1;
+          need_buffer = {1'b0, step[0], lane[2]};
+          need_tag = {LEFT_RECORD_BASE + {3'd0, band[0], step}, lane[2]};
+          need_slot = lane[1:0];
         end
       end
       S_VTAIL: begin
         need_word = 1'b1;
         column = 5'd2;
         row = tail_row;
-        need_buffer = {2'd1, tail_row[3]};
-        need_address = LEFT_RECORD_BASE + {3'd0, tail_row[3], 4'd0};
-        need_slot = tail_row[2:0];
-        previous_buffer = need_buffer;
-        previous_slot = tail_row[2:0] - 3'd1;
+        need_buffer = {1'b1, tail_row[3:2]};
+        need_tag = {LEFT_RECORD_BASE + {3'd0, tail_row[3], 4'd0}, tail_row[2]};
+        need_slot = tail_row[1:0];
       end
       S_HTAIL: begin
         need_word = 1'b1;
         column = tail_column;
         need_buffer = {2'd0, tail_column[0]};
-        need_address = TOP_RECORD_BASE + {2'd0, tail_column, 1'b0};
+        need_tag = {TOP_RECORD_BASE + {2'd0, tail_column, 1'b0}, 1'b0};
       end
       default: begin
       end
     endcase
   end
 
-  assign have_word = word_valid[need_buffer] && word_address[need_buffer] == need_address
-                     && !(fetch_busy && fetch_buffer == need_buffer);
-  assign record = record_word[need_buffer][14*need_slot +: 14];
-  assign record_previous = (state == S_HTAIL) ? tail_previous : record_word[previous_buffer][14*previous_slot +: 14];
-
-  // the top edge's Cr segments wait a row behind their Cb segments, which
-  // write the same above-context words
-  logic [13:0] cr_record;
-  logic [13:0] cr_record_previous;
-
-  assign cr_record = cr_deferred ? record_word[need_buffer][13:0] : record;
-  assign cr_record_previous = cr_deferred ? record_word[previous_buffer][13:0] : record_previous;
+  assign have_word = quarter_valid[need_buffer] && quarter_tag[need_buffer] == need_tag
+                     && !busy_on(fetch_busy, fetch_buffer, fetch_pair, need_buffer);
+  assign record = quarter[need_buffer][14*need_slot +: 14];
 
   // fetch: the current need first, then the next word of a buffer
   logic       fetch_want;
   logic [2:0] fetch_want_buffer;
   logic [7:0] fetch_want_address;
+  logic       fetch_want_half;
+  logic       fetch_want_pair;
   logic [2:0] refill_lane;
   logic       refill_any;
   logic [4:0] refill_column;
   logic [3:0] next_step;
   logic [7:0] next_address;
+  logic [2:0] next_buffer;
+  logic [7:0] tail_next_address;
+  logic [2:0] tail_next_buffer;
 
   assign next_step = step + 4'd1;
   assign next_address = LEFT_RECORD_BASE + {3'd0, band[0], next_step};
+  assign next_buffer = {1'b0, next_step[0], 1'b0};
+  assign tail_next_address = TOP_RECORD_BASE + {2'd0, tail_column + 5'd1, 1'b0};
+  assign tail_next_buffer = {2'd0, !tail_column[0]};
 
   always_comb begin
     refill_any = 1'b0;
@@ -230,43 +227,72 @@ module dbf_eng_scan (
   always_comb begin
     fetch_want = 1'b0;
     fetch_want_buffer = need_buffer;
-    fetch_want_address = need_address;
-    if (need_word && !have_word && !(fetch_busy && fetch_buffer == need_buffer)) begin
+    fetch_want_address = need_tag[8:1];
+    fetch_want_half = need_tag[0];
+    fetch_want_pair = 1'b0;
+    if (need_word && !have_word && !busy_on(fetch_busy, fetch_buffer, fetch_pair, need_buffer)) begin
       fetch_want = 1'b1;
+      if (state != S_BAND || !horizontal) begin
+        if (state != S_HTAIL) begin
+          fetch_want_pair = 1'b1;
+          fetch_want_buffer = {need_buffer[2:1], 1'b0};
+          fetch_want_half = 1'b0;
+        end
+      end
     end else if (state == S_VTAIL_FETCH) begin
       fetch_want = !fetch_busy;
-      fetch_want_buffer = tail_upper_fetched ? 3'd3 : 3'd2;
-      fetch_want_address = LEFT_RECORD_BASE + {3'd0, fetch_want_buffer[0], 4'd0};
-    end else if (state == S_BAND && horizontal && refill_any && !(fetch_busy && fetch_buffer == refill_lane)) begin
+      fetch_want_pair = 1'b1;
+      fetch_want_buffer = tail_upper_fetched ? 3'd6 : 3'd4;
+      fetch_want_address = LEFT_RECORD_BASE + {3'd0, tail_upper_fetched, 4'd0};
+      fetch_want_half = 1'b0;
+    end else if (state == S_BAND && horizontal && refill_any
+                 && !busy_on(fetch_busy, fetch_buffer, fetch_pair, refill_lane)) begin
       fetch_want = 1'b1;
       fetch_want_buffer = refill_lane;
-      fetch_want_address = TOP_RECORD_BASE + {2'd0, refill_column, 1'b0} + {7'd0, refill_half[refill_lane]};
+      fetch_want_address = TOP_RECORD_BASE + {2'd0, refill_column, 1'b0} + {7'd0, refill_quarter[refill_lane][1]};
+      fetch_want_half = refill_quarter[refill_lane][0];
     end else if (state == S_BAND && !horizontal && step != 4'd15
-                 && !(word_valid[{2'd0, next_step[0]}] && word_address[{2'd0, next_step[0]}] == next_address)
-                 && !(fetch_busy && fetch_buffer == {2'd0, next_step[0]})) begin
+                 && !(quarter_valid[next_buffer] && quarter_tag[next_buffer] == {next_address, 1'b0})
+                 && !busy_on(fetch_busy, fetch_buffer, fetch_pair, next_buffer)) begin
       fetch_want = 1'b1;
-      fetch_want_buffer = {2'd0, next_step[0]};
+      fetch_want_pair = 1'b1;
+      fetch_want_buffer = next_buffer;
       fetch_want_address = next_address;
+      fetch_want_half = 1'b0;
     end else if (state == S_HTAIL && tail_column != tail_end) begin
-      fetch_want = !(word_valid[{2'd0, !tail_column[0]}] && word_address[{2'd0, !tail_column[0]}]
-                     == TOP_RECORD_BASE + {2'd0, tail_column + 5'd1, 1'b0})
-                   && !(fetch_busy && fetch_buffer == {2'd0, !tail_column[0]});
-      fetch_want_buffer = {2'd0, !tail_column[0]};
-      fetch_want_address = TOP_RECORD_BASE + {2'd0, tail_column + 5'd1, 1'b0};
+      fetch_want = !(quarter_valid[tail_next_buffer] && quarter_tag[tail_next_buffer] == {tail_next_address, 1'b0})
+                   && !busy_on(fetch_busy, fetch_buffer, fetch_pair, tail_next_buffer);
+      fetch_want_buffer = tail_next_buffer;
+      fetch_want_address = tail_next_address;
+      fetch_want_half = 1'b0;
     end
   end
 
   assign c_request = fetch_want;
   assign c_address = fetch_want_address;
 
+  for (genvar n = 0; n < 8; n++) begin : g_quarter
+    logic load;
+    logic upper;
+
+    assign load = fetch_busy && (fetch_buffer == 3'(n) || (fetch_pair && fetch_buffer + 3'd1 == 3'(n)));
+    assign upper = fetch_pair ? fetch_buffer != 3'(n) : fetch_half;
+
+    dbf_eng_reg #(.WIDTH(65)) u_quarter (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (load),
+      .d      ({fetch_address, upper, upper ? c_rdata[111:56] : c_rdata[55:0]}),
+      .q      ({quarter_tag[n], quarter[n]})
+    );
+  end
+
   always_ff @(posedge clk) begin
-    if (fetch_busy) begin
-      record_word[fetch_buffer] <= c_rdata[111:0];
-      word_address[fetch_buffer] <= fetch_address;
-    end
     if (c_request && c_grant) begin
       fetch_buffer <= fetch_want_buffer;
       fetch_address <= fetch_want_address;
+      fetch_half <= fetch_want_half;
+      fetch_pair <= fetch_want_pair;
     end
   end
 
@@ -346,6 +372,14 @@ module dbf_eng_scan (
       chroma_column = tail_column[4:1];
     end
   end
+
+  // the top edge's Cr segments wait a row behind their Cb segments, which
+  // write the same above-context words
+  logic [13:0] cr_record;
+  logic [13:0] cr_record_previous;
+
+  assign cr_record = cr_deferred ? quarter[lane][13:0] : record;
+  assign cr_record_previous = cr_deferred ? quarter[lane - 3'd1][13:0] : record_previous;
 
   assign cb_here = chroma_place && (record[12] || record_previous[12]) && !cfg_disable[1]
                    && !(state == S_HTAIL && tail_cr);
@@ -508,16 +542,18 @@ module dbf_eng_scan (
       tail_row <= '0;
       tail_rows_all <= 1'b1;
       held_valid <= '0;
-      word_valid <= '0;
+      quarter_valid <= '0;
       fetch_busy <= 1'b0;
       refill <= '0;
-      refill_half <= '0;
       records_read <= 1'b0;
     end else begin
       records_read <= 1'b0;
       fetch_busy <= c_request && c_grant;
       if (fetch_busy) begin
-        word_valid[fetch_buffer] <= 1'b1;
+        quarter_valid[fetch_buffer] <= 1'b1;
+        if (fetch_pair) begin
+          quarter_valid[fetch_buffer + 3'd1] <= 1'b1;
+        end
       end
 
       if (luma_push && state == S_BAND) begin
@@ -532,9 +568,9 @@ module dbf_eng_scan (
         held_step[lane] <= 4'd0;
       end
 
-      if (state == S_BAND && horizontal && position_done && step == 4'd7) begin
+      if (state == S_BAND && horizontal && position_done && step[1:0] == 2'd3 && step != 4'd15) begin
         refill[lane] <= 1'b1;
-        refill_half[lane] <= 1'b1;
+        refill_quarter[lane] <= step[3:2] + 2'd1;
       end
       if (c_request && c_grant && state == S_BAND && horizontal) begin
         refill[fetch_want_buffer] <= 1'b0;
@@ -542,6 +578,7 @@ module dbf_eng_scan (
 
       if (positioned && have_word) begin
         if (position_done) begin
+          record_previous <= record;
           phase <= 2'd0;
         end else if (room) begin
           phase <= do_phase + 2'd1;
@@ -565,7 +602,7 @@ module dbf_eng_scan (
             first_step <= 4'd1;
             step <= 4'd1;
             held_valid <= '0;
-            word_valid <= '0;
+            quarter_valid <= '0;
             refill <= '0;
             tail_between <= 1'b0;
             tail_rows_all <= !first_column;
@@ -580,7 +617,9 @@ module dbf_eng_scan (
               phase <= 2'd0;
               if (horizontal) begin
                 refill <= band_lanes;
-                refill_half <= '0;
+                for (int n = 0; n < 8; n++) begin
+                  refill_quarter[n] <= '0;
+                end
               end
               state <= S_BAND;
             end
@@ -652,7 +691,9 @@ module dbf_eng_scan (
           lane <= '0;
           phase <= 2'd0;
           refill <= band_lanes;
-          refill_half <= '0;
+          for (int n = 0; n < 8; n++) begin
+            refill_quarter[n] <= '0;
+          end
           if (!first_row && above_done) begin
             first_step <= 4'd0;
             step <= 4'd0;
@@ -706,7 +747,6 @@ module dbf_eng_scan (
         end
         S_HTAIL: begin
           if (position_done) begin
-            tail_previous <= record;
             tail_column <= tail_column + 5'd1;
             if (tail_column == tail_end) begin
               if (tail_cr) begin

@@ -4,6 +4,7 @@ module dbf_eng_skid #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -38,16 +39,21 @@ module dbf_eng_skid #(
     assign spare_valid_next = spare_valid ? !pop || in_fire : in_fire && head_valid && !pop;
     assign room_next = !spare_valid_next;
 
-    always_ff @(posedge clk) begin
-      if (pop && spare_valid) begin
-        head_data <= spare_data;
-      end else if (head_load) begin
-        head_data <= in_data;
-      end
-      if (in_fire && !head_load) begin
-        spare_data <= in_data;
-      end
-    end
+    dbf_eng_reg #(.WIDTH(WIDTH)) u_head (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   ((pop && spare_valid) || head_load),
+      .d      ((pop && spare_valid) ? spare_data : in_data),
+      .q      (head_data)
+    );
+
+    dbf_eng_reg #(.WIDTH(WIDTH)) u_spare (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (in_fire && !head_load),
+      .d      (in_data),
+      .q      (spare_data)
+    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -60,11 +66,13 @@ module dbf_eng_skid #(
     assign head_valid_next = (head_valid && !pop) || in_fire;
     assign room_next = !head_valid_next;
 
-    always_ff @(posedge clk) begin
-      if (in_fire) begin
-        head_data <= in_data;
-      end
-    end
+    dbf_eng_reg #(.WIDTH(WIDTH)) u_head (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (in_fire),
+      .d      (in_data),
+      .q      (head_data)
+    );
   end
 
   always_ff @(posedge clk) begin

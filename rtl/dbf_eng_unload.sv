@@ -1,6 +1,7 @@
 module dbf_eng_unload (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                window_end,
 
   // window
@@ -144,11 +145,13 @@ module dbf_eng_unload (
   end
 
   // issue the reads, with room kept in the output buffer for every beat in
-  // flight; three entries keep one read a cycle going across the read latency
-  localparam int OUT_ENTRIES = 3;
+  // flight; the beat leaving this cycle counts as room, which keeps one read
+  // a cycle going with two entries
+  localparam int OUT_ENTRIES = 2;
 
   logic [1:0] out_count;
   logic       final_pending;
+  logic       pop;
   logic       read_a_now;
   key_t       read_key;
   logic       read_final;
@@ -160,7 +163,7 @@ module dbf_eng_unload (
   assign read_final = read_a_now ? !has_b : 1'b1;
   assign probe_key = key_a;
   assign read_go = active && state != U_DONE && (!needs_probe || probe_safe)
-                   && ({1'b0, out_count} + {2'd0, final_pending} < 3'(OUT_ENTRIES));
+                   && ({1'b0, out_count} + {2'd0, final_pending} - {2'd0, pop} < 3'(OUT_ENTRIES));
   assign l_request = read_go && !read_key[8];
   assign c_request = read_go && read_key[8];
   assign address = read_key[7:0];
@@ -284,11 +287,13 @@ module dbf_eng_unload (
   assign rdata = data_l ? l_rdata : c_rdata;
   assign upper = (data_above && data_comp) ? rdata[159:80] : (data_above ? rdata[79:0] : rdata[159:80]);
 
-  always_ff @(posedge clk) begin
-    if (data_valid && !data_final) begin
-      part <= upper;
-    end
-  end
+  dbf_eng_reg #(.WIDTH(80)) u_part (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (data_valid && !data_final),
+    .d      (upper),
+    .q      (part)
+  );
 
   always_comb begin
     beat_data = rdata;
@@ -323,17 +328,20 @@ module dbf_eng_unload (
   logic [162:0] entry [OUT_ENTRIES];
   logic [1:0]   read_ptr;
   logic [1:0]   write_ptr;
-  logic         pop;
 
   assign pop = win_out_valid && win_out_ready;
   assign win_out_valid = out_count != 2'd0;
   assign {win_out_last, win_out_tag, win_out_data} = entry[read_ptr];
   assign window_last = pop && win_out_last && win_out_tag == WIN_OUT_BLOCK;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_ptr] <= {data_last, data_tag, beat_data};
-    end
+  for (genvar n = 0; n < OUT_ENTRIES; n++) begin : g_entry
+    dbf_eng_reg #(.WIDTH(163)) u_entry (
+      .clk    (clk),
+      .scan_en(scan_en),
+      .load   (push && write_ptr == 2'(n)),
+      .d      ({data_last, data_tag, beat_data}),
+      .q      (entry[n])
+    );
   end
 
   always_ff @(posedge clk) begin

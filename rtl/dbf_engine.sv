@@ -52,6 +52,7 @@ module dbf_engine (
   dbf_eng_skid #(.WIDTH(32), .ENTRIES(2)) u_edge_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (edge_in_valid),
     .in_ready  (edge_in_ready),
     .in_data   (edge_in_data),
@@ -65,6 +66,7 @@ module dbf_engine (
   dbf_eng_skid #(.WIDTH(161), .ENTRIES(2)) u_win_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (win_in_valid),
     .in_ready  (win_in_ready),
     .in_data   ({win_in_tag, win_in_data}),
@@ -78,6 +80,7 @@ module dbf_engine (
   dbf_eng_skid #(.WIDTH(240), .ENTRIES(1)) u_lb_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (lb_in_valid),
     .in_ready  (lb_in_ready),
     .in_data   (lb_in_data),
@@ -118,6 +121,7 @@ module dbf_engine (
   dbf_eng_load u_load (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .window_end     (window_end),
     .lb_open        (lb_open),
     .edge_fire      (edge_fire),
@@ -235,6 +239,7 @@ module dbf_engine (
   dbf_eng_scan u_scan (
     .clk         (pass_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .pass_parity (pass_parity),
     .scan_done   (scan_done),
     .records_read(records_read),
@@ -270,6 +275,7 @@ module dbf_engine (
   dbf_eng_fifo #(.WIDTH($bits(luma_op_t)), .DEPTH(8)) u_luma_queue (
     .clk       (pass_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (luma_push),
     .push_data (luma_op),
     .pop       (luma_pop),
@@ -282,6 +288,7 @@ module dbf_engine (
   dbf_eng_fifo #(.WIDTH($bits(chroma_op_t)), .DEPTH(8)) u_chroma_queue (
     .clk       (pass_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (chroma_push),
     .push_data (chroma_op),
     .pop       (chroma_pop),
@@ -301,8 +308,6 @@ module dbf_engine (
   logic [7:0]   pass_c_address;
   logic [2:0]   pass_c_source;
   logic [2:0]   flush_lane;
-  logic [1:0]   stage_slot_l;
-  logic [1:0]   stage_slot_c;
   logic         capture_l;
   logic [1:0]   capture_l_slot;
   logic         capture_l_carry;
@@ -314,7 +319,6 @@ module dbf_engine (
   logic [2:0]   capture_lane;
   logic         capture_from_carry;
   logic [2:0]   capture_carry_lane;
-  logic         capture_out;
   logic         in_valid;
   logic [1:0]   in_comp;
   logic         in_boundary;
@@ -340,6 +344,7 @@ module dbf_engine (
   dbf_eng_issue u_issue (
     .clk               (pass_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .scan_done         (scan_done),
     .pass_idle         (pass_idle),
     .luma_valid        (luma_valid),
@@ -362,8 +367,6 @@ module dbf_engine (
     .c_address         (pass_c_address),
     .c_source          (pass_c_source),
     .flush_lane        (flush_lane),
-    .stage_slot_l      (stage_slot_l),
-    .stage_slot_c      (stage_slot_c),
     .capture_l         (capture_l),
     .capture_l_slot    (capture_l_slot),
     .capture_l_carry   (capture_l_carry),
@@ -375,7 +378,6 @@ module dbf_engine (
     .capture_lane      (capture_lane),
     .capture_from_carry(capture_from_carry),
     .capture_carry_lane(capture_carry_lane),
-    .capture_out       (capture_out),
     .in_valid          (in_valid),
     .in_comp           (in_comp),
     .in_boundary       (in_boundary),
@@ -398,6 +400,7 @@ module dbf_engine (
 
   dbf_eng_path u_path (
     .clk               (pass_clk),
+    .scan_en           (scan_en),
     .l_rdata           (l_rdata),
     .c_rdata           (c_rdata),
     .capture_l         (capture_l),
@@ -411,7 +414,6 @@ module dbf_engine (
     .capture_lane      (capture_lane),
     .capture_from_carry(capture_from_carry),
     .capture_carry_lane(capture_carry_lane),
-    .capture_out       (capture_out),
     .in_horizontal     (in_horizontal),
     .in_p              (in_p),
     .in_q              (in_q),
@@ -425,8 +427,6 @@ module dbf_engine (
     .l_source          (pass_l_source),
     .c_source          (pass_c_source),
     .flush_lane        (flush_lane),
-    .stage_slot_l      (stage_slot_l),
-    .stage_slot_c      (stage_slot_c),
     .l_wdata           (pass_l_wdata),
     .c_wdata           (pass_c_wdata)
   );
@@ -462,6 +462,7 @@ module dbf_engine (
   dbf_eng_unload u_unload (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .window_end   (window_end),
     .first_column (first_column),
     .last_column  (last_column),
