@@ -43,7 +43,7 @@ if verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND 
     "$models/ICGx1_ASAP7_75t_L.sv" "$rtl/dbf_sram_256x128.sv" "$rtl/dbf_sram_256x32.sv" \
     "$rtl/dbf_clock_gate.sv" "$rtl/dbf_filter_table.sv" "$rtl/dbf_filter_terms.sv" \
     "$rtl/dbf_filter_decide.sv" "$rtl/dbf_filter_line.sv" "$rtl/dbf_filter.sv" \
-    "$rtl/dbf_eng_skid.sv" "$rtl/dbf_eng_fifo.sv" "$rtl/dbf_eng_load.sv" "$rtl/dbf_eng_ctl.sv" \
+    "$rtl/dbf_eng_reg.sv" "$rtl/dbf_eng_skid.sv" "$rtl/dbf_eng_fifo.sv" "$rtl/dbf_eng_load.sv" "$rtl/dbf_eng_ctl.sv" \
     "$rtl/dbf_eng_scan.sv" "$rtl/dbf_eng_issue.sv" "$rtl/dbf_eng_path.sv" "$rtl/dbf_eng_unload.sv" \
     "$rtl/dbf_engine.sv" "$root/tests/unit/dbf_engine_tb.sv" > build_dbf_engine_tb.log 2>&1; then
   for name in $names; do
