@@ -234,7 +234,9 @@ module dbf_dispatch (
   logic [3:0]   own_open_next;
   logic [3:0]   own_offer;
 
-  // pix_in_ready comes from a flop and is cleared at once by the reset
+  // pix_in_ready comes from a flop and is cleared at once by the reset. The
+  // data registers load whenever they are free, so that no handshake reaches
+  // their enables.
   assign pix_in_ready = !sample_full & rst_n;
   assign own_block = upper_valid ? sample_upper : sample_beat[159:0];
   assign own_last = own_count == 9'(OWN_BLOCKS - 1);
@@ -253,7 +255,7 @@ module dbf_dispatch (
     if (!sample_full) begin
       sample_beat <= pix_in_data;
     end
-    if (own_taken && !upper_valid) begin
+    if (!upper_valid) begin
       sample_upper <= sample_beat[319:160];
     end
   end
@@ -282,7 +284,8 @@ module dbf_dispatch (
 
   // win_out of each engine lands in a two-entry buffer, so that
   // win_out_ready comes from flops and no path runs from one engine's pins to
-  // another's through this unit. A pop only moves the read pointer.
+  // another's through this unit. The free entry follows win_out until a push,
+  // and a pop only moves the read pointer.
   logic [3:0][1:0][162:0] out_entry;
   logic [3:0]             out_write;
   logic [3:0]             out_read;
@@ -305,7 +308,7 @@ module dbf_dispatch (
     assign head_last[e] = head[e][162];
 
     always_ff @(posedge clk) begin
-      if (push[e]) begin
+      if (win_out_ready[e]) begin
         out_entry[e][out_write[e]] <= {win_out_last[e], win_out_tag[e], win_out_data[e]};
       end
     end

@@ -24,11 +24,12 @@ module dbf_line_buf (
 
   assign write = bottom_valid && phase == 2'd2;
 
+  // each luma register follows bottom_data until its beat is taken
   always_ff @(posedge clk) begin
-    if (bottom_valid && phase == 2'd0) begin
+    if (phase == 2'd0) begin
       luma_even <= bottom_data;
     end
-    if (bottom_valid && phase == 2'd1) begin
+    if (phase == 2'd1) begin
       luma_odd <= bottom_data;
     end
   end

@@ -42,11 +42,13 @@ module dbf_out (
   assign pix_out_data = beat;
   assign send = pix_out_valid & pix_out_ready;
 
+  // the data registers load whenever they may take a block, so that
+  // block_valid does not reach their 480 enables
   always_ff @(posedge clk) begin
-    if (take && !lower_valid) begin
+    if (!lower_valid) begin
       lower <= block_data[engine];
     end
-    if (take && lower_valid) begin
+    if (lower_valid && !beat_valid) begin
       beat <= {block_data[engine], lower};
       beat_last <= block_last[engine];
       beat_picture_last <= block_last[engine] & picture_last[engine];
