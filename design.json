@@ -12,6 +12,7 @@
     "rtl/dbf_eng_issue.sv",
     "rtl/dbf_eng_load.sv",
     "rtl/dbf_eng_path.sv",
+    "rtl/dbf_eng_reg.sv",
     "rtl/dbf_eng_scan.sv",
     "rtl/dbf_eng_skid.sv",
     "rtl/dbf_eng_unload.sv",
