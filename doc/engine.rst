@@ -100,6 +100,14 @@ independent, and each is in the fixed order below.
   The window's output blocks in output order, as on ``pix_out``, one block a
   beat. ``win_out_last`` marks the last.
 
+Within a window, every tag-1 and tag-2 beat leaves before the last tag-0
+beat, every ``lb_in`` beat is taken before the first tag-2 beat, and
+``win_in`` takes both tags at any time. ``ctl_idle`` falls in the cycle after
+the first ``edge_in`` beat is taken and rises in the cycle after the last
+tag-0 beat, so the top keeps the engine's clock running from the first beat
+it offers until ``ctl_idle`` is high again. Windows are counted from reset,
+across pictures, so window ``w`` of the stream goes to engine ``w % 4``.
+
 Descriptor and configuration
 ----------------------------
 

@@ -231,10 +231,11 @@ For example, a 176x64 picture has three windows. Window 0 outputs luma columns
 outputs luma columns 56 to 119 (16 by 16 blocks), and window 2 luma columns 120
 to 175 (14 by 16 blocks).
 
-Back-pressure on ``pix_out_ready`` stalls the block without loss. The
-sample and metadata inputs are independent: the block takes either stream as
-far ahead of the other as its buffers allow, and the sender needs no limit of
-its own.
+Back-pressure on ``pix_out_ready`` stalls the block without loss. The block
+takes the samples of a window only once it holds all of that window's
+metadata, and it takes metadata up to two windows ahead of the samples. The
+sender must therefore offer the two streams independently: a sender that holds
+back metadata until its samples are taken can deadlock.
 
 Register port
 -------------
