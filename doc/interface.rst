@@ -234,8 +234,7 @@ to 175 (14 by 16 blocks).
 Back-pressure on ``pix_out_ready`` stalls the block without loss. The block
 takes the samples of a window only once it holds all of that window's
 metadata, and it can take metadata ahead of the samples as far as its buffers
-allow. The
-sender must therefore offer the two streams independently: a sender that holds
+allow. The sender must therefore offer the two streams independently: a sender that holds
 back metadata until its samples are taken can deadlock.
 
 Register port
