@@ -296,6 +296,14 @@ module dbf_eng_issue (
   assign long_head = lh_valid && lh_long && !lh_mark;
   assign exclusive = long_state != X_IDLE || long_head;
 
+  // carry operation planned for this cycle
+  logic       k_now;
+  logic       k_now_l;
+  logic       k_now_c;
+  logic       k_now_preload;
+  logic [2:0] k_now_lane;
+  key_t       k_now_key;
+
   // luma candidate
   logic lh_reads_l;
   logic lh_reads_c;
@@ -318,7 +326,7 @@ module dbf_eng_issue (
                        && (!lh_qcar || !tag_valid[lh_lane] || lh_pcar);
 
   always_comb begin
-    lh_ports = !(lh_reads_l && reserve_l[0]) && !(lh_reads_c && reserve_c[0]);
+    lh_ports = !(lh_reads_l && (reserve_l[0] || k_now_l)) && !(lh_reads_c && (reserve_c[0] || k_now_c));
     if (lh_p[8]) begin
       lh_ports = lh_ports && !reserve_c[WRITE_AT];
     end else begin
@@ -339,7 +347,7 @@ module dbf_eng_issue (
   logic ch_ok;
 
   assign ch_hazard = in_flight(ch_p, flight_busy, flight_p, flight_q) || in_flight(ch_q, flight_busy, flight_p, flight_q);
-  assign ch_ports = !reserve_c[0] && !reserve_c[WRITE_AT] && !reserve_c[WRITE_AT+1];
+  assign ch_ports = !reserve_c[0] && !k_now_c && !reserve_c[WRITE_AT] && !reserve_c[WRITE_AT+1];
 
   // early reads of P for segments that read both blocks from one pair
   logic spec_luma;
@@ -359,8 +367,8 @@ module dbf_eng_issue (
     spec_luma = 1'b0;
     spec_chroma = 1'b0;
     if (early) begin
-      spec_chroma = spec_chroma_want && !reserve_c[0];
-      spec_luma = spec_luma_want && !(lh_p[8] ? reserve_c[0] : reserve_l[0]);
+      spec_chroma = spec_chroma_want && !reserve_c[0] && !k_now_c;
+      spec_luma = spec_luma_want && !(lh_p[8] ? reserve_c[0] || k_now_c : reserve_l[0] || k_now_l);
       if (spec_luma && spec_chroma && lh_p[8]) begin
         if (chroma_due) begin
           spec_luma = 1'b0;
@@ -378,11 +386,7 @@ module dbf_eng_issue (
   logic issue_luma;
   logic issue_chroma;
 
-  // a chroma segment in place of a luma one frees pair l for a waiting carry
-  // operation
-  logic carry_waits_l;
-
-  assign issue_chroma = ch_ok && (!lh_ok || chroma_due || carry_waits_l);
+  assign issue_chroma = ch_ok && (!lh_ok || chroma_due);
   assign issue_luma = lh_ok && !issue_chroma;
 
   // carry operations, each waits for the luma segments queued before it
@@ -399,8 +403,6 @@ module dbf_eng_issue (
   logic       luma_left;
   logic [3:0] ahead_now;
   logic       carry_go;
-  logic       carry_free;
-  logic       carry_port_busy;
   logic       carry_needs_port;
   logic       carry_pop;
 
@@ -411,6 +413,38 @@ module dbf_eng_issue (
   // a carry operation pushed with a luma segment comes after it
   assign ahead_now = luma_count + {3'd0, lh_valid} + {3'd0, luma_push} - {3'd0, luma_left};
 
+  // A carry operation that needs a port is planned a cycle ahead and then
+  // owns that port for its cycle, so the issue decision never waits on it. A
+  // port is planned only where no segment is expected to read it, except that
+  // pair l is taken from a luma segment when a chroma segment can have the
+  // slot instead.
+  logic       next_decide;
+  logic       luma_reads_l;
+  logic       luma_reads_c;
+  logic       l_expected;
+  logic       c_expected;
+  logic       take_carry_next;
+  key_t       carry_target;
+  logic       plan_free;
+
+  assign next_decide = early;
+  assign take_carry_next = issue_luma && lh_pcar;
+  assign carry_target = carry_head.preload ? carry_head.key : tag_key[carry_head.lane];
+  assign luma_reads_l = lh_segment && !lh_hazard && lh_carry_ok && lh_reads_l;
+  assign luma_reads_c = lh_segment && !lh_hazard && lh_carry_ok && lh_reads_c;
+
+  always_comb begin
+    if (next_decide) begin
+      l_expected = luma_reads_l && !spec_chroma;
+      c_expected = luma_reads_c || spec_chroma;
+    end else begin
+      l_expected = lh_segment && lh_two && !lh_p[8];
+      c_expected = ch_valid || (lh_segment && lh_two && lh_p[8]);
+    end
+  end
+
+  assign plan_free = carry_target[8] ? !reserve_c[1] && !c_expected : !reserve_l[1] && !l_expected;
+
   always_comb begin
     carry_go = 1'b0;
     carry_needs_port = 1'b0;
@@ -418,12 +452,13 @@ module dbf_eng_issue (
       // the carries take one write and one read a cycle: a preload's data
       // must not meet a segment's output, a flush not a capture
       if (carry_head.preload) begin
-        carry_go = !tag_valid[carry_head.lane] && !reserve_k[1]
+        carry_go = !tag_valid[carry_head.lane] && !reserve_k[2] && plan_free
                    && !in_flight(carry_head.key, flight_busy, flight_p, flight_q)
                    && !in_carry(carry_head.key, tag_valid, tag_key);
         carry_needs_port = 1'b1;
       end else if (tag_valid[carry_head.lane] && tag_dirty[carry_head.lane]) begin
-        carry_go = !take_carry && !in_flight(tag_key[carry_head.lane], flight_busy, flight_p, flight_q);
+        carry_go = !take_carry_next && plan_free
+                   && !in_flight(tag_key[carry_head.lane], flight_busy, flight_p, flight_q);
         carry_needs_port = 1'b1;
       end else begin
         carry_go = 1'b1;
@@ -431,20 +466,22 @@ module dbf_eng_issue (
     end
   end
 
-  key_t carry_target;
+  assign carry_pop = carry_go;
 
-  assign carry_target = carry_head.preload ? carry_head.key : tag_key[carry_head.lane];
-  assign carry_waits_l = carry_go && carry_needs_port && !carry_target[8] && !reserve_l[0];
+  // the planned operation
+  assign k_now_l = k_now && !k_now_key[8];
+  assign k_now_c = k_now && k_now_key[8];
 
-  // port use by segments this cycle
-  logic use_l;
-  logic use_c;
-
-  assign use_l = reserve_l[0] || (issue_luma && lh_reads_l) || (spec_luma && !lh_p[8]);
-  assign use_c = reserve_c[0] || (issue_luma && lh_reads_c) || issue_chroma || (spec_luma && lh_p[8]) || spec_chroma;
-  assign carry_port_busy = carry_target[8] ? use_c : use_l;
-  assign carry_free = carry_go && (!carry_needs_port || !carry_port_busy);
-  assign carry_pop = carry_free;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_now <= 1'b0;
+    end else begin
+      k_now <= carry_pop && carry_needs_port;
+    end
+    k_now_preload <= carry_head.preload;
+    k_now_lane <= carry_head.lane;
+    k_now_key <= carry_target;
+  end
 
   always_ff @(posedge clk) begin
     if (carry_push) begin
@@ -514,15 +551,15 @@ module dbf_eng_issue (
   logic [1:0]  filter_pipe;
   logic        long_filter_go;
 
-  logic [62:0] meta_luma;
-  logic [62:0] meta_chroma;
+  logic [56:0] meta_luma;
+  logic [56:0] meta_chroma;
 
   assign meta_luma = {lh_horizontal, 2'd0, lh_boundary, lh_record, 14'd0, lh_p, lh_q, lh_qcar, lh_second,
                       1'b0, long_ready, lh_lane};
   assign meta_chroma = {ch_horizontal, ch_cr, !ch_cr, ch_boundary, ch_record0, ch_record1, ch_p, ch_q, 1'b0, 1'b1,
                         ch_horizontal && ch_boundary, 1'b0, 3'd0};
 
-  dbf_eng_reg #(.WIDTH(63)) u_meta (
+  dbf_eng_reg #(.WIDTH(57)) u_meta (
     .clk    (clk),
     .scan_en(scan_en),
     .load   (issue_luma || long_ready || issue_chroma),
@@ -630,7 +667,7 @@ module dbf_eng_issue (
     c_write = 1'b0;
     c_address = ch_q[7:0];
     c_source = SOURCE_P;
-    flush_lane = carry_head.lane;
+    flush_lane = k_now_lane;
 
     // reads of the issue
     if (issue_luma) begin
@@ -736,17 +773,17 @@ module dbf_eng_issue (
       end
     end
 
-    // carry operation in a free cycle
-    if (carry_pop && carry_needs_port) begin
-      if (!carry_target[8]) begin
+    // carry operation planned for this cycle
+    if (k_now) begin
+      if (!k_now_key[8]) begin
         l_enable = 1'b1;
-        l_write = !carry_head.preload;
-        l_address = carry_target[7:0];
+        l_write = !k_now_preload;
+        l_address = k_now_key[7:0];
         l_source = SOURCE_CARRY;
       end else begin
         c_enable = 1'b1;
-        c_write = !carry_head.preload;
-        c_address = carry_target[7:0];
+        c_write = !k_now_preload;
+        c_address = k_now_key[7:0];
         c_source = SOURCE_CARRY;
       end
     end
@@ -791,9 +828,9 @@ module dbf_eng_issue (
     read_l_early <= spec_luma && !lh_p[8];
     read_c_early <= spec_chroma || (spec_luma && lh_p[8]);
     read_c_luma <= spec_luma && lh_p[8];
-    read_l_carry <= carry_pop && carry_needs_port && carry_head.preload && !carry_target[8];
-    read_c_carry <= carry_pop && carry_needs_port && carry_head.preload && carry_target[8];
-    read_lane <= carry_head.lane;
+    read_l_carry <= k_now_l && k_now_preload;
+    read_c_carry <= k_now_c && k_now_preload;
+    read_lane <= k_now_lane;
     take_carry_lane <= lh_lane;
     read_c_above <= spec_chroma && ch_horizontal && ch_boundary;
     read_c_cr <= ch_cr;
@@ -899,14 +936,17 @@ module dbf_eng_issue (
           tag_valid[lh_lane] <= 1'b0;
         end
       end
-      if (carry_pop) begin
-        if (carry_head.preload) begin
-          tag_valid[carry_head.lane] <= 1'b1;
-          tag_dirty[carry_head.lane] <= 1'b0;
-          tag_key[carry_head.lane] <= carry_head.key;
+      if (k_now) begin
+        if (k_now_preload) begin
+          tag_valid[k_now_lane] <= 1'b1;
+          tag_dirty[k_now_lane] <= 1'b0;
+          tag_key[k_now_lane] <= k_now_key;
         end else begin
-          tag_valid[carry_head.lane] <= 1'b0;
+          tag_valid[k_now_lane] <= 1'b0;
         end
+      end
+      if (carry_pop && !carry_needs_port) begin
+        tag_valid[carry_head.lane] <= 1'b0;
       end
     end
   end

@@ -99,12 +99,7 @@ module dbf_eng_scan (
     band_geometry = {start, width};
   endfunction
 
-  logic [8:0] next_geometry;
-  logic [7:0] next_lanes;
-
   assign bands = (last_column && !first_column) ? 2'd3 : 2'd2;
-  assign next_geometry = band_geometry(band + 2'd1, first_column, last_column);
-  assign next_lanes = (next_geometry[3:0] == 4'd8) ? 8'hFF : 8'h3F;
 
   always_comb begin
     {band_start, band_width} = band_geometry(band, first_column, last_column);
@@ -297,8 +292,8 @@ module dbf_eng_scan (
   end
 
   // what the current position pushes, in four phases: a flush before, a
-  // preload, the luma segment with its Cb segment, and the Cr segment with a
-  // flush after
+  // preload, the luma segment with its Cb segment and a flush after, and the
+  // Cr segment
   logic [7:0]  held_valid;
   logic [3:0]  held_step [8];
   logic        luma_here;
@@ -331,12 +326,14 @@ module dbf_eng_scan (
   assign context_start = step == 4'd0;
   assign last_step = step == 4'd15;
 
+  // the long filter needs a block beyond each side, and none at the top edge
   always_comb begin
+    long_allowed = 1'b0;
     if (state == S_VTAIL) begin
       long_allowed = 1'b1;
-    end else if (horizontal) begin
+    end else if (state == S_BAND && horizontal) begin
       long_allowed = step != 4'd0 && step != 4'd15 && (step != 4'd1 || !first_row);
-    end else begin
+    end else if (state == S_BAND) begin
       long_allowed = step != 4'd15 && (step > 4'd1 || !first_column);
     end
   end
@@ -515,13 +512,11 @@ module dbf_eng_scan (
   // sequencing
   logic       band_last;
   logic       position_last;
-  logic       last_band_row0;
   logic [4:0] tail_first;
   logic [7:0] band_lanes;
 
   assign band_last = band == bands - 2'd1;
   assign position_last = last_step && lane == band_width[2:0] - 3'd1;
-  assign last_band_row0 = !first_row && above_done;
   assign tail_first = row0_in_band ? band_start + {1'b0, band_width} : band_start;
   assign band_lanes = (band_width == 4'd8) ? 8'hFF : 8'h3F;
 
@@ -678,8 +673,8 @@ module dbf_eng_scan (
           end
         end
         S_VTAIL_FETCH: begin
-          // the left-edge records of the window's left edge wait in buffers 2
-          // and 3 while the above context overwrites their words
+          // the records of the window's left edge wait in buffers 4 to 7
+          // while the above context overwrites their words
           if (fetch_busy) begin
             tail_upper_fetched <= 1'b1;
             if (tail_upper_fetched) begin

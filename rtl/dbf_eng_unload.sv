@@ -326,8 +326,8 @@ module dbf_eng_unload (
 
   // output buffer
   logic [162:0] entry [OUT_ENTRIES];
-  logic [1:0]   read_ptr;
-  logic [1:0]   write_ptr;
+  logic         read_ptr;
+  logic         write_ptr;
 
   assign pop = win_out_valid && win_out_ready;
   assign win_out_valid = out_count != 2'd0;
@@ -338,7 +338,7 @@ module dbf_eng_unload (
     dbf_eng_reg #(.WIDTH(163)) u_entry (
       .clk    (clk),
       .scan_en(scan_en),
-      .load   (push && write_ptr == 2'(n)),
+      .load   (push && write_ptr == 1'(n)),
       .d      ({data_last, data_tag, beat_data}),
       .q      (entry[n])
     );
@@ -347,14 +347,14 @@ module dbf_eng_unload (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_count <= '0;
-      read_ptr <= '0;
-      write_ptr <= '0;
+      read_ptr <= 1'b0;
+      write_ptr <= 1'b0;
     end else begin
       if (push) begin
-        write_ptr <= (write_ptr == 2'(OUT_ENTRIES - 1)) ? 2'd0 : write_ptr + 2'd1;
+        write_ptr <= !write_ptr;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == 2'(OUT_ENTRIES - 1)) ? 2'd0 : read_ptr + 2'd1;
+        read_ptr <= !read_ptr;
       end
       out_count <= out_count + {1'b0, push} - {1'b0, pop};
     end
