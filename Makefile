@@ -83,10 +83,12 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-# engine views for the top, from its placed database; one session a corner, since
-# with both loaded the fast view takes the slow clock-to-output
+# engine views for the top, from the placed database as it stands (run place-dbf_engine
+# first to bring it up to date); one session a corner, since with both loaded the
+# fast view takes the slow clock-to-output
 .PHONY: views-dbf_engine
-views-dbf_engine: $(call STAMPS,dbf_engine)/place.done
+views-dbf_engine:
+	test -f $(call RESULTS,dbf_engine)/3_place.odb
 	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=3_place CORNERS=slow TIMING_MODEL=1 do-generate_abstract
 	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=3_place CORNERS=fast TIMING_MODEL=1 do-generate_abstract
 	mkdir -p build/weta_dbf/views

@@ -26,6 +26,30 @@ foreach engine $engines {
   place_box $engine $x $y $orient
 }
 
+# snapping pins to tracks may widen a channel: close it by whole tracks
+set track 0.048
+foreach {outer inner axis} {u_engine0 u_engine3 y u_engine1 u_engine2 y u_engine1 u_engine0 x u_engine2 u_engine3 x} {
+  set outer_box [[[ord::get_db_block] findInst $outer] getBBox]
+  set inst [[ord::get_db_block] findInst $inner]
+  set box [$inst getBBox]
+  if {$axis == "y"} {
+    set space [expr {[um [$outer_box yMin]] - [um [$box yMax]]}]
+  } else {
+    set space [expr {[um [$outer_box xMin]] - [um [$box xMax]]}]
+  }
+  if {$space > $channel + 1e-3} {
+    set shift [dbu [expr {ceil(($space - $channel) / $track - 1e-6) * $track}]]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    if {$axis == "y"} {
+      $inst setLocation $x [expr {$y + $shift}]
+    } else {
+      $inst setLocation [expr {$x + $shift}] $y
+    }
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # west column, north to south in rows of one line-pixel SRAM with one or two
 # metadata SRAMs east of it, pins east; the top routes over them on M5 to M7
 set pixel [insts_of_master fakeram7_256x256]

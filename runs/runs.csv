@@ -1,0 +1,6 @@
+run,level,rtl,stage,outline_um,cells,cell_area_um2,utilization_pct,wns_ps,tns_ns,hold_ps,overflow,drc,record
+engine_synth_1,dbf_engine,cc7ba21 + working edits,synthesis,,86713,10561,,,,,,,first_synthesis.rst
+engine_synth_2,dbf_engine,9dc1e5e + working edits,synthesis,,67483,8716,,,,,,,first_synthesis.rst
+top_synth_1,weta_dbf,ec11a8c + working edits,synthesis,,42233,5255,,,,,,,first_synthesis.rst
+engine_place_1,dbf_engine,engine_synth_1,global placement,111.5 x 222.5,89712,11043,53.7,-241.3,-411.6,5.8,14.9% of tiles (placer estimate),not routed,engine_place_1.rst
+engine_place_2,dbf_engine,engine_synth_2,detailed placement,111.5 x 222.5,67992,8945,43.6,-255.0,-328.1,-5.2,0 (global route probe),not routed,engine_place_2.rst
