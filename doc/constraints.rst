@@ -50,10 +50,10 @@ The SRAM macros (``fakeram_256x128``, ``fakeram7_256x32`` and
 ``fakeram7_256x256``) have a typical Liberty view only, so their cells are
 derated by 10% each way instead.
 
-Clocks are ideal until the tree is built. The flow sets ``clock_tree_built``
-to 1 and reads the file again after clock tree synthesis, and the file then
-propagates the clocks and counts every port delay from the mean clock arrival
-at the registers (``at_mean_arrival``). With ``TIMING_MODEL`` set, the clock
+Clocks are ideal until the tree is built. After clock tree synthesis the
+flow must set ``clock_tree_built`` to 1 and read the file again, before
+timing repair. The file then propagates the clocks and counts every port
+delay from the mean clock arrival at the registers (``at_mean_arrival``). With ``TIMING_MODEL`` set, the clock
 ports get no driving cell, so that the Liberty views written from the layout
 do not count the driver's delay into every arc.
 
