@@ -72,7 +72,7 @@ module dbf_eng_issue (
   localparam int SLOT = SLOT_CYCLES;
   localparam int RATIO = 3;
   localparam int RES_W = 12;
-  localparam int WRITE_AT = 9;
+  localparam int WRITE_AT = 2 + dbf_pkg::FILTER_LATENCY;
   localparam int CARRY_OPS = 8;
   localparam int CARRY_W = $clog2(CARRY_OPS);
 
@@ -85,11 +85,9 @@ module dbf_eng_issue (
   localparam logic [2:0] SOURCE_PF = 3'd5;
   localparam logic [2:0] SOURCE_QF = 3'd6;
 
-  // staging slots
-  localparam logic [1:0] SLOT_PF = 2'd0;
+  // staging slots of near P and near Q
   localparam logic [1:0] SLOT_PN = 2'd1;
   localparam logic [1:0] SLOT_QN = 2'd2;
-  localparam logic [1:0] SLOT_QF = 2'd3;
 
   // slot timing: the decision and its reads in the last cycle of a slot, the
   // read of P for a segment that reads both blocks from one pair a cycle
@@ -261,8 +259,17 @@ module dbf_eng_issue (
     end
   endfunction
 
-  assign probe_safe = !in_flight(probe_key, flight_busy, flight_p, flight_q)
-                      && !in_carry(probe_key, tag_valid, tag_key);
+  // A right-context block only becomes safe once the vertical pass has left
+  // it, so a result a cycle old still holds for the same block.
+  logic probe_clear;
+  key_t probe_last;
+
+  always_ff @(posedge clk) begin
+    probe_clear <= !in_flight(probe_key, flight_busy, flight_p, flight_q) && !in_carry(probe_key, tag_valid, tag_key);
+    probe_last <= probe_key;
+  end
+
+  assign probe_safe = probe_clear && probe_last == probe_key;
 
   // write reservations, bit k for k cycles ahead
   logic [RES_W-1:0] reserve_l;
@@ -320,10 +327,6 @@ module dbf_eng_issue (
   assign lh_reads_c = lh_q[8] || (!lh_pcar && !lh_two && lh_p[8]);
   assign lh_writes_q = !lh_qcar;
   assign lh_second = lh_writes_q && lh_p[8] == lh_q[8];
-  assign lh_hazard = in_flight(lh_p, flight_busy, flight_p, flight_q) || in_flight(lh_q, flight_busy, flight_p, flight_q)
-                     || (!lh_pcar && in_carry(lh_p, tag_valid, tag_key)) || in_carry(lh_q, tag_valid, tag_key);
-  assign lh_carry_ok = (!lh_pcar || (tag_valid[lh_lane] && tag_key[lh_lane] == lh_p))
-                       && (!lh_qcar || !tag_valid[lh_lane] || lh_pcar);
 
   always_comb begin
     lh_ports = !(lh_reads_l && (reserve_l[0] || k_now_l)) && !(lh_reads_c && (reserve_c[0] || k_now_c));
@@ -346,7 +349,6 @@ module dbf_eng_issue (
   logic ch_ports;
   logic ch_ok;
 
-  assign ch_hazard = in_flight(ch_p, flight_busy, flight_p, flight_q) || in_flight(ch_q, flight_busy, flight_p, flight_q);
   assign ch_ports = !reserve_c[0] && !k_now_c && !reserve_c[WRITE_AT] && !reserve_c[WRITE_AT+1];
 
   // early reads of P for segments that read both blocks from one pair
@@ -870,6 +872,86 @@ module dbf_eng_issue (
     );
   end
 
+  // carry tags after this cycle
+  logic [7:0] tag_valid_next;
+  logic [7:0] tag_dirty_next;
+  key_t       tag_key_next [8];
+
+  always_comb begin
+    tag_valid_next = tag_valid;
+    tag_dirty_next = tag_dirty;
+    tag_key_next = tag_key;
+    if (issue_luma) begin
+      if (lh_qcar) begin
+        tag_valid_next[lh_lane] = 1'b1;
+        tag_dirty_next[lh_lane] = 1'b1;
+        tag_key_next[lh_lane] = lh_q;
+      end else if (lh_pcar) begin
+        tag_valid_next[lh_lane] = 1'b0;
+      end
+    end
+    if (k_now) begin
+      if (k_now_preload) begin
+        tag_valid_next[k_now_lane] = 1'b1;
+        tag_dirty_next[k_now_lane] = 1'b0;
+        tag_key_next[k_now_lane] = k_now_key;
+      end else begin
+        tag_valid_next[k_now_lane] = 1'b0;
+      end
+    end
+    if (carry_pop && !carry_needs_port) begin
+      tag_valid_next[carry_head.lane] = 1'b0;
+    end
+  end
+
+  // The hazard checks of the heads are made a cycle ahead against the state
+  // after this cycle, so the decision starts from flops.
+  logic       issuing;
+  key_t       issued_p;
+  key_t       issued_q;
+  logic [7:0] still_busy;
+  key_t       luma_p_next;
+  key_t       luma_q_next;
+  logic       luma_pcar_next;
+  logic       luma_qcar_next;
+  logic [2:0] luma_lane_next;
+  key_t       chroma_p_next;
+  key_t       chroma_q_next;
+
+  assign issuing = issue_luma || issue_chroma;
+  assign issued_p = issue_chroma ? ch_p : lh_p;
+  assign issued_q = issue_chroma ? ch_q : lh_q;
+  assign luma_p_next = lh_load ? dec_p : lh_p;
+  assign luma_q_next = lh_load ? dec_q : lh_q;
+  assign luma_pcar_next = lh_load ? luma_head.p_carry : lh_pcar;
+  assign luma_qcar_next = lh_load ? luma_head.q_carry : lh_qcar;
+  assign luma_lane_next = lh_load ? luma_head.lane : lh_lane;
+  assign chroma_p_next = ch_load ? dec_cp : ch_p;
+  assign chroma_q_next = ch_load ? dec_cq : ch_q;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      still_busy[n] = flight_count[n] > 4'd1;
+    end
+  end
+
+  function automatic logic in_flight_next(input key_t key, input logic [7:0] busy, input key_t p [8],
+                                          input key_t q [8], input logic add, input key_t add_p,
+                                          input key_t add_q);
+    in_flight_next = in_flight(key, busy, p, q) || (add && (add_p == key || add_q == key));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    lh_hazard <= in_flight_next(luma_p_next, still_busy, flight_p, flight_q, issuing, issued_p, issued_q)
+                 || in_flight_next(luma_q_next, still_busy, flight_p, flight_q, issuing, issued_p, issued_q)
+                 || (!luma_pcar_next && in_carry(luma_p_next, tag_valid_next, tag_key_next))
+                 || in_carry(luma_q_next, tag_valid_next, tag_key_next);
+    lh_carry_ok <= (!luma_pcar_next || (tag_valid_next[luma_lane_next] && tag_key_next[luma_lane_next] == luma_p_next))
+                   && (!luma_qcar_next || !tag_valid_next[luma_lane_next] || luma_pcar_next);
+    ch_hazard <= in_flight_next(chroma_p_next, still_busy, flight_p, flight_q, issuing, issued_p, issued_q)
+                 || in_flight_next(chroma_q_next, still_busy, flight_p, flight_q, issuing, issued_p, issued_q);
+  end
+
   // state updates at an issue
   always_comb begin
     new_reserve_l = '0;
@@ -907,6 +989,7 @@ module dbf_eng_issue (
       tag_dirty <= '0;
       for (int n = 0; n < 8; n++) begin
         flight_count[n] <= '0;
+        tag_key[n] <= '0;
       end
     end else begin
       reserve_l <= (reserve_l | new_reserve_l) >> 1;
@@ -927,27 +1010,9 @@ module dbf_eng_issue (
         since_chroma <= since_chroma + 4'd1;
       end
 
-      if (issue_luma) begin
-        if (lh_qcar) begin
-          tag_valid[lh_lane] <= 1'b1;
-          tag_dirty[lh_lane] <= 1'b1;
-          tag_key[lh_lane] <= lh_q;
-        end else if (lh_pcar) begin
-          tag_valid[lh_lane] <= 1'b0;
-        end
-      end
-      if (k_now) begin
-        if (k_now_preload) begin
-          tag_valid[k_now_lane] <= 1'b1;
-          tag_dirty[k_now_lane] <= 1'b0;
-          tag_key[k_now_lane] <= k_now_key;
-        end else begin
-          tag_valid[k_now_lane] <= 1'b0;
-        end
-      end
-      if (carry_pop && !carry_needs_port) begin
-        tag_valid[carry_head.lane] <= 1'b0;
-      end
+      tag_valid <= tag_valid_next;
+      tag_dirty <= tag_dirty_next;
+      tag_key <= tag_key_next;
     end
   end
 

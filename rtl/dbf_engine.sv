@@ -510,15 +510,18 @@ module dbf_engine (
   assign unload_l_grant = !pass_l && !load_l_request && unload_l_request;
   assign unload_c_grant = !pass_c && !scan_c_grant && !load_c_request && unload_c_request;
 
+  // The write data follows the write enables alone, which come from flops,
+  // to keep the issue decision off the data select.
+  assign l_wdata = (pass_enable && pass_l_write) ? pass_l_wdata : load_l_data;
+  assign c_wdata = (pass_enable && pass_c_write) ? pass_c_wdata : load_c_data;
+
   always_comb begin
     l_ce = 1'b1;
     l_we = 1'b0;
     l_addr = unload_address;
-    l_wdata = load_l_data;
     if (pass_l) begin
       l_we = pass_l_write;
       l_addr = pass_l_address;
-      l_wdata = pass_l_wdata;
     end else if (load_l_request) begin
       l_we = 1'b1;
       l_addr = load_l_address;
@@ -531,11 +534,9 @@ module dbf_engine (
     c_ce = 1'b1;
     c_we = 1'b0;
     c_addr = unload_address;
-    c_wdata = load_c_data;
     if (pass_c) begin
       c_we = pass_c_write;
       c_addr = pass_c_address;
-      c_wdata = pass_c_wdata;
     end else if (scan_c_grant) begin
       c_addr = scan_c_address;
     end else if (load_c_request) begin
