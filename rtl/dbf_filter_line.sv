@@ -16,8 +16,9 @@ module dbf_filter_line (
   output logic [79:0] q_out
 );
 
-  // Every filter gives a correction of each sample, which stage 3 selects and
-  // adds once. Side 0 is P and side 1 is Q, so x[s][i] is sample i of side s.
+  // Every filter gives a correction of each sample. Stage 3 selects one
+  // correction and one limit by filter, clips once and adds once. Side 0 is P
+  // and side 1 is Q, so x[s][i] is sample i of side s.
 
   function automatic logic signed [10:0] clip(input logic signed [10:0] x, input logic [9:0] limit);
     logic [9:0] size;
@@ -38,9 +39,9 @@ module dbf_filter_line (
     end
   end
 
-  // stage 1: sums of samples, each a single tree of sample terms
+  // stage 1: normal delta, the long filter references and their distance to mid
 
-  // normal filter delta, the luma weights 9 and 3 or the chroma weights 8 and 2
+  // luma weights 9 and 3, chroma weights 8 and 2
   logic [9:0]         luma [2][2];
   logic signed [14:0] delta_sum;
   logic signed [10:0] delta_next;
@@ -57,52 +58,91 @@ module dbf_filter_line (
                      + {5'd0, luma[1][0]} - {5'd0, luma[0][0]} + {5'd0, luma[0][1]} - {5'd0, luma[1][1]} + 15'd8;
   assign delta_next = 11'(delta_sum >>> 4);
 
-  // long filter mid
-  logic [13:0] mid_sum;
-  logic [9:0]  mid_next;
-
-  always_comb begin
-    mid_sum = {3'b000, x[0][0], 1'b0} + {3'b000, x[1][0], 1'b0} + 14'd8;
-    for (int i = 1; i < 7; i++) begin
-      mid_sum = mid_sum + x[0][i] + x[1][i];
-    end
-  end
-
-  assign mid_next = mid_sum[13:4];
-
-  logic signed [10:0] half_next [2];
-  logic signed [10:0] strong_next [2][3];
+  // mid - ref is (mid_sum - 16 * ref) >> 4, as 16 * ref is a multiple of 16
   logic [9:0]         ref_next [2];
+  logic signed [10:0] spread_next [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_side_1
-    logic [9:0]         own [8];
-    logic [9:0]         other [8];
-    logic signed [12:0] half_sum;
-    logic signed [14:0] strong_sum [3];
+    logic signed [15:0] spread_sum;
+
+    assign ref_next[s] = 10'(({1'b0, x[s][6]} + {1'b0, x[s][7]} + 11'd1) >> 1);
 
     always_comb begin
-      for (int i = 0; i < 8; i++) begin
-        own[i] = x[s][i];
-        other[i] = x[1-s][i];
+      spread_sum = {5'd0, x[0][0], 1'b0} + {5'd0, x[1][0], 1'b0} + 16'sd8 - {2'b00, ref_next[s], 4'd0};
+      for (int i = 1; i < 7; i++) begin
+        spread_sum = spread_sum + {6'd0, x[0][i]} + {6'd0, x[1][i]};
       end
     end
 
-    // second sample of the normal filter, ((x2 + x0 + 1) >> 1) - x1
-    assign half_sum = {3'b000, own[2]} + {3'b000, own[0]} + 13'sd1 - {2'b00, own[1], 1'b0};
-    assign half_next[s] = 11'(half_sum >>> 1);
+    assign spread_next[s] = 11'(spread_sum >>> 4);
+  end
 
-    // strong filter output minus input, luma or chroma weights
-    assign strong_sum[0] = {5'd0, own[2]} + {5'd0, own[1]} - {2'b00, own[0], 3'b000} + {4'd0, own[0], 1'b0}
-                           + {5'd0, other[0]} + {5'd0, other[1]}
-                           + (chroma ? {5'd0, own[3]} : {5'd0, own[1]})
-                           + (chroma ? {5'd0, other[2]} : {5'd0, other[0]}) + 15'd4;
-    assign strong_sum[1] = {4'd0, own[1], 1'b0} - {2'b00, own[1], 3'b000} + {5'd0, own[2]} + {5'd0, own[0]} + {5'd0, other[0]}
-                           + (chroma ? {4'd0, own[3], 1'b0} : {5'd0, own[2]})
-                           + (chroma ? {5'd0, other[1]} : {5'd0, own[0]})
-                           + (chroma ? 15'd0 : {5'd0, other[0]}) + 15'd4;
-    assign strong_sum[2] = {4'd0, own[2], 1'b0} - {2'b00, own[2], 3'b000} + {4'd0, own[3], 1'b0}
-                           + {5'd0, own[1]} + {5'd0, own[0]} + {5'd0, other[0]}
-                           + (chroma ? {5'd0, own[3]} : {5'd0, own[2]}) + 15'd4;
+  logic [9:0]         x_1 [2][8];
+  logic               chroma_1;
+  logic signed [10:0] delta_1;
+  logic [9:0]         ref_1 [2];
+  logic signed [10:0] spread_1 [2];
+
+  always_ff @(posedge clk) begin
+    x_1 <= x;
+    chroma_1 <= chroma;
+    delta_1 <= delta_next;
+    ref_1 <= ref_next;
+    spread_1 <= spread_next;
+  end
+
+  // stage 2: corrections of every filter, unclipped but for the normal delta
+
+  logic signed [9:0]  delta_clipped;
+  logic [9:0]         delta_size;
+  logic [12:0]        delta_limit;
+  logic               delta_small;
+  logic signed [10:0] second_next [2];
+  logic signed [10:0] strong_next [2][3];
+  logic signed [10:0] long_next [2][7];
+
+  assign delta_clipped = 10'(clip(delta_1, {1'b0, tc}));
+  assign delta_size = delta_1[10] ? 10'(-delta_1) : delta_1[9:0];
+  assign delta_limit = {1'b0, tc, 3'b000} + {3'b000, tc, 1'b0};
+  assign delta_small = {3'b000, delta_size} < delta_limit;
+
+  for (genvar s = 0; s < 2; s++) begin : g_side_2
+    logic [9:0] own [8];
+    logic [9:0] other [8];
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        own[i] = x_1[s][i];
+        other[i] = x_1[1-s][i];
+      end
+    end
+
+    // normal filter second sample
+    logic signed [12:0] half_sum;
+    logic signed [12:0] second_sum;
+
+    assign half_sum = {3'b000, own[2]} + {3'b000, own[0]} + 13'sd1 - {2'b00, own[1], 1'b0};
+    assign second_sum = s == 0 ? (half_sum >>> 1) + 13'(delta_clipped) : (half_sum >>> 1) - 13'(delta_clipped);
+    assign second_next[s] = 11'(second_sum >>> 1);
+
+    // strong filter, eight times output minus input, luma or chroma weights
+    logic [9:0]         pick [5];
+    logic signed [14:0] strong_sum [3];
+
+    always_comb begin
+      if (chroma_1) begin
+        pick = '{own[3], other[2], own[3], own[3], other[1]};
+      end else begin
+        pick = '{own[1], other[0], own[2], own[0], other[0]};
+      end
+    end
+
+    assign strong_sum[0] = {5'd0, own[2]} + {5'd0, own[1]} + {5'd0, other[0]} + {5'd0, other[1]} + {5'd0, pick[0]}
+                           + {5'd0, pick[1]} + 15'd4 - {3'b000, own[0], 2'b00} - {4'd0, own[0], 1'b0};
+    assign strong_sum[1] = {5'd0, own[2]} + {5'd0, own[0]} + {5'd0, other[0]} + {5'd0, pick[2]} + {5'd0, pick[3]}
+                           + {5'd0, pick[4]} + 15'd4 - {3'b000, own[1], 2'b00} - {4'd0, own[1], 1'b0};
+    assign strong_sum[2] = {4'd0, own[3], 1'b0} + {5'd0, own[1]} + {5'd0, own[0]} + {5'd0, other[0]} + {5'd0, pick[2]}
+                           + 15'd4 - {3'b000, own[2], 2'b00} - {4'd0, own[2], 1'b0};
 
     always_comb begin
       for (int i = 0; i < 3; i++) begin
@@ -110,83 +150,39 @@ module dbf_filter_line (
       end
     end
 
-    // long filter reference
-    assign ref_next[s] = 10'(({1'b0, own[6]} + {1'b0, own[7]} + 11'd1) >> 1);
-  end
+    // long filter, (F * mid + (64 - F) * ref + 32) >> 6 is
+    // ref + ((F * (mid - ref) + 32) >> 6), with F * (mid - ref) by shared terms
+    logic signed [16:0] d;
+    logic signed [16:0] times5;
+    logic signed [16:0] times7;
+    logic signed [16:0] times9;
+    logic signed [16:0] weighted [7];
+    logic signed [10:0] base [7];
 
-  logic [9:0]         x_1 [2][8];
-  logic               chroma_1;
-  logic signed [10:0] delta_1;
-  logic signed [10:0] half_1 [2];
-  logic signed [10:0] strong_1 [2][3];
-  logic [9:0]         mid_1;
-  logic [9:0]         ref_1 [2];
-
-  always_ff @(posedge clk) begin
-    x_1 <= x;
-    chroma_1 <= chroma;
-    delta_1 <= delta_next;
-    half_1 <= half_next;
-    strong_1 <= strong_next;
-    mid_1 <= mid_next;
-    ref_1 <= ref_next;
-  end
-
-  // stage 2: clips to the section's tc
-
-  logic signed [9:0]  delta_clipped;
-  logic [9:0]         strong_limit;
-  logic signed [10:0] second_next [2];
-  logic signed [10:0] strong_next2 [2][3];
-  logic signed [10:0] long_next [2][7];
-
-  assign delta_clipped = 10'(clip(delta_1, {1'b0, tc}));
-  assign strong_limit = chroma_1 ? {1'b0, tc} : {tc, 1'b0};
-
-  for (genvar s = 0; s < 2; s++) begin : g_side_2
-    logic signed [11:0] second_sum;
-    logic signed [17:0] long_sum [7];
-
-    assign second_sum = s == 0 ? 12'(half_1[s]) + 12'(delta_clipped) : 12'(half_1[s]) - 12'(delta_clipped);
-    assign second_next[s] = 11'(second_sum >>> 1);
-
-    always_comb begin
-      for (int i = 0; i < 3; i++) begin
-        strong_next2[s][i] = clip(strong_1[s][i], strong_limit);
-      end
-    end
-
-    // 64 * (v - x) = F * mid + (64 - F) * ref + 32 - 64 * x, weights as shifts
-    logic [17:0] mid_wide;
-    logic [17:0] ref_wide;
-
-    assign mid_wide = {8'd0, mid_1};
-    assign ref_wide = {8'd0, ref_1[s]};
+    assign d = 17'(spread_1[s]);
+    assign times5 = (d <<< 2) + d;
+    assign times7 = (d <<< 3) - d;
+    assign times9 = (d <<< 3) + d;
+    assign weighted[0] = (d <<< 6) - times5;
+    assign weighted[1] = (d <<< 6) - (times7 <<< 1);
+    assign weighted[2] = (d <<< 5) + times9;
+    assign weighted[3] = d <<< 5;
+    assign weighted[4] = (d <<< 5) - times9;
+    assign weighted[5] = times7 <<< 1;
+    assign weighted[6] = times5;
 
     always_comb begin
       for (int i = 0; i < 7; i++) begin
-        long_sum[i] = 18'sd32 - {2'b00, x_1[s][i], 6'd0};
-        case (i)
-          0: long_sum[i] = long_sum[i] + (mid_wide << 6) - (mid_wide << 2) - mid_wide + (ref_wide << 2) + ref_wide;
-          1: long_sum[i] = long_sum[i] + (mid_wide << 5) + (mid_wide << 4) + (mid_wide << 1) + (ref_wide << 4) - (ref_wide << 1);
-          2: long_sum[i] = long_sum[i] + (mid_wide << 5) + (mid_wide << 3) + mid_wide + (ref_wide << 4) + (ref_wide << 3) - ref_wide;
-          3: long_sum[i] = long_sum[i] + (mid_wide << 5) + (ref_wide << 5);
-          4: long_sum[i] = long_sum[i] + (mid_wide << 4) + (mid_wide << 3) - mid_wide + (ref_wide << 5) + (ref_wide << 3) + ref_wide;
-          5: long_sum[i] = long_sum[i] + (mid_wide << 4) - (mid_wide << 1) + (ref_wide << 5) + (ref_wide << 4) + (ref_wide << 1);
-          default: long_sum[i] = long_sum[i] + (mid_wide << 2) + mid_wide + (ref_wide << 6) - (ref_wide << 2) - ref_wide;
-        endcase
-        long_next[s][i] = 11'(long_sum[i] >>> 6);
+        base[i] = {1'b0, ref_1[s]} - {1'b0, x_1[s][i]};
+        long_next[s][i] = base[i] + 11'((weighted[i] + 17'sd32) >>> 6);
       end
     end
   end
 
-  logic [9:0]         delta_size;
-
-  assign delta_size = delta_1[10] ? 10'(-delta_1) : delta_1[9:0];
-
   logic [9:0]         x_2 [2][8];
   logic               chroma_2;
-  logic [9:0]         delta_size_2;
+  logic [8:0]         tc_2;
+  logic               delta_small_2;
   logic signed [9:0]  delta_clipped_2;
   logic signed [10:0] second_2 [2];
   logic signed [10:0] strong_2 [2][3];
@@ -195,16 +191,19 @@ module dbf_filter_line (
   always_ff @(posedge clk) begin
     x_2 <= x_1;
     chroma_2 <= chroma_1;
-    delta_size_2 <= delta_size;
+    tc_2 <= tc;
+    delta_small_2 <= delta_small;
     delta_clipped_2 <= delta_clipped;
     second_2 <= second_next;
-    strong_2 <= strong_next2;
+    strong_2 <= strong_next;
     long_2 <= long_next;
   end
 
-  // stage 3: luma clips, the filter choice and the sum
+  // stage 3: one clip, the filter choice and the sum
 
   logic [9:0] long_limit [7];
+  logic [9:0] strong_limit;
+  logic [9:0] limit [7];
   logic       normal_on;
 
   // 3 tc can exceed 1023, and no long filter change does
@@ -216,11 +215,27 @@ module dbf_filter_line (
   assign long_limit[5] = {2'b00, luma_tc[8:1]};
   assign long_limit[6] = {2'b00, luma_tc[8:1]};
 
-  assign normal_on = normal_en && (chroma_2 || {3'b000, delta_size_2} < {luma_tc5, 1'b0});
+  // the normal delta is clipped already, and tc never exceeds the strong limit
+  assign strong_limit = chroma_2 ? {1'b0, tc_2} : {tc_2, 1'b0};
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      if (long_en) begin
+        limit[i] = long_limit[i];
+      end else if (i == 1 && !strong_en) begin
+        limit[i] = {2'b00, luma_tc[8:1]};
+      end else begin
+        limit[i] = strong_limit;
+      end
+    end
+  end
+
+  assign normal_on = normal_en && (chroma_2 || delta_small_2);
 
   logic [9:0] x_next [2][8];
 
   for (genvar s = 0; s < 2; s++) begin : g_side_3
+    logic signed [10:0] proposed [7];
     logic signed [10:0] change [7];
     logic signed [11:0] result [7];
     logic               second_en;
@@ -229,16 +244,17 @@ module dbf_filter_line (
 
     always_comb begin
       for (int i = 0; i < 7; i++) begin
-        change[i] = 11'sd0;
+        proposed[i] = 11'sd0;
         if (long_en) begin
-          change[i] = clip(long_2[s][i], long_limit[i]);
+          proposed[i] = long_2[s][i];
         end else if (strong_en && i < 3) begin
-          change[i] = strong_2[s][i];
+          proposed[i] = strong_2[s][i];
         end else if (normal_on && i == 0) begin
-          change[i] = s == 0 ? 11'(delta_clipped_2) : -11'(delta_clipped_2);
+          proposed[i] = s == 0 ? 11'(delta_clipped_2) : -11'(delta_clipped_2);
         end else if (normal_on && second_en && i == 1) begin
-          change[i] = clip(second_2[s], {2'b00, luma_tc[8:1]});
+          proposed[i] = second_2[s];
         end
+        change[i] = clip(proposed[i], limit[i]);
         result[i] = {2'b00, x_2[s][i]} + 12'(change[i]);
       end
     end
