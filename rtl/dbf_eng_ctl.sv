@@ -3,7 +3,8 @@ module dbf_eng_ctl (
   input  logic        rst_n,
 
   // window state
-  input  logic        started,
+  input  logic        edge_taken,
+  input  logic        edge_waiting,
   input  logic        edge_done,
   input  logic        own_done,
   input  logic        first_column,
@@ -49,7 +50,14 @@ module dbf_eng_ctl (
       unload_open <= 1'b0;
       ctl_idle <= 1'b1;
     end else begin
-      ctl_idle <= !started && !window_last;
+      // Idle rises after the last output beat only when no beat of the next
+      // window waits in the edge register, because the top may then stop
+      // the clock.
+      if (edge_taken) begin
+        ctl_idle <= 1'b0;
+      end else if (window_last) begin
+        ctl_idle <= !edge_waiting;
+      end
       if (window_end) begin
         pass_finished <= 1'b0;
         lb_open <= 1'b0;

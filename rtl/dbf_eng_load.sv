@@ -45,7 +45,6 @@ module dbf_eng_load (
   output logic [23:0]  cfg_offsets,
   output logic [13:0]  cfg_cqp_offsets,
   output logic [383:0] cfg_cqp_table,
-  output logic         started,
   output logic         edge_done,
   output logic         own_done,
   output logic         left_done,
@@ -111,7 +110,6 @@ module dbf_eng_load (
   assign own_index = edge_count - 9'(EDGE_BEAT_OWN);
   assign borrowed_index = edge_count - 9'(EDGE_BEAT_BORROWED);
   assign edge_done = edge_count == 9'(EDGE_BEATS) && !left_pending && !top_pending;
-  assign started = edge_count != '0;
 
   always_ff @(posedge clk) begin
     if (edge_pop) begin

@@ -112,7 +112,6 @@ module dbf_engine (
   logic [23:0]  cfg_offsets;
   logic [13:0]  cfg_cqp_offsets;
   logic [383:0] cfg_cqp_table;
-  logic         started;
   logic         edge_done;
   logic         own_done;
   logic         left_done;
@@ -159,7 +158,6 @@ module dbf_engine (
     .cfg_offsets    (cfg_offsets),
     .cfg_cqp_offsets(cfg_cqp_offsets),
     .cfg_cqp_table  (cfg_cqp_table),
-    .started        (started),
     .edge_done      (edge_done),
     .own_done       (own_done),
     .left_done      (left_done),
@@ -167,6 +165,7 @@ module dbf_engine (
   );
 
   // phases and counters
+  logic edge_taken;
   logic pass_parity;
   logic pass_enable;
   logic pass_idle;
@@ -179,10 +178,13 @@ module dbf_engine (
   logic filter_start;
   logic pass_write;
 
+  assign edge_taken = edge_in_valid && edge_in_ready;
+
   dbf_eng_ctl u_ctl (
     .clk             (clk),
     .rst_n           (rst_n),
-    .started         (started),
+    .edge_taken      (edge_taken),
+    .edge_waiting    (edge_valid),
     .edge_done       (edge_done),
     .own_done        (own_done),
     .first_column    (first_column),

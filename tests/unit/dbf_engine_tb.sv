@@ -233,6 +233,31 @@ module dbf_engine_tb;
 
   always @(posedge clk) cycle++;
 
+  // idle falls in the cycle after the first edge beat and rises in the
+  // cycle after the last output block; windows here never overlap
+  logic idle_expected;
+  int   idle_failed;
+
+  initial idle_expected = 1'b1;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (ctl_idle !== idle_expected) begin
+        failed++;
+        if (idle_failed < 5) $display("FAIL cycle %0d: ctl_idle %b, expected %b", cycle, ctl_idle, idle_expected);
+        idle_failed++;
+      end
+      if (edge_in_valid && edge_in_ready) begin
+        idle_expected = 1'b0;
+      end else if (win_out_valid && win_out_ready && win_out_last && win_out_tag == 2'd0) begin
+        idle_expected = 1'b1;
+      end
+    end
+  end
+
+  // largest filtering phase of the interior windows
+  int max_expected;
+
   initial begin
     edge_in_valid = 1'b0;
     win_in_valid = 1'b0;
@@ -276,8 +301,15 @@ module dbf_engine_tb;
       join
       $display("window %0d row %0d column %0d: filter_cycles %0d window_cycles %0d", w,
                table_words[w+1][23:12], table_words[w+1][11:0], ctl_filter_last, cycle - window_start);
+      if (edge_beats[0][3:0] == 4'd0 && ctl_filter_last > max_expected) max_expected = ctl_filter_last;
     end
     $display("filter_max %0d", ctl_filter_max);
+    if (ctl_filter_max == max_expected) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL ctl_filter_max %0d, expected %0d", ctl_filter_max, max_expected);
+    end
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
