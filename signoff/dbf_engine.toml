@@ -55,3 +55,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low and reads no scan_in"
+
+[[mutants.keep]]
+module = "dbf_eng_path"
+reason = "tool: Yosys writes the part-select writes of side_blocks, whose offsets depend on the edge direction, as part-selects with a negative base, and Verilator 5.046 reads those as zero, so with no mutant on every run fails on the engine's data"
