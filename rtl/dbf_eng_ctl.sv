@@ -90,7 +90,7 @@ module dbf_eng_ctl (
   assign pass_enable = pass_active;
 
   // filtering phase: first filter decision to the last write-back of the
-  // horizontal pass, in cycles
+  // horizontal pass, in cycles, reported when the window ends
   logic        counting;
   logic [15:0] cycles;
   logic [15:0] cycles_next;
@@ -121,12 +121,12 @@ module dbf_eng_ctl (
         counting <= 1'b1;
         cycles <= 16'd1;
       end
-      if (pass_end) begin
+      if (window_end) begin
         ctl_filter_last <= last_write;
       end
       if (ctl_filter_clear) begin
         ctl_filter_max <= '0;
-      end else if (pass_end && interior && last_write > ctl_filter_max) begin
+      end else if (window_end && interior && last_write > ctl_filter_max) begin
         ctl_filter_max <= last_write;
       end
     end

@@ -173,6 +173,12 @@ module dbf_engine_tb;
     end
   endtask
 
+  // largest filtering phase of the interior windows, with clears at the
+  // first output block of one window and the last of another
+  int max_expected;
+  int clear_mid;
+  int clear_end;
+
   // output check, each tag in its own order
   bit window_done;
   int seen [3];
@@ -212,9 +218,22 @@ module dbf_engine_tb;
         end else begin
           check_beat(w, int'(win_out_tag), win_out_data, win_out_last);
         end
-        if (win_out_tag == 2'd0 && win_out_last) window_done = 1'b1;
+        // a clear before the window ends keeps that window, a clear in the
+        // cycle in which it ends drops it
+        if (win_out_tag == 2'd0 && seen[0] == 1 && w == clear_mid) begin
+          ctl_filter_clear = 1'b1;
+          max_expected = 0;
+        end
+        if (win_out_tag == 2'd0 && win_out_last) begin
+          window_done = 1'b1;
+          if (w == clear_end) begin
+            ctl_filter_clear = 1'b1;
+            max_expected = 0;
+          end
+        end
       end
       next_cycle();
+      ctl_filter_clear = 1'b0;
     end
     win_out_ready = 1'b0;
     for (int t = 0; t < 3; t++) begin
@@ -255,8 +274,6 @@ module dbf_engine_tb;
     end
   end
 
-  // largest filtering phase of the interior windows
-  int max_expected;
 
   initial begin
     edge_in_valid = 1'b0;
@@ -277,6 +294,8 @@ module dbf_engine_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
     if (!$value$plusargs("lb_delay=%d", lb_delay)) lb_delay = 0;
     if (!$value$plusargs("left=%s", left_mode)) left_mode = "mixed";
+    if (!$value$plusargs("clear_mid=%d", clear_mid)) clear_mid = -1;
+    if (!$value$plusargs("clear_end=%d", clear_end)) clear_end = -1;
     void'($urandom(seed));
     $readmemh({folder, "/windows.hex"}, table_words);
     windows = table_words[0];
@@ -301,7 +320,9 @@ module dbf_engine_tb;
       join
       $display("window %0d row %0d column %0d: filter_cycles %0d window_cycles %0d", w,
                table_words[w+1][23:12], table_words[w+1][11:0], ctl_filter_last, cycle - window_start);
-      if (edge_beats[0][3:0] == 4'd0 && ctl_filter_last > max_expected) max_expected = ctl_filter_last;
+      if (edge_beats[0][3:0] == 4'd0 && w != clear_end && ctl_filter_last > max_expected) begin
+        max_expected = ctl_filter_last;
+      end
     end
     $display("filter_max %0d", ctl_filter_max);
     if (ctl_filter_max == max_expected) begin

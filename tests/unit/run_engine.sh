@@ -48,10 +48,11 @@ if verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND 
     "$rtl/dbf_engine.sv" "$root/tests/unit/dbf_engine_tb.sv" > build_dbf_engine_tb.log 2>&1; then
   for name in $names; do
     # full rate with the left context first, then stalls on every stream
-    # with the left context mixed in or late and the above context delayed
+    # with the left context mixed in or late and the above context delayed,
+    # and the maximum cleared as window 6 ends and during window 8
     run "engine_$name.full.log" obj_dbf_engine_tb/sim +vectors="vectors/$name" +left=early
     run "engine_$name.mixed.log" obj_dbf_engine_tb/sim +vectors="vectors/$name" +left=mixed \
-      +valid=70 +ready=60 +seed=3
+      +valid=70 +ready=60 +seed=3 +clear_end=6 +clear_mid=8
     run "engine_$name.late.log" obj_dbf_engine_tb/sim +vectors="vectors/$name" +left=late \
       +valid=80 +ready=50 +seed=11 +lb_delay=1500
   done
