@@ -4,7 +4,6 @@ module dbf_eng_ctl (
 
   // window state
   input  logic        edge_taken,
-  input  logic        edge_waiting,
   input  logic        edge_done,
   input  logic        own_done,
   input  logic        first_column,
@@ -50,13 +49,10 @@ module dbf_eng_ctl (
       unload_open <= 1'b0;
       ctl_idle <= 1'b1;
     end else begin
-      // Idle rises after the last output beat only when no beat of the next
-      // window waits in the edge register, because the top may then stop
-      // the clock.
       if (edge_taken) begin
         ctl_idle <= 1'b0;
       end else if (window_last) begin
-        ctl_idle <= !edge_waiting;
+        ctl_idle <= 1'b1;
       end
       if (window_end) begin
         pass_finished <= 1'b0;

@@ -184,7 +184,6 @@ module dbf_engine (
     .clk             (clk),
     .rst_n           (rst_n),
     .edge_taken      (edge_taken),
-    .edge_waiting    (edge_valid),
     .edge_done       (edge_done),
     .own_done        (own_done),
     .first_column    (first_column),
