@@ -291,40 +291,18 @@ module dbf_eng_scan (
     end
   end
 
-  // what the current position pushes, in four phases: a flush before, a
-  // preload, the luma segment with its Cb segment and a flush after, and the
-  // Cr segment
-  logic [7:0]  held_valid;
-  logic [3:0]  held_step [8];
+  // the current position's facts, taken into the item register below
   logic        luma_here;
   logic        long_here;
   logic        long_allowed;
-  logic        context_start;
-  logic        chained;
-  logic        last_step;
   logic        chroma_place;
   logic        cb_here;
   logic        cr_here;
   logic        cr_deferred;
-  logic [3:0]  work;
-  logic        flush_before;
-  logic        preload;
-  logic        flush_after;
-  logic        keep_after;
-  logic [1:0]  do_phase;
-  logic        any_work;
-  logic        more_work;
-  logic        room;
-  logic        position_done;
   logic [3:0]  chroma_row;
   logic [3:0]  chroma_column;
-  logic        pcar;
-  logic        qcar;
 
   assign luma_here = record[1:0] != 2'd0 && !cfg_disable[0] && !(state == S_HTAIL && tail_cr);
-  assign chained = held_valid[lane] && held_step[lane] == step - 4'd1 && step != 4'd0;
-  assign context_start = step == 4'd0;
-  assign last_step = step == 4'd15;
 
   // the long filter needs a block beyond each side, and none at the top edge
   always_comb begin
@@ -384,21 +362,147 @@ module dbf_eng_scan (
                    && (cr_record[13] || cr_record_previous[13]) && !cfg_disable[2]
                    && !(state == S_HTAIL && !tail_cr);
 
+  // The walk hands one item a cycle to a register, and the item's pushes
+  // are made from there, so the record select and its tag compare stay out
+  // of the queue writes.
+  typedef enum logic [1:0] {
+    I_POSITION,
+    I_PRELOAD,
+    I_MARK
+  } item_kind_t;
+
+  logic       item_ready;
+  logic       item_take;
+  item_kind_t item_kind;
+  luma_op_t   item_luma;
+  chroma_op_t item_chroma;
+  logic [27:0] item_cr_records;
+  key_t       item_key;
+
+  logic       held_item;
+  logic       held_done;
+
+  always_comb begin
+    item_ready = 1'b0;
+    item_kind = I_POSITION;
+    case (state)
+      S_PROLOGUE: begin
+        item_ready = 1'b1;
+        item_kind = I_PRELOAD;
+      end
+      S_MARK: begin
+        item_ready = 1'b1;
+        item_kind = I_MARK;
+      end
+      S_BAND, S_VTAIL, S_HTAIL: begin
+        item_ready = have_word;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign item_take = item_ready && (!held_item || held_done);
+
+  always_comb begin
+    item_luma = '0;
+    item_luma.mark = state == S_MARK;
+    item_luma.horizontal = horizontal && state != S_VTAIL;
+    item_luma.row = row;
+    item_luma.column = column;
+    item_luma.boundary = (state == S_HTAIL) || (horizontal && state == S_BAND && step == 4'd0);
+    item_luma.long_filter = long_here;
+    item_luma.lane = lane;
+    item_luma.record = record;
+    item_chroma.horizontal = horizontal && state != S_VTAIL;
+    item_chroma.cr = 1'b0;
+    item_chroma.row = chroma_row[2:0];
+    item_chroma.column = chroma_column;
+    item_chroma.boundary = item_chroma.horizontal && chroma_row == 4'd0;
+    item_chroma.record0 = record_previous;
+    item_chroma.record1 = record;
+    item_cr_records = {cr_record_previous, cr_record};
+    if (state == S_PROLOGUE) begin
+      item_key = horizontal ? luma_key(6'sd0, band_start + {2'd0, lane}) : luma_key({2'b00, band[0], lane}, 5'd2);
+    end else if (horizontal) begin
+      item_key = luma_key({2'b00, step} - 6'sd1, column);
+    end else begin
+      item_key = luma_key({2'b00, row}, column - 5'd1);
+    end
+  end
+
+  item_kind_t  held_kind;
+  logic        held_band;
+  logic [3:0]  held_position_step;
+  logic        held_luma_here;
+  logic        held_cb_here;
+  logic        held_cr_here;
+  luma_op_t    held_luma;
+  chroma_op_t  held_chroma;
+  logic [27:0] held_cr_records;
+  key_t        held_key;
+
+  dbf_eng_reg #(.WIDTH(2 + 1 + 4 + 3 + $bits(luma_op_t) + $bits(chroma_op_t) + 28 + $bits(key_t))) u_item (
+    .clk    (clk),
+    .scan_en(scan_en),
+    .load   (item_take),
+    .d      ({item_kind, state == S_BAND, step, luma_here, cb_here, cr_here, item_luma, item_chroma,
+              item_cr_records, item_key}),
+    .q      ({held_kind, held_band, held_position_step, held_luma_here, held_cb_here, held_cr_here, held_luma,
+              held_chroma, held_cr_records, held_key})
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_item <= 1'b0;
+    end else if (item_take) begin
+      held_item <= 1'b1;
+    end else if (held_done) begin
+      held_item <= 1'b0;
+    end
+  end
+
+  // what an item pushes, in four phases: a flush before, a preload, the
+  // luma segment with its Cb segment and a flush after, and the Cr segment
+  logic [7:0]  chain_valid;
+  logic [3:0]  chain_step [8];
+  logic [2:0]  held_lane;
+  logic        chained;
+  logic        context_start;
+  logic        last_step;
+  logic [3:0]  work;
+  logic        flush_before;
+  logic        preload;
+  logic        flush_after;
+  logic        keep_after;
+  logic [1:0]  do_phase;
+  logic        any_work;
+  logic        more_work;
+  logic        room;
+  logic        pcar;
+  logic        qcar;
+
+  assign held_lane = held_luma.lane;
+  assign chained = chain_valid[held_lane] && chain_step[held_lane] == held_position_step - 4'd1
+                   && held_position_step != 4'd0;
+  assign context_start = held_position_step == 4'd0;
+  assign last_step = held_position_step == 4'd15;
+
   always_comb begin
     flush_before = 1'b0;
     preload = 1'b0;
     flush_after = 1'b0;
     pcar = 1'b0;
     qcar = 1'b0;
-    keep_after = held_valid[lane];
-    if (state == S_BAND) begin
-      if (luma_here && long_here) begin
-        flush_before = held_valid[lane];
+    keep_after = chain_valid[held_lane];
+    if (held_band) begin
+      if (held_luma_here && held_luma.long_filter) begin
+        flush_before = chain_valid[held_lane];
         keep_after = 1'b0;
-      end else if (luma_here) begin
+      end else if (held_luma_here) begin
         pcar = chained || !context_start;
         qcar = 1'b1;
-        flush_before = held_valid[lane] && !chained;
+        flush_before = chain_valid[held_lane] && !chained;
         preload = !chained && !context_start;
         keep_after = 1'b1;
       end else if (chained) begin
@@ -413,8 +517,8 @@ module dbf_eng_scan (
 
   assign work[0] = flush_before;
   assign work[1] = preload;
-  assign work[2] = luma_here || cb_here || flush_after;
-  assign work[3] = cr_here;
+  assign work[2] = held_luma_here || held_cb_here || flush_after;
+  assign work[3] = held_cr_here;
 
   always_comb begin
     do_phase = 2'd3;
@@ -433,37 +537,18 @@ module dbf_eng_scan (
     end
   end
 
-  // the phase's pushes
   always_comb begin
-    luma_op = '0;
-    luma_op.horizontal = horizontal && state != S_VTAIL;
-    luma_op.row = row;
-    luma_op.column = column;
-    luma_op.boundary = (state == S_HTAIL) || (horizontal && state == S_BAND && step == 4'd0);
-    luma_op.long_filter = long_here;
+    luma_op = held_luma;
     luma_op.p_carry = pcar;
     luma_op.q_carry = qcar;
-    luma_op.lane = lane;
-    luma_op.record = record;
-    if (state == S_MARK) begin
-      luma_op.mark = 1'b1;
-    end
-    chroma_op.horizontal = horizontal && state != S_VTAIL;
-    chroma_op.row = chroma_row[2:0];
-    chroma_op.column = chroma_column;
-    chroma_op.boundary = chroma_op.horizontal && chroma_row == 4'd0;
-    chroma_op.record0 = (do_phase == 2'd3) ? cr_record_previous : record_previous;
-    chroma_op.record1 = (do_phase == 2'd3) ? cr_record : record;
-    carry_op.preload = state == S_PROLOGUE || do_phase == 2'd1;
+    chroma_op = held_chroma;
     chroma_op.cr = do_phase == 2'd3;
-    carry_op.lane = lane;
-    if (state == S_PROLOGUE) begin
-      carry_op.key = horizontal ? luma_key(6'sd0, band_start + {2'd0, lane}) : luma_key({2'b00, band[0], lane}, 5'd2);
-    end else if (horizontal) begin
-      carry_op.key = luma_key({2'b00, step} - 6'sd1, column);
-    end else begin
-      carry_op.key = luma_key({2'b00, row}, column - 5'd1);
+    if (do_phase == 2'd3) begin
+      {chroma_op.record0, chroma_op.record1} = held_cr_records;
     end
+    carry_op.preload = held_kind == I_PRELOAD || do_phase == 2'd1;
+    carry_op.lane = held_lane;
+    carry_op.key = held_key;
   end
 
   always_comb begin
@@ -471,18 +556,20 @@ module dbf_eng_scan (
     chroma_push = 1'b0;
     carry_push = 1'b0;
     room = 1'b1;
-    position_done = 1'b0;
-    case (state)
-      S_PROLOGUE: begin
-        carry_push = !carry_full;
-      end
-      S_MARK: begin
-        luma_push = !luma_full;
-      end
-      S_BAND, S_VTAIL, S_HTAIL: begin
-        if (have_word) begin
+    held_done = 1'b0;
+    if (held_item) begin
+      case (held_kind)
+        I_PRELOAD: begin
+          carry_push = !carry_full;
+          held_done = carry_push;
+        end
+        I_MARK: begin
+          luma_push = !luma_full;
+          held_done = luma_push;
+        end
+        default: begin
           if (!any_work) begin
-            position_done = 1'b1;
+            held_done = 1'b1;
           end else begin
             case (do_phase)
               2'd0, 2'd1: begin
@@ -490,9 +577,10 @@ module dbf_eng_scan (
                 carry_push = room;
               end
               2'd2: begin
-                room = !(luma_here && luma_full) && !(cb_here && chroma_full) && !(flush_after && carry_full);
-                luma_push = room && luma_here;
-                chroma_push = room && cb_here;
+                room = !(held_luma_here && luma_full) && !(held_cb_here && chroma_full)
+                       && !(flush_after && carry_full);
+                luma_push = room && held_luma_here;
+                chroma_push = room && held_cb_here;
                 carry_push = room && flush_after;
               end
               default: begin
@@ -500,13 +588,40 @@ module dbf_eng_scan (
                 chroma_push = room;
               end
             endcase
-            position_done = room && !more_work;
+            held_done = room && !more_work;
           end
         end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+      chain_valid <= '0;
+    end else begin
+      if (held_item && held_kind == I_POSITION) begin
+        if (held_done) begin
+          phase <= 2'd0;
+        end else if (room) begin
+          phase <= do_phase + 2'd1;
+        end
       end
-      default: begin
+      if (luma_push && held_band) begin
+        chain_valid[held_lane] <= qcar;
+        chain_step[held_lane] <= held_position_step;
       end
-    endcase
+      if (carry_push && held_band && do_phase == 2'd2) begin
+        chain_valid[held_lane] <= 1'b0;
+      end
+      if (carry_push && held_kind == I_PRELOAD) begin
+        chain_valid[held_lane] <= 1'b1;
+        chain_step[held_lane] <= 4'd0;
+      end
+      if (state == S_IDLE) begin
+        chain_valid <= '0;
+      end
+    end
   end
 
   // sequencing
@@ -529,14 +644,12 @@ module dbf_eng_scan (
       step <= '0;
       first_step <= '0;
       lane <= '0;
-      phase <= '0;
       row0_in_band <= 1'b0;
       tail_column <= '0;
       tail_end <= '0;
       tail_cr <= 1'b0;
       tail_row <= '0;
       tail_rows_all <= 1'b1;
-      held_valid <= '0;
       quarter_valid <= '0;
       fetch_busy <= 1'b0;
       refill <= '0;
@@ -551,19 +664,7 @@ module dbf_eng_scan (
         end
       end
 
-      if (luma_push && state == S_BAND) begin
-        held_valid[lane] <= qcar;
-        held_step[lane] <= step;
-      end
-      if (carry_push && state == S_BAND && do_phase == 2'd2) begin
-        held_valid[lane] <= 1'b0;
-      end
-      if (carry_push && state == S_PROLOGUE) begin
-        held_valid[lane] <= 1'b1;
-        held_step[lane] <= 4'd0;
-      end
-
-      if (state == S_BAND && horizontal && position_done && step[1:0] == 2'd3 && step != 4'd15) begin
+      if (state == S_BAND && horizontal && item_take && step[1:0] == 2'd3 && step != 4'd15) begin
         refill[lane] <= 1'b1;
         refill_quarter[lane] <= step[3:2] + 2'd1;
       end
@@ -571,13 +672,8 @@ module dbf_eng_scan (
         refill[fetch_want_buffer] <= 1'b0;
       end
 
-      if (positioned && have_word) begin
-        if (position_done) begin
-          record_previous <= record;
-          phase <= 2'd0;
-        end else if (room) begin
-          phase <= do_phase + 2'd1;
-        end
+      if (positioned && item_take) begin
+        record_previous <= record;
       end
 
       // the above context may come once the left-edge record words under it
@@ -596,7 +692,6 @@ module dbf_eng_scan (
             lane <= '0;
             first_step <= 4'd1;
             step <= 4'd1;
-            held_valid <= '0;
             quarter_valid <= '0;
             refill <= '0;
             tail_between <= 1'b0;
@@ -605,11 +700,10 @@ module dbf_eng_scan (
           end
         end
         S_PROLOGUE: begin
-          if (carry_push) begin
+          if (item_take) begin
             lane <= lane + 3'd1;
             if (lane == band_width[2:0] - 3'd1) begin
               lane <= '0;
-              phase <= 2'd0;
               if (horizontal) begin
                 refill <= band_lanes;
                 for (int n = 0; n < 8; n++) begin
@@ -621,7 +715,7 @@ module dbf_eng_scan (
           end
         end
         S_BAND: begin
-          if (position_done) begin
+          if (item_take) begin
             lane <= lane + 3'd1;
             if (lane == band_width[2:0] - 3'd1) begin
               lane <= '0;
@@ -631,7 +725,6 @@ module dbf_eng_scan (
               if (!horizontal) begin
                 if (band == 2'd0) begin
                   band <= 2'd1;
-                  phase <= 2'd0;
                   if (!first_column && left_done) begin
                     // the left edge of the upper rows fills the change of band
                     tail_rows_all <= 1'b0;
@@ -655,7 +748,6 @@ module dbf_eng_scan (
                 tail_end <= row0_from - 5'd1;
                 tail_cr <= 1'b0;
                 tail_return <= !band_last;
-                phase <= 2'd0;
                 if (first_row || tail_first >= row0_from) begin
                   if (row0_in_band) begin
                     row0_from <= band_start;
@@ -684,7 +776,6 @@ module dbf_eng_scan (
         end
         S_NEXT: begin
           lane <= '0;
-          phase <= 2'd0;
           refill <= band_lanes;
           for (int n = 0; n < 8; n++) begin
             refill_quarter[n] <= '0;
@@ -702,7 +793,7 @@ module dbf_eng_scan (
           end
         end
         S_MARK: begin
-          if (luma_push) begin
+          if (item_take) begin
             horizontal <= 1'b1;
             band <= 2'd0;
             lane <= '0;
@@ -713,15 +804,13 @@ module dbf_eng_scan (
         S_VTAIL_WAIT: begin
           if (left_done) begin
             tail_row <= 4'd0;
-            phase <= 2'd0;
             state <= S_VTAIL;
           end
         end
         S_VTAIL: begin
-          if (position_done) begin
+          if (item_take) begin
             tail_row <= tail_row + 4'd1;
             if (tail_row == (tail_rows_all ? 4'd15 : 4'd7)) begin
-              phase <= 2'd0;
               tail_rows_all <= 1'b0;
               if (tail_between) begin
                 tail_between <= 1'b0;
@@ -736,12 +825,11 @@ module dbf_eng_scan (
         end
         S_HTAIL_WAIT: begin
           if (above_done) begin
-            phase <= 2'd0;
             state <= S_HTAIL;
           end
         end
         S_HTAIL: begin
-          if (position_done) begin
+          if (item_take) begin
             tail_column <= tail_column + 5'd1;
             if (tail_column == tail_end) begin
               if (tail_cr) begin
@@ -754,8 +842,10 @@ module dbf_eng_scan (
           end
         end
         S_DONE: begin
-          done_parity <= pass_parity;
-          state <= S_IDLE;
+          if (!held_item) begin
+            done_parity <= pass_parity;
+            state <= S_IDLE;
+          end
         end
         default: begin
           state <= S_IDLE;

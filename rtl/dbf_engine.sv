@@ -491,7 +491,7 @@ module dbf_engine (
     .win_out_last (win_out_last)
   );
 
-  // pair ports: the passes first, then the scanner, the load and the unload
+  // pair ports: the passes first, then the load, the scanner and the unload
   logic         pass_l;
   logic         pass_c;
   logic         l_ce;
@@ -505,9 +505,11 @@ module dbf_engine (
 
   assign pass_l = pass_enable && pass_l_enable;
   assign pass_c = pass_enable && pass_c_enable;
-  assign scan_c_grant = pass_enable && !pass_c_enable && scan_c_request;
+  // The load goes ahead of the scanner at pair c, to keep the scanner's
+  // request off the load's stream registers.
   assign load_l_grant = !pass_l && load_l_request;
-  assign load_c_grant = !pass_c && !scan_c_grant && load_c_request;
+  assign load_c_grant = !pass_c && load_c_request;
+  assign scan_c_grant = pass_enable && !pass_c_enable && !load_c_request && scan_c_request;
   assign unload_l_grant = !pass_l && !load_l_request && unload_l_request;
   assign unload_c_grant = !pass_c && !scan_c_grant && !load_c_request && unload_c_request;
 
@@ -538,11 +540,11 @@ module dbf_engine (
     if (pass_c) begin
       c_we = pass_c_write;
       c_addr = pass_c_address;
-    end else if (scan_c_grant) begin
-      c_addr = scan_c_address;
     end else if (load_c_request) begin
       c_we = 1'b1;
       c_addr = load_c_address;
+    end else if (scan_c_grant) begin
+      c_addr = scan_c_address;
     end else if (!unload_c_request) begin
       c_ce = 1'b0;
     end
