@@ -83,14 +83,17 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-# engine views for the top, from the placed database as it stands (run place-dbf_engine
-# first to bring it up to date); one session a corner, since with both loaded the
-# fast view takes the slow clock-to-output
+# engine views for the top, from the latest placed database as it stands (the
+# detailed placement if newer, else the global placement of ci-place); one session
+# a corner, since with both loaded the fast view takes the slow clock-to-output
+ENGINE_PLACED = $(if $(shell test $(call RESULTS,dbf_engine)/3_place.odb -nt \
+                  $(call RESULTS,dbf_engine)/3_3_place_gp.odb && echo yes),3_place,3_3_place_gp)
+
 .PHONY: views-dbf_engine
 views-dbf_engine:
-	test -f $(call RESULTS,dbf_engine)/3_place.odb
-	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=3_place CORNERS=slow TIMING_MODEL=1 do-generate_abstract
-	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=3_place CORNERS=fast TIMING_MODEL=1 do-generate_abstract
+	test -f $(call RESULTS,dbf_engine)/$(ENGINE_PLACED).odb
+	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=slow TIMING_MODEL=1 do-generate_abstract
+	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=fast TIMING_MODEL=1 do-generate_abstract
 	mkdir -p build/weta_dbf/views
 	cp $(addprefix $(call RESULTS,dbf_engine)/dbf_engine,.lef _slow.lib _fast.lib) build/weta_dbf/views/
 
@@ -101,9 +104,13 @@ check-placed-%:
 check-floorplan-%:
 	$(call ORFS,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan
 
+# every landing check; its engine step is ci-place
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh
+
 # CI: the engine to global placement, then its checks
-.PHONY: ci ci-place
-ci: ci-place
+.PHONY: ci-place
 ci-place: gp-dbf_engine
 	status=0; \
 	$(MAKE) check-placed-dbf_engine CHECK_PLACED_ODB=$(CURDIR)/build/dbf_engine/placed.odb || status=1; \

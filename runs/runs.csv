@@ -4,3 +4,5 @@ engine_synth_2,dbf_engine,9dc1e5e + working edits,synthesis,,67483,8716,,,,,,,fi
 top_synth_1,weta_dbf,ec11a8c + working edits,synthesis,,42233,5255,,,,,,,first_synthesis.rst
 engine_place_1,dbf_engine,engine_synth_1,global placement,111.5 x 222.5,89712,11043,53.7,-241.3,-411.6,5.8,14.9% of tiles (placer estimate),not routed,engine_place_1.rst
 engine_place_2,dbf_engine,engine_synth_2,detailed placement,111.5 x 222.5,67992,8945,43.6,-255.0,-328.1,-5.2,0 (global route probe),not routed,engine_place_2.rst
+engine_synth_3,dbf_engine,17a0f47 + working edits,synthesis,,66112,8474,,,,,,,engine_place_3.rst
+engine_place_3,dbf_engine,engine_synth_3,global placement (make ci-place),111.5 x 222.5,65880,8609,42.0,-136.3,-72.0,-5.3,10.1% of tiles (placer estimate),not routed,engine_place_3.rst

@@ -192,7 +192,8 @@ def main():
         if side != rule[1] or (rule[2] is not None and box[3] > die[1] + rule[2]):
             misplaced += 1
             if misplaced <= 5:
-                fail(f"port {port} on {side} at y {box[1]:.1f}, wanted {rule[1]}")
+                wanted = rule[1] + (f" below {rule[2]} um" if rule[2] is not None else "")
+                fail(f"port {port} on {side} at y {box[1]:.1f}, wanted {wanted}")
     if misplaced:
         fail(f"{misplaced} ports off their edge")
     else:
@@ -229,15 +230,21 @@ def main():
             size = (region[2] - region[0], region[3] - region[1])
             if any(abs(s - p) > SIZE_TOLERANCE * p for s, p in zip(size, target["engine_region"])):
                 fail(f"engines span {size[0]:.1f} x {size[1]:.1f} um, planned {target['engine_region']}")
-            if die[2] - region[2] > 1.0 or die[3] - region[3] > 1.0:
+            if core[2] - region[2] > 0.5 or core[3] - region[3] > 0.5:
                 fail("engines are not in the north-east corner")
+            else:
+                passed(f"engines span {size[0]:.1f} x {size[1]:.1f} um in the north-east corner")
+            widest = 0.0
             for a in engines:
                 for b in engines:
                     if a < b:
-                        space = gap(a, b)
                         adjacent = (min(a[3], b[3]) > max(a[1], b[1])) or (min(a[2], b[2]) > max(a[0], b[0]))
-                        if adjacent and space > target["channel_max"] + 1e-3:
-                            fail(f"channel of {space:.2f} um between engines, at most {target['channel_max']}")
+                        if adjacent:
+                            widest = max(widest, gap(a, b))
+            if widest > target["channel_max"] + 1e-3:
+                fail(f"channel of {widest:.3f} um between engines, at most {target['channel_max']}")
+            else:
+                passed(f"channels between engines at most {widest:.3f} um")
 
     # routing layers
     layer_max = env("MAX_ROUTING_LAYER", "")

@@ -29,3 +29,6 @@ foreach pair $pairs {
 
   set x [expr {$x + $wide_width + $channel}]
 }
+
+# gaps that kept no rows keep no cells either
+block_channels [expr {$::env(TAP_ROW_MIN_WIDTH) + 2 * $::env(MACRO_ROWS_HALO_X)}]

@@ -76,4 +76,59 @@ proc place_box {inst x y orient} {
   set x [expr {$core_x + round(($x - $core_x) / $step_x) * $step_x}]
   set y [expr {$core_y + floor(($y - $core_y) / $step_y + 1e-6) * $step_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  keep_inside_core $inst
+}
+
+# the track snap may push a macro flush with the core edge just past it: pull it
+# back by whole tracks
+proc keep_inside_core {inst {track 0.048}} {
+  lassign [core_box] core_x core_y core_right core_top
+  set box [$inst getBBox]
+  set shift_x 0.0
+  set shift_y 0.0
+  if {[um [$box xMax]] > $core_right} {
+    set shift_x [expr {-ceil(([um [$box xMax]] - $core_right) / $track - 1e-6) * $track}]
+  }
+  if {[um [$box yMax]] > $core_top} {
+    set shift_y [expr {-ceil(([um [$box yMax]] - $core_top) / $track - 1e-6) * $track}]
+  }
+  if {[um [$box xMin]] < $core_x} {
+    set shift_x [expr {ceil(($core_x - [um [$box xMin]]) / $track - 1e-6) * $track}]
+  }
+  if {[um [$box yMin]] < $core_y} {
+    set shift_y [expr {ceil(($core_y - [um [$box yMin]]) / $track - 1e-6) * $track}]
+  }
+  if {$shift_x != 0.0 || $shift_y != 0.0} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [dbu $shift_x]}] [expr {$y + [dbu $shift_y]}]
+    $inst setPlacementStatus $status
+    utl::info FLW 906 [format "%s moved %.3f %.3f into the core" [$inst getName] $shift_x $shift_y]
+  }
+}
+
+# the placer ignores rows: keep cells out of gaps between macros that are too
+# narrow to hold rows, so that legalization need not move them far
+proc block_channels {min_width} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach left $macros {
+    foreach right $macros {
+      set a [$left getBBox]
+      set b [$right getBBox]
+      set gap [expr {[um [$b xMin]] - [um [$a xMax]]}]
+      set low [expr {max([um [$a yMin]], [um [$b yMin]])}]
+      set high [expr {min([um [$a yMax]], [um [$b yMax]])}]
+      if {$gap > 0 && $gap < $min_width && $high > $low} {
+        create_blockage -region [list [um [$a xMax]] $low [um [$b xMin]] $high]
+        utl::info FLW 905 [format "channel %s / %s blocked, %.2f um wide" \
+          [$left getName] [$right getName] $gap]
+      }
+    }
+  }
 }

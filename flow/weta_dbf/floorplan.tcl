@@ -75,3 +75,6 @@ for {set row 0} {$row < 4} {incr row} {
   }
   set y [expr {$y - $row_gap}]
 }
+
+# gaps that kept no rows keep no cells either
+block_channels [expr {$::env(TAP_ROW_MIN_WIDTH) + 2 * $::env(MACRO_ROWS_HALO_X)}]

@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, sparse straps on M5 to M7 under the M8 and M9 mesh;
 # pdngen needs every strap layer between M5 and M7 to join them
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0

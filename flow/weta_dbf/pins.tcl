@@ -15,6 +15,10 @@ pins_along_edge bottom {
 } 0.05 0.60
 
 # output stream on the east edge, in the south band below the engines
+lassign [master_size [lindex [insts_of_master dbf_engine] 0]] engine_width engine_height
+lassign [die_box] die_x die_y die_right die_top
+lassign [core_box] core_x core_y core_right core_top
+set band [expr {$core_top - 2 * $engine_height - 12.0 - 2.0 - $die_y}]
 pins_along_edge right {
   pix_out_*
-} 0.83 0.995
+} [expr {1.0 - $band / ($die_top - $die_y)}] 0.995
