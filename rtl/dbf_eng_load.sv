@@ -74,10 +74,25 @@ module dbf_eng_load (
   assign own_taken_next = own_taken + {8'd0, win_fire && !win_fire_tag};
   assign left_taken_next = left_taken + {5'd0, win_fire && win_fire_tag};
   assign lb_taken_next = lb_taken + {4'd0, lb_fire};
-  assign edge_allow_next = !window_end && edge_taken_next < 9'(EDGE_BEATS);
-  assign win_allow_next = !window_end && (own_taken_next < 9'(OWN_BLOCKS)
-                          || (left_taken_next < 6'(LEFT_BLOCKS) && !(described && first_column)));
-  assign lb_allow_next = !window_end && lb_open && !first_row && lb_taken_next < slices;
+  // The limits are compared for both outcomes of this cycle's beat, so the
+  // port's valid only picks a result on its way to the ready flop.
+  logic edge_room [2];
+  logic own_room [2];
+  logic left_room [2];
+  logic lb_room [2];
+
+  assign edge_room[0] = edge_taken < 9'(EDGE_BEATS);
+  assign edge_room[1] = edge_taken + 9'd1 < 9'(EDGE_BEATS);
+  assign own_room[0] = own_taken < 9'(OWN_BLOCKS);
+  assign own_room[1] = own_taken + 9'd1 < 9'(OWN_BLOCKS);
+  assign left_room[0] = left_taken < 6'(LEFT_BLOCKS) && !(described && first_column);
+  assign left_room[1] = left_taken + 6'd1 < 6'(LEFT_BLOCKS) && !(described && first_column);
+  assign lb_room[0] = lb_taken < slices;
+  assign lb_room[1] = lb_taken + 5'd1 < slices;
+
+  assign edge_allow_next = !window_end && edge_room[edge_fire];
+  assign win_allow_next = !window_end && (own_room[win_fire && !win_fire_tag] || left_room[win_fire && win_fire_tag]);
+  assign lb_allow_next = !window_end && lb_open && !first_row && lb_room[lb_fire];
 
   always_ff @(posedge clk) begin
     if (!rst_n || window_end) begin
