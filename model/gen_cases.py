@@ -442,6 +442,101 @@ def case_widths(rng):
     return [(model.Config(width=w, height=h), style, content) for w, h in ((64, 128), (176, 128), (4096, 64))]
 
 
+def case_decisions(rng):
+    def choose(x, y, w, h):
+        if w == 64 and h == 64:
+            return ("quad", None, "ver", "hor")[int(rng.integers(4))]
+        return None
+    style = Style(split=choose, intra=0.5, cbf=0.8, qp=(18, 51), similar=0.3)
+    content = Content(level=(300, 700), slope=0.3, step=10, noise=(0, 1, 2, 3, 4, 6), extreme=0.0)
+    return [(model.Config(width=192, height=128, **random_offsets(rng)), style, content)]
+
+
+def build_long_margin(seed):
+    # A luma checkerboard of amplitude a has second differences of 4a, so at a QP whose beta' is 16a + 1 or
+    # 16a + 2 every long filter decision passes its first test by one or two steps.
+    case = Case("long_margin", seed)
+    rng = case.rng
+    for qp, amplitude in ((27, 1), (36, 2), (44, 3), (52, 4)):
+        config = model.Config(width=128, height=64)
+        case.configure(config)
+        picture = model.empty_picture(config)
+        style = Style(split=lambda x, y, w, h: "quad" if w > 32 and rng.random() < 0.5 else None, intra=0.5, cbf=1.0,
+                      qp=(qp, qp), bi=0.0, similar=1.0)
+        cus = build_units(config, style, rng)
+        picture.words = unit_words(config, cus, rng)
+        fill_planes(picture, cus, Content(step=6, noise=(0,), extreme=0.0), rng)
+        luma = picture.planes[0]
+        yy, xx = np.mgrid[0:luma.shape[0], 0:luma.shape[1]]
+        luma[:] = 512 + amplitude * (1 - 2 * ((xx + yy) % 2))
+        case.add(picture)
+    return case
+
+
+# motion of neighbouring inter CUs, each made from its left or top neighbour
+
+MOTION_STEPS = (-9, -8, -7, -6, -5, -2, -1, 1, 2, 5, 6, 7, 8, 9)
+MOTION_LIMITS = (-32768, 32767)
+
+
+def fresh_motion(rng):
+    kind = int(rng.integers(4))
+    pred_l0, pred_l1 = ((1, 0), (0, 1), (1, 1), (1, 1))[kind]
+    ref_l0 = int(rng.integers(3))
+    ref_l1 = ref_l0 if kind == 3 else int(rng.integers(3))
+    vectors = [int(v) for v in rng.integers(-40, 41, 4)]
+    return (pred_l0, pred_l1, ref_l0, ref_l1, *vectors)
+
+
+def derived_motion(rng, parent, pattern):
+    pred_l0, pred_l1, ref_l0, ref_l1, x0, y0, x1, y1 = parent
+    if pattern == "step":
+        used = [n for n, on in ((0, pred_l0), (1, pred_l0), (2, pred_l1), (3, pred_l1)) if on]
+        vectors = [x0, y0, x1, y1]
+        n = used[int(rng.integers(len(used)))]
+        vectors[n] = int(np.clip(vectors[n] + int(rng.choice(MOTION_STEPS)), *MOTION_LIMITS))
+        return (pred_l0, pred_l1, ref_l0, ref_l1, *vectors)
+    if pattern == "swap lists":
+        return (pred_l1, pred_l0, ref_l1, ref_l0, x1, y1, x0, y0)
+    if pattern == "swap vectors":
+        return (pred_l0, pred_l1, ref_l0, ref_l1, x1, y1, x0, y0)
+    if pattern == "spread":
+        # bi-prediction with its two vectors at least half a sample apart, so the pairings decide
+        far = int(rng.choice((-1, 1))) * int(rng.integers(8, 40))
+        return (1, 1, ref_l0, ref_l1 if pred_l1 else int(rng.integers(3)), x0, y0, x0 + far, y0 - far // 2)
+    if pattern == "limits":
+        # opposite ends of the vector range
+        low, high = MOTION_LIMITS
+        return (pred_l0, pred_l1, ref_l0, ref_l1, high if x0 < 0 else low, y0, x1, low if y1 > 0 else high)
+    return fresh_motion(rng)
+
+
+def build_motion(seed):
+    case = Case("motion", seed)
+    rng = case.rng
+    config = model.Config(width=256, height=128, luma_offset=model.offset_word(2, 1))
+    case.configure(config)
+    picture = model.empty_picture(config)
+    style = Style(split=lambda x, y, w, h: "quad" if w > 8 else None, intra=0.0, cbf=0.0, qp=(34, 44))
+    cus = build_units(config, style, rng)
+
+    patterns = ("step", "step", "step", "swap lists", "swap vectors", "spread", "step", "fresh", "limits")
+    motions = {}
+    for index, cu in enumerate(sorted(cus, key=lambda cu: (cu.y, cu.x))):
+        parents = [motions[key] for key in ((cu.x - 8, cu.y), (cu.x, cu.y - 8)) if key in motions]
+        if not parents:
+            cu.motion = fresh_motion(rng)
+        else:
+            parent = parents[int(rng.integers(len(parents)))]
+            cu.motion = derived_motion(rng, parent, patterns[index % len(patterns)])
+        motions[(cu.x, cu.y)] = cu.motion
+
+    picture.words = unit_words(config, cus, rng)
+    fill_planes(picture, cus, Content(level=(400, 600), slope=0.2, step=10, noise=(0, 1), extreme=0.0), rng)
+    case.add(picture)
+    return case
+
+
 def build_simple(name, seed, pictures_of):
     case = Case(name, seed)
     for config, style, content in pictures_of(case.rng):
@@ -517,6 +612,9 @@ def main(argv):
         build_chroma_sections(109),
         build_simple("widths", 110, case_widths),
         build_config_change(111),
+        build_motion(112),
+        build_simple("decisions", 113, case_decisions),
+        build_long_margin(114),
     ]
     totals = Counter()
     beats = 0

@@ -81,6 +81,9 @@ the boundary strength must ignore.
 | `chroma_sections` | 128x64 | 2 | 400 | Intra 32x32 CUs. In every four chroma lines, lines 0 and 1 are flat and lines 2 and 3 a ramp, so the two sections of a chroma segment decide apart. |
 | `widths` | 64x128, 176x128, 4096x64 | 72 | 14270 | Medium random partitions with a small QP range. |
 | `config_change` | 128x64, 128x128, 64x64 | 7 | 1384 | New offsets, table and `DISABLE` written between the first two pictures, and a write in the middle of the second picture that applies to the third only. |
+| `motion` | 256x128 | 8 | 1568 | Inter 8x8 CUs without coefficients, so that motion alone sets bS. Each CU's motion is made from its left or top neighbour: one component moved by 1 to 9 sixteenths, the lists or the two vectors swapped, the second vector moved half a sample or more away, or the ends of the vector range. |
+| `decisions` | 192x128 | 6 | 1176 | CUs of 32 and 64 samples, QP 18 to 51, random offsets and noise, for long, strong and normal decisions of every kind. |
+| `long_margin` | 4 x 128x64 | 8 | 1600 | CUs of 32 and 64 samples with a luma checkerboard of amplitude 1 to 4 at QP 27, 36, 44 and 52, where beta' is 16 times the amplitude plus 1 or 2, so every long filter decision passes its first test by one or two steps. |
 
 ## Engine views
 
