@@ -144,6 +144,7 @@ module weta_dbf_tb;
   bit window_interior [WINDOW_DEPTH];
   bit window_closes_picture [WINDOW_DEPTH];
   longint window_end_cycle [WINDOW_DEPTH];
+  longint window_in_cycle [WINDOW_DEPTH];
 
   // register values as the bench has written them, indexed by address[7:2]
   logic [31:0] live_config [64];
@@ -171,6 +172,9 @@ module weta_dbf_tb;
   int out_accepted = 0;
   int out_window = 0;
   int windows_since_reset = 0;
+  longint phase_bound = 0;
+  longint interior_phase_bound = 0;
+  bit interior_since_reset = 1'b0;
   int pictures_since_reset = 0;
   longint beats_checked = 0;
   longint windows_checked = 0;
@@ -591,6 +595,9 @@ module weta_dbf_tb;
       pix_phase <= pix_phase == 600 ? 0 : pix_phase + 1;
       if (traffic_random && pix_phase == 0) pix_rate <= input_rate(pix_draw[30:28]);
       pix_accepted <= pix_next;
+      if (pix_in_valid && pix_in_ready && pix_accepted % 192 == 191 && pix_accepted / 192 < WINDOW_DEPTH) begin
+        window_in_cycle[pix_accepted / 192] <= cycle;
+      end
       if (!pix_in_valid || pix_in_ready) begin
         pix_in_valid <= pix_next < pix_total && int'(pix_draw[7:0]) < pix_rate;
         pix_in_data <= pix_mem[pix_next < PIX_DEPTH ? pix_next : 0];
@@ -668,13 +675,24 @@ module weta_dbf_tb;
       out_accepted <= out_accepted + 1;
     end
 
+    // a window's filtering phase lies between its last sample beat and its last output beat
     if (!rst_n) begin
       windows_since_reset <= 0;
       pictures_since_reset <= 0;
+      phase_bound <= 0;
+      interior_phase_bound <= 0;
+      interior_since_reset <= 1'b0;
     end else if (!stream_hold && pix_out_valid && pix_out_ready && out_accepted < out_total
                  && out_accepted + 1 == window_end[out_window]) begin
       windows_since_reset <= windows_since_reset + 1;
       if (window_closes_picture[out_window]) pictures_since_reset <= pictures_since_reset + 1;
+      if (cycle - window_in_cycle[out_window] > phase_bound) phase_bound <= cycle - window_in_cycle[out_window];
+      if (window_interior[out_window]) begin
+        interior_since_reset <= 1'b1;
+        if (cycle - window_in_cycle[out_window] > interior_phase_bound) begin
+          interior_phase_bound <= cycle - window_in_cycle[out_window];
+        end
+      end
     end
   end
 
@@ -980,6 +998,29 @@ module weta_dbf_tb;
     wait (sequence_abort || (out_accepted >= out_total && pix_accepted >= pix_total && meta_accepted >= meta_total));
   endtask
 
+  // no engine may report a phase longer than a window stayed in the block, and
+  // the maximum stays zero until an interior window has passed
+  task automatic expect_filter_phases();
+    logic [31:0] data;
+    for (int engine = 0; engine < 4; engine++) begin
+      reg_read(ADDR_FILTER_LAST + 16'(4 * engine), data);
+      if (sequence_abort) return;
+      if (data[31:16] != 16'h0 || longint'(data) > phase_bound) begin
+        register_errors++;
+        $display("ERROR ENG_FILTER_LAST[%0d] read 0x%08h, while no window since the reset stayed more than %0d cycles",
+                 engine, data, phase_bound);
+      end
+      reg_read(ADDR_FILTER_MAX + 16'(4 * engine), data);
+      if (sequence_abort) return;
+      if (data[31:16] != 16'h0 || longint'(data) > interior_phase_bound) begin
+        register_errors++;
+        $display("ERROR ENG_FILTER_MAX[%0d] read 0x%08h, while %s", engine, data,
+                 interior_since_reset ? $sformatf("no interior window stayed more than %0d cycles", interior_phase_bound)
+                                      : "no interior window has passed since the reset");
+      end
+    end
+  endtask
+
   task automatic sequence_checks();
     repeat (64) @(posedge reg_clk);
     if (pix_accepted != pix_total || meta_accepted != meta_total || out_accepted != out_total) begin
@@ -989,6 +1030,7 @@ module weta_dbf_tb;
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after the sequence");
     reg_expect(ADDR_PICTURES, 32'(16'(pictures_since_reset)), "PICTURES after the sequence");
     reg_expect(ADDR_WINDOWS, 32'(16'(windows_since_reset)), "WINDOWS after the sequence");
+    expect_filter_phases();
   endtask
 
   task automatic drive_sequence(input bit side_traffic);
@@ -1122,15 +1164,37 @@ module weta_dbf_tb;
 
   // tests
 
+  // one picture since the reset, so window w went to engine w % 4
   task automatic test_workload();
     logic [31:0] data;
     int largest;
+    int last;
+    longint stay;
+    longint interior_stay;
     load_cases('{"dense"});
     run_sequence(1'b0);
     largest = 0;
     for (int engine = 0; engine < 4; engine++) begin
+      last = -1;
+      interior_stay = 0;
+      for (int window = engine; window < window_total; window += 4) begin
+        last = window;
+        stay = window_end_cycle[window] - window_in_cycle[window];
+        if (window_interior[window] && stay > interior_stay) interior_stay = stay;
+      end
+      stay = last < 0 ? 0 : window_end_cycle[last] - window_in_cycle[last];
+      reg_read(ADDR_FILTER_LAST + 16'(4 * engine), data);
+      if (last >= 0 && (data == 0 || longint'(data) > stay)) begin
+        register_errors++;
+        $display("ERROR ENG_FILTER_LAST[%0d] read %0d, while its last window %0d stayed %0d cycles", engine, data, last, stay);
+      end
       reg_read(ADDR_FILTER_MAX + 16'(4 * engine), data);
       $display("engine %0d: ENG_FILTER_MAX %0d", engine, data);
+      if ((interior_stay == 0 && data != 0) || (interior_stay != 0 && (data == 0 || longint'(data) > interior_stay))) begin
+        register_errors++;
+        $display("ERROR ENG_FILTER_MAX[%0d] read %0d, while its longest interior window stayed %0d cycles", engine, data,
+                 interior_stay);
+      end
       if (int'(data) > largest) largest = int'(data);
     end
     $display("FIGURE window_cycles %0d", window_cycles());
@@ -1361,13 +1425,13 @@ module weta_dbf_tb;
 
   task automatic test_long();
     meta_one_ahead = 1'b1;
-    load_cases('{"long"});
+    load_cases('{"long", "decisions", "long_margin"});
     run_sequence(1'b1);
   endtask
 
   task automatic test_review();
     traffic_random = 1'b1;
-    load_cases('{"borrowed", "rowend", "chroma_sections"});
+    load_cases('{"borrowed", "rowend", "chroma_sections", "motion"});
     run_sequence(1'b1);
   endtask
 
