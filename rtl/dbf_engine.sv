@@ -460,6 +460,9 @@ module dbf_engine (
   logic         unload_l_grant;
   logic         unload_c_grant;
 
+  // The probe check sits in flops of the pass clock, which stop when the
+  // pass ends; outside a pass no block is in flight or carried, so every
+  // probe is safe there.
   dbf_eng_unload u_unload (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -483,7 +486,7 @@ module dbf_engine (
     .l_rdata      (l_rdata),
     .c_rdata      (c_rdata),
     .probe_key    (probe_key),
-    .probe_safe   (probe_safe),
+    .probe_safe   (probe_safe || !pass_enable),
     .win_out_valid(win_out_valid),
     .win_out_ready(win_out_ready),
     .win_out_data (win_out_data),

@@ -72,6 +72,7 @@ module dbf_engine_tb;
   int valid_percent;
   int ready_percent;
   int lb_delay;
+  int right_stall;
   string left_mode;
   int passed;
   int failed;
@@ -208,8 +209,11 @@ module dbf_engine_tb;
   endtask
 
   task automatic watch_out(int w);
+    int hold;
+    hold = 0;
     while (!window_done) begin
-      win_out_ready = chance(ready_percent);
+      win_out_ready = hold == 0 && chance(ready_percent);
+      if (hold > 0) hold--;
       @(negedge clk);
       if (win_out_valid && win_out_ready) begin
         if (win_out_tag > 2'd2) begin
@@ -218,6 +222,9 @@ module dbf_engine_tb;
         end else begin
           check_beat(w, int'(win_out_tag), win_out_data, win_out_last);
         end
+        // the output held back after the first right-context block, so that
+        // the pass can end before the right context is out
+        if (win_out_tag == 2'd1 && seen[1] == 1) hold = right_stall;
         // a clear before the window ends keeps that window, a clear in the
         // cycle in which it ends drops it
         if (win_out_tag == 2'd0 && seen[0] == 1 && w == clear_mid) begin
@@ -293,6 +300,7 @@ module dbf_engine_tb;
     if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 100;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
     if (!$value$plusargs("lb_delay=%d", lb_delay)) lb_delay = 0;
+    if (!$value$plusargs("right_stall=%d", right_stall)) right_stall = 0;
     if (!$value$plusargs("left=%s", left_mode)) left_mode = "mixed";
     if (!$value$plusargs("clear_mid=%d", clear_mid)) clear_mid = -1;
     if (!$value$plusargs("clear_end=%d", clear_end)) clear_end = -1;

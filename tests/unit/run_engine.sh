@@ -49,12 +49,13 @@ if verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND 
   for name in $names; do
     # full rate with the left context first, then stalls on every stream
     # with the left context mixed in or late and the above context delayed,
-    # and the maximum cleared as window 6 ends and during window 8
+    # the maximum cleared as window 6 ends and during window 8, and the
+    # output held after the first right-context block
     run "engine_$name.full.log" obj_dbf_engine_tb/sim +vectors="vectors/$name" +left=early
     run "engine_$name.mixed.log" obj_dbf_engine_tb/sim +vectors="vectors/$name" +left=mixed \
       +valid=70 +ready=60 +seed=3 +clear_end=6 +clear_mid=8
     run "engine_$name.late.log" obj_dbf_engine_tb/sim +vectors="vectors/$name" +left=late \
-      +valid=80 +ready=50 +seed=11 +lb_delay=1500
+      +valid=80 +ready=50 +seed=11 +lb_delay=1500 +right_stall=500
   done
   if [ -f engine_dense.full.log ]; then
     grep '^window' engine_dense.full.log
