@@ -442,14 +442,33 @@ def case_widths(rng):
     return [(model.Config(width=w, height=h), style, content) for w, h in ((64, 128), (176, 128), (4096, 64))]
 
 
-def case_decisions(rng):
+def build_decisions(seed):
+    case = Case("decisions", seed)
+    rng = case.rng
+
     def choose(x, y, w, h):
         if w == 64 and h == 64:
             return ("quad", None, "ver", "hor")[int(rng.integers(4))]
         return None
     style = Style(split=choose, intra=0.5, cbf=0.8, qp=(18, 51), similar=0.3)
     content = Content(level=(300, 700), slope=0.3, step=10, noise=(0, 1, 2, 3, 4, 6), extreme=0.0)
-    return [(model.Config(width=192, height=128, **random_offsets(rng)), style, content)]
+    case.picture(model.Config(width=192, height=128, **random_offsets(rng)), style, content)
+
+    # sparse dots on black at high QP: the normal filter takes p0 and p1 below zero, and the chroma QP
+    # index passes 63
+    config = model.Config(width=128, height=64, luma_offset=model.offset_word(6, 6),
+                          cb_offset=model.offset_word(4, 6, 12), cr_offset=model.offset_word(-2, 3, 10))
+    case.configure(config)
+    picture = model.empty_picture(config)
+    dark = Style(split=lambda x, y, w, h: "quad" if w > 8 else None, intra=0.5, cbf=1.0, qp=(40, 63),
+                 transform_split=lambda cu, x, y, w, h, rng: "quad")
+    cus = build_units(config, dark, rng)
+    picture.words = unit_words(config, cus, rng)
+    fill_planes(picture, cus, Content(level=(0, 30), slope=0.2, step=10, noise=(2, 4, 8), extreme=0.0), rng)
+    luma = picture.planes[0]
+    luma[:] = 16 * (rng.random(luma.shape) < 0.25)
+    case.add(picture)
+    return case
 
 
 def build_long_margin(seed):
@@ -613,7 +632,7 @@ def main(argv):
         build_simple("widths", 110, case_widths),
         build_config_change(111),
         build_motion(112),
-        build_simple("decisions", 113, case_decisions),
+        build_decisions(113),
         build_long_margin(114),
     ]
     totals = Counter()
