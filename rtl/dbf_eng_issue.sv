@@ -76,15 +76,6 @@ module dbf_eng_issue (
   localparam int CARRY_OPS = 8;
   localparam int CARRY_W = $clog2(CARRY_OPS);
 
-  // write-data sources
-  localparam logic [2:0] SOURCE_P = 3'd0;
-  localparam logic [2:0] SOURCE_Q = 3'd1;
-  localparam logic [2:0] SOURCE_ABOVE = 3'd2;
-  localparam logic [2:0] SOURCE_HOLD = 3'd3;
-  localparam logic [2:0] SOURCE_CARRY = 3'd4;
-  localparam logic [2:0] SOURCE_PF = 3'd5;
-  localparam logic [2:0] SOURCE_QF = 3'd6;
-
   // staging slots of near P and near Q
   localparam logic [1:0] SLOT_PN = 2'd1;
   localparam logic [1:0] SLOT_QN = 2'd2;

@@ -39,6 +39,8 @@ module dbf_eng_path (
   output logic [159:0] c_wdata
 );
 
+  import dbf_eng_pkg::*;
+
   // blocks to lines: line k is block row k of a vertical edge and block
   // column k of a horizontal one, distance i counts away from the edge
   function automatic logic [319:0] side_lines(input logic [159:0] near, input logic [159:0] far,
@@ -136,7 +138,9 @@ module dbf_eng_path (
         stage_in[s] = l_rdata;
       end else if (capture_c && !capture_c_carry && capture_c_slot == 2'(s)) begin
         stage_load[s] = 1'b1;
-        stage_in[s] = capture_c_above ? above_near : c_rdata;
+        if (s == 1 && capture_c_above) begin
+          stage_in[s] = above_near;
+        end
       end else if (capture_c_above && s == 0) begin
         stage_load[s] = 1'b1;
         stage_in[s] = c_rdata;
@@ -171,22 +175,39 @@ module dbf_eng_path (
     .q      (hold)
   );
 
-  // write data
-  function automatic logic [159:0] write_data(input logic [2:0] source, input logic [319:0] p_blocks,
-                                              input logic [319:0] q_blocks, input logic cr,
-                                              input logic [159:0] held, input logic [159:0] flushed);
+  // write data: in a cycle at most one write takes a P-side block (near,
+  // far or above) and one a Q-side block, so each side is selected once
+  logic [2:0]   p_source;
+  logic         q_far;
+  logic [159:0] p_data;
+  logic [159:0] q_data;
+
+  assign p_source = (c_source == SOURCE_PF || c_source == SOURCE_ABOVE) ? c_source : l_source;
+  assign q_far = l_source == SOURCE_QF || c_source == SOURCE_QF;
+
+  always_comb begin
+    case (p_source)
+      SOURCE_PF: p_data = out_p_blocks[319:160];
+      SOURCE_ABOVE: p_data = out_cr ? {out_p_blocks[159:80], out_p_blocks[239:160]}
+                                    : {out_p_blocks[319:240], out_p_blocks[159:80]};
+      default: p_data = out_p_blocks[159:0];
+    endcase
+  end
+
+  assign q_data = q_far ? out_q_blocks[319:160] : out_q_blocks[159:0];
+
+  function automatic logic [159:0] write_data(input logic [2:0] source, input logic [159:0] p_side,
+                                              input logic [159:0] q_side, input logic [159:0] held,
+                                              input logic [159:0] flushed);
     case (source)
-      3'd0: write_data = p_blocks[159:0];
-      3'd1: write_data = q_blocks[159:0];
-      3'd2: write_data = cr ? {p_blocks[159:80], p_blocks[239:160]} : {p_blocks[319:240], p_blocks[159:80]};
-      3'd3: write_data = held;
-      3'd4: write_data = flushed;
-      3'd5: write_data = p_blocks[319:160];
-      default: write_data = q_blocks[319:160];
+      SOURCE_Q, SOURCE_QF: write_data = q_side;
+      SOURCE_HOLD: write_data = held;
+      SOURCE_CARRY: write_data = flushed;
+      default: write_data = p_side;
     endcase
   endfunction
 
-  assign l_wdata = write_data(l_source, out_p_blocks, out_q_blocks, out_cr, hold, carry_out);
-  assign c_wdata = write_data(c_source, out_p_blocks, out_q_blocks, out_cr, hold, carry_out);
+  assign l_wdata = write_data(l_source, p_data, q_data, hold, carry_out);
+  assign c_wdata = write_data(c_source, p_data, q_data, hold, carry_out);
 
 endmodule

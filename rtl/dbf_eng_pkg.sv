@@ -11,6 +11,15 @@ package dbf_eng_pkg;
   localparam logic [7:0] TOP_RECORD_BASE = 8'd209;
   localparam logic [7:0] ABOVE_CHROMA_BASE = 8'd245;
 
+  // write-data sources
+  localparam logic [2:0] SOURCE_P = 3'd0;
+  localparam logic [2:0] SOURCE_Q = 3'd1;
+  localparam logic [2:0] SOURCE_ABOVE = 3'd2;
+  localparam logic [2:0] SOURCE_HOLD = 3'd3;
+  localparam logic [2:0] SOURCE_CARRY = 3'd4;
+  localparam logic [2:0] SOURCE_PF = 3'd5;
+  localparam logic [2:0] SOURCE_QF = 3'd6;
+
   // a block is named by its pair (1 for pair c) and word address
   typedef logic [8:0] key_t;
 
