@@ -112,6 +112,7 @@ foreach inst $macros {
 puts "macros checked: [llength $macros]"
 
 # legalize a global placement in memory, then the full placement check
+source $::env(FLOW_LIB)/evict.tcl
 if {[catch {detailed_placement} message]} {
   fail "detailed_placement: $message"
 }

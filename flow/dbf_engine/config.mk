@@ -23,6 +23,7 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/evict.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
