@@ -29,7 +29,11 @@ proc fail {message} {
 
 # constraints that name nothing, in the flow's logs and in this session's reading
 set missing 0
-foreach log [lsort [glob -nocomplain $::env(LOG_DIR)/2_*.log $::env(LOG_DIR)/3_*.log]] {
+set logs [lsort [glob -nocomplain $::env(LOG_DIR)/2_*.log $::env(LOG_DIR)/3_*.log]]
+if {$logs == {}} {
+  fail "no floorplan or placement logs in $::env(LOG_DIR)"
+}
+foreach log $logs {
   set channel [open $log]
   while {[gets $channel line] >= 0} {
     if {[regexp {\[WARNING STA-[0-9]+\].*not found} $line]} {
