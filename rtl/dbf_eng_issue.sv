@@ -48,10 +48,8 @@ module dbf_eng_issue (
   output logic                     in_boundary,
   output logic [13:0]              in_record0,
   output logic [13:0]              in_record1,
-  output logic [1:0]               in_tag,
   output logic                     in_horizontal,
   input  logic                     out_valid,
-  input  logic [1:0]               out_tag,
   output logic                     out_horizontal,
   output logic                     out_carry,
   output logic [2:0]               out_lane,
@@ -561,7 +559,7 @@ module dbf_eng_issue (
               meta_second, meta_above, meta_long, meta_lane})
   );
 
-  // write-back descriptors, indexed by the filter tag
+  // write-back descriptors, in filter order
   logic        wb_horizontal [4];
   key_t        wb_p [4];
   key_t        wb_q [4];
@@ -579,7 +577,6 @@ module dbf_eng_issue (
   assign in_boundary = meta_boundary;
   assign in_record0 = meta_record0;
   assign in_record1 = meta_record1;
-  assign in_tag = wb_write_ptr;
   assign in_horizontal = meta_horizontal;
   assign filter_start = in_valid;
 
@@ -619,15 +616,32 @@ module dbf_eng_issue (
   logic       second_valid;
   key_t       second_key;
 
-  assign out_horizontal = wb_horizontal[out_tag];
-  assign out_p = wb_p[out_tag];
-  assign out_q = wb_q[out_tag];
-  assign out_qcar = wb_qcar[out_tag];
-  assign out_second = wb_second[out_tag];
-  assign out_above = wb_above[out_tag];
-  assign out_long = wb_long[out_tag];
-  assign out_lane = wb_lane[out_tag];
-  assign out_cr = wb_cr[out_tag];
+  // The descriptor of the next output is read into a register ahead of it,
+  // to keep the entry select off the write controls. An entry is written
+  // the filter latency before its output, so a copy made every cycle is
+  // current by then.
+  logic [1:0] wb_read_ptr;
+  logic [1:0] wb_head;
+
+  assign wb_head = out_valid ? wb_read_ptr + 2'd1 : wb_read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_read_ptr <= '0;
+    end else begin
+      wb_read_ptr <= wb_head;
+    end
+    out_horizontal <= wb_horizontal[wb_head];
+    out_p <= wb_p[wb_head];
+    out_q <= wb_q[wb_head];
+    out_qcar <= wb_qcar[wb_head];
+    out_second <= wb_second[wb_head];
+    out_above <= wb_above[wb_head];
+    out_long <= wb_long[wb_head];
+    out_lane <= wb_lane[wb_head];
+    out_cr <= wb_cr[wb_head];
+  end
+
   assign out_carry = out_valid && !out_long && out_qcar;
 
   always_ff @(posedge clk) begin

@@ -325,12 +325,10 @@ module dbf_engine (
   logic         in_boundary;
   logic [13:0]  in_record0;
   logic [13:0]  in_record1;
-  logic [1:0]   in_tag;
   logic         in_horizontal;
   logic [319:0] in_p;
   logic [319:0] in_q;
   logic         out_valid;
-  logic [1:0]   out_tag;
   logic [319:0] out_p;
   logic [319:0] out_q;
   logic         out_horizontal;
@@ -384,10 +382,8 @@ module dbf_engine (
     .in_boundary       (in_boundary),
     .in_record0        (in_record0),
     .in_record1        (in_record1),
-    .in_tag            (in_tag),
     .in_horizontal     (in_horizontal),
     .out_valid         (out_valid),
-    .out_tag           (out_tag),
     .out_horizontal    (out_horizontal),
     .out_carry         (out_carry),
     .out_lane          (out_lane),
@@ -432,7 +428,8 @@ module dbf_engine (
     .c_wdata           (pass_c_wdata)
   );
 
-  dbf_filter #(.TAG_W(2)) u_filter (
+  // the write-back follows the filter's order, so the tag is not used
+  dbf_filter #(.TAG_W(1)) u_filter (
     .clk            (pass_clk),
     .rst_n          (rst_n),
     .in_valid       (in_valid),
@@ -442,13 +439,13 @@ module dbf_engine (
     .in_record1     (in_record1),
     .in_p           (in_p),
     .in_q           (in_q),
-    .in_tag         (in_tag),
+    .in_tag         (1'b0),
     .cfg_disable    (cfg_disable),
     .cfg_offsets    (cfg_offsets),
     .cfg_cqp_offsets(cfg_cqp_offsets),
     .cfg_cqp_table  (cfg_cqp_table),
     .out_valid      (out_valid),
-    .out_tag        (out_tag),
+    .out_tag        (),
     .out_p          (out_p),
     .out_q          (out_q)
   );
