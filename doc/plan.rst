@@ -173,26 +173,54 @@ Engine
 ~~~~~~
 
 The engine holds two ``fakeram_256x128`` (16.72 by 84 um) and two
-``fakeram7_256x32`` (8.36 by 42 um), 3,511 um2 of macros. At the planned 26,000
-cells, about 3,800 um2 of cells at 54% utilization need 7,040 um2 of free core,
-so with the macros and their halos the engine is about 75 um wide and 150 um
-tall (2:1, the height of two stacked 84 um macros). The SRAMs stand on the
-outer (west) edge with their pins turned to the logic, and the engine's pins
-are on the channel (east) edge.
+``fakeram7_256x32`` (8.36 by 42 um), 3,511 um2 of macros. The synthesized
+engine has about 66,000 cells and 8,500 um2 of cell area (``runs/``), against
+an estimate of 26,000 cells and 3,800 um2 before the RTL existed. About 8,600
+um2 of placed cells at 54% need 15,900 um2 of free core, so with the macros and
+their halos the engine is 100.2 um wide and 200.9 um tall (2:1). The SRAMs
+stand in two columns on the outer (west) edge with their pins turned to the
+logic, and the engine's pins are on the channel (east) edge.
+
+``LINES_PER_CYCLE`` sizes the line filters of the datapath. The datapath
+alone, synthesized on its own, has these sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LINES_PER_CYCLE``
+     - Cells
+     - Area (um2)
+     - Filtering phase, dense interior window
+   * - 1
+     - 21,963
+     - 3,180
+     - above 2,560 cycles (one line a cycle)
+   * - 2
+     - 32,838
+     - 4,650
+     - 1,370 cycles (``+test=workload``)
+   * - 4
+     - 55,141
+     - 7,930
+     - no better than 2, since pair L bounds it
+
+The value 2 is kept: 1 would save about 11,000 cells an engine but miss the
+filtering-phase goal by a factor of two, and 3 or 4 add area without
+throughput.
 
 Top
 ~~~
 
-The four engines stand 2x2 with 12 um channels in the north-east, 2 x 75 + 12
-= 162 um wide and 2 x 150 + 12 = 312 um tall: ``u_engine0`` north-west in R0,
-``u_engine1`` north-east in MY, ``u_engine3`` south-west in MX and
-``u_engine2`` south-east in R180, so that every engine's pins face the central
-vertical channel. A 3:2 outline of 252 by 378 um leaves a west column of 90 um
-for the ten top SRAMs (four of 33.25 by 84 um and six of 16.72 by 84 um),
-the intake, edge derivation and dispatch beside the input pins, and a south
-band of 66 um for the register block, scan access and the output collector.
-The register and scan pins are on the south edge, the inputs on the west edge
-and the outputs on the east edge at the south end.
+The four engines stand 2x2 with 12 um channels in the north-east, 2 x 100.2 +
+12 = 212.4 um wide and 2 x 200.9 + 12 = 413.8 um tall: ``u_engine0``
+north-west in R0, ``u_engine1`` north-east in MY, ``u_engine3`` south-west in
+MX and ``u_engine2`` south-east in R180, so that every engine's pins face the
+central vertical channel. A 3:2 outline of 310.2 by 465.5 um leaves a west
+column of about 95 um for the ten top SRAMs (four of 33.25 by 84 um and six of
+16.72 by 84 um), the intake, edge derivation and dispatch beside the input
+pins, and a south band of about 50 um for the register block, scan access and
+the output collector. The register and scan pins are on the south edge, the
+inputs on the west edge and the outputs on the east edge at the south end.
 
 Routing and power
 -----------------

@@ -7,3 +7,4 @@ engine_place_2,dbf_engine,engine_synth_2,detailed placement,111.5 x 222.5,67992,
 engine_synth_3,dbf_engine,17a0f47 + working edits,synthesis,,66112,8474,,,,,,,engine_place_3.rst
 engine_place_3,dbf_engine,engine_synth_3,global placement (make ci-place),111.5 x 222.5,65880,8609,42.0,-136.3,-72.0,-5.3,10.1% of tiles (placer estimate),not routed,engine_place_3.rst
 top_place_1,weta_dbf,top_synth_1 with engine_place_2 views,detailed placement,340.2 x 510.3,48726,6284,,-787.2,-478.9,-192.4,56.7% of tiles (placer estimate),not routed,top_place_1.rst
+engine_place_4,dbf_engine,fd91bfa,global placement,100.2 x 200.9,65308,8524,53.4,-34.1,-1.4,-5.3,not measured,not routed,engine_place_4.rst

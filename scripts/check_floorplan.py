@@ -6,7 +6,7 @@ import odb
 
 TARGETS = {
     "dbf_engine": {
-        "size": (75.0, 150.0),
+        "size": (100.224, 200.88),
         "aspect": 2.0,
         "utilization": 54.0,
         "max_routing_layer": "M5",
@@ -17,7 +17,7 @@ TARGETS = {
         "scan_chains": 4,
     },
     "weta_dbf": {
-        "size": (252.0, 378.0),
+        "size": (310.176, 465.48),
         "aspect": 1.5,
         "utilization": None,
         "max_routing_layer": "M7",
@@ -27,11 +27,11 @@ TARGETS = {
             ("meta_in_*", "west", None),
             ("reg_*", "south", None),
             ("scan_*", "south", None),
-            ("pix_out_*", "east", 66.0),
+            ("pix_out_*", "east", 50.0),
         ],
         "macro_pin_side": [("fakeram*", "east")],
         "orientations": {"u_engine0": "R0", "u_engine1": "MY", "u_engine3": "MX", "u_engine2": "R180"},
-        "engine_region": (162.0, 312.0),
+        "engine_region": (212.448, 413.76),
         "channel_max": 12.0,
         "scan_chains": 8,
     },

@@ -1,9 +1,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))setup.mk
 
-# floorplan: 2:1 at 54% after placement. The plan's 75 x 150 um holds about
-# 3,800 um2 of cells; the present RTL maps to 10,560 um2, which needs 111.5 x 222.5
-export DIE_AREA = 0 0 111.51 222.48
-export CORE_AREA = 0.756 1.08 110.754 221.40
+# floorplan: 2:1 sized for 54% after placement. About 8,600 um2 of placed cells
+# at 54% and 3,511 um2 of macros with their halos give 100 x 200 um
+export DIE_AREA = 0 0 100.224 200.88
+export CORE_AREA = 0.756 1.08 99.468 199.8
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -1,8 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))setup.mk
 
-# floorplan: 252 x 378 um (3:2), engines 2x2 in the north-east
-export DIE_AREA = 0 0 252.018 378.0
-export CORE_AREA = 1.08 1.08 250.938 376.92
+# floorplan: 3:2, engines of 100.2 x 200.9 um 2x2 in the north-east with 12 um
+# channels (212.4 x 413.8 um), a west column of about 95 um for the SRAMs and the
+# intake, and a south band of about 50 um for registers, scan and output
+export DIE_AREA = 0 0 310.176 465.48
+export CORE_AREA = 1.08 1.08 309.096 464.4
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
