@@ -94,8 +94,9 @@ views-dbf_engine:
 	test -f $(call RESULTS,dbf_engine)/$(ENGINE_PLACED).odb
 	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=slow TIMING_MODEL=1 do-generate_abstract
 	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=fast TIMING_MODEL=1 do-generate_abstract
+	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=typical TIMING_MODEL=1 do-generate_abstract
 	mkdir -p build/weta_dbf/views
-	cp $(addprefix $(call RESULTS,dbf_engine)/dbf_engine,.lef _slow.lib _fast.lib) build/weta_dbf/views/
+	cp $(addprefix $(call RESULTS,dbf_engine)/dbf_engine,.lef _slow.lib _fast.lib _typical.lib) build/weta_dbf/views/
 
 # checks of a placed level, in the flow's environment
 .PHONY: check-placed-% check-floorplan-%
