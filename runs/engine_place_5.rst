@@ -49,8 +49,8 @@ ended with 232 overflows, all on M2, while M4 and M5 stayed below a third:
      - -5.3 ps
      - -5.3 ps
 
-The remaining setup miss is small enough for the repair after the clock
-tree. The M2 overflow has not been located yet; the layer adjustments were
+The remaining setup miss is left to the repair after the clock tree, which
+was not run. The M2 overflow has not been located yet; the layer adjustments were
 left at the platform's values.
 
 Not run: detailed placement of this netlist, clock tree, routing.
