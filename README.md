@@ -20,14 +20,14 @@ sign-off run are the next work.
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 592 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` |
-| Engine cells (synthesis, plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,308 placed (66,112 synthesized) | `runs/engine_place_4.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned | 42,233 synthesized, over the plan | `runs/first_synthesis.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -34.1 ps after global placement, ideal clock | `runs/engine_place_4.rst` |
+| Engine cells (synthesis, plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 64,648 placed: under the synthesis bar, 2.5 times the plan | `runs/engine_place_5.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned | 42,233 synthesized: under the synthesis bar of 48,000, 2.6 times the plan | `runs/first_synthesis.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -25.8 ps after global placement, ideal clock | `runs/engine_place_5.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | not measured at the present outline; -787 ps in a first placement against engine views without a clock tree | `runs/top_place_1.rst` |
 | Hold at FF | slack at least 0 | not measured on a clock tree | |
 | Insertion delay, skew | at most 595 ps, 100 ps | no clock tree yet | |
-| SLVT share | at most 28% of cells | 5.6% (engine) | `runs/engine_place_4.rst` |
-| Engine outline and utilization | 2:1 at 54% | 100.2 x 200.9 um, 53.4% | `runs/engine_place_4.rst` |
+| SLVT share | at most 28% of cells | 8.2% (engine) | `runs/engine_place_5.rst` |
+| Engine outline and utilization | 2:1 at 54% | 100.2 x 200.9 um, 53.1% | `runs/engine_place_5.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 310.2 x 465.5 um, 12 um channels, not yet placed at this outline | `flow/weta_dbf/config.mk` |
 | Static IR drop at 1.25 times peak | at most 3% per rail | not run | |
 
