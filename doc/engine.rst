@@ -194,7 +194,7 @@ Storage
 
 Pair L (a ``fakeram_256x128`` beside a ``fakeram7_256x32``, one 160-bit word at
 one address) holds the 256 luma blocks. Pair C holds the chroma blocks, the
-left and above context and the records:
+left and above context and the records, eight records of 20 bits to a word:
 
 .. list-table::
    :header-rows: 1
@@ -212,21 +212,30 @@ left and above context and the records:
    * - 160 to 175
      - 16
      - left context, chroma
-   * - 176 to 199
-     - 24
-     - left-edge records, 11 to a word; after the vertical pass, above
-       context luma (up to 18)
-   * - 200 to 208
+   * - 176 to 207
+     - 32
+     - left-edge records, at 176 + 16 x band + column; once read, the above
+       context luma (up to 18 words, at 176 + column)
+   * - 209 to 244
+     - 36
+     - top-edge records, borrowed then own, at 209 + 2 x column + half
+   * - 245 to 253
      - 9
      - above context chroma, two slices to a word
-   * - 209 to 238
-     - 30
-     - top-edge records, borrowed then own, 11 to a word
-   * - 239 to 255
-     - 17
-     - free
 
-A row's last window needs 320 top-edge records (30 words) and 18 above words;
-an interior window 288 records (27 words) and 16. The above context reuses the
-left-edge record words, which are free once the vertical pass has read them,
-so the engine takes ``lb_in`` only after its vertical pass.
+A window has up to 288 top-edge records (18 columns of 16 at a row's end). The
+above context reuses the left-edge record words once the vertical pass has read
+them, so the engine takes ``lb_in`` only after that, during or after the
+vertical pass.
+
+Pass order
+----------
+
+The right context leaves once the last vertical segments of columns 14 and 15
+are written back, before the left window edge (column 0) is filtered, which
+waits for the left context. The top window edge (row 0) of the horizontal pass
+comes last, because it waits for the above context. A long segment issues
+alone and goes through the datapath as four passes, one block written a pass.
+A chroma segment has both blocks on pair C, so its second block is written one
+cycle after the first, at issue plus 10 cycles, and the hazard check keeps
+that block in flight until then.
