@@ -37,9 +37,9 @@ requirements. Tests are named by their bench run (``+test=NAME`` of
      - Pair C overflowed: 260 to 264 words against 256, and the above context
        was two slices short.
      - serious
-     - 14-bit records, 11 to a word; 16 luma above words (18 at a row's end)
-       and chroma rows two slices to a word; the above context reuses the
-       left-edge record words after the vertical pass. At most 239 words.
+     - 14-bit records, eight to a word; 16 luma above words (18 at a row's
+       end) and chroma rows two slices to a word; the above context reuses the
+       left-edge record words once they are read. 253 words in all.
      - case ``rowend`` in ``+test=review``; ``+test=widths``
    * - R4
      - 4:2:0 chroma decided from lines 0 and 3 of a four-line segment: with

@@ -194,7 +194,7 @@ Storage
 
 Pair L (a ``fakeram_256x128`` beside a ``fakeram7_256x32``, one 160-bit word at
 one address) holds the 256 luma blocks. Pair C holds the chroma blocks, the
-left and above context and the records, eight records of 20 bits to a word:
+left and above context and the records, eight records to a word:
 
 .. list-table::
    :header-rows: 1
