@@ -321,7 +321,8 @@ Register map
        windows since reset or since the last write, which clears it.
 
 ``PICTURES`` and ``WINDOWS`` count up in the cycle after the last output beat
-of a picture or window. The engine registers reset to zero.
+of a picture or window. The engine registers reset to zero and hold 0xFFFF for
+a phase of 65,535 cycles or more.
 
 The filtering phase of a window runs from the first filter decision after the
 engine has received all of the window's blocks to the last write-back of its
