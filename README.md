@@ -56,7 +56,7 @@ This runs the model's tests, the unit benches, the four-state reset check,
 `signoff run --only lock,design,bench,mutants` at both levels, the engine
 through global placement with its placement and floorplan checks, and
 `signoff run --early` on both levels, and closes with a line
-`ci: N passed, N failed`. It takes about RESULT_CI_TIME minutes on 15 cores.
+`ci: N passed, N failed`. It took 45 minutes on a clean clone (`runs/ci_1.rst`).
 
 `make signoff` (the whole flow to GDS and every sign-off check) is not written
 yet.
