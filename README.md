@@ -61,6 +61,16 @@ through global placement with its placement and floorplan checks, and
 `make signoff` (the whole flow to GDS and every sign-off check) is not written
 yet.
 
-## Open items
+## Status
 
-The open items of sign-off stand in `signoff/pending`, each with its figure.
+Closed: the specification and reference model, the RTL of both levels, the
+testbench (all eleven runs pass, mutants and the source-only sign-off groups
+pass at both levels), constraints by mode, the engine placed in its outline
+with its checks, and the early sign-off of both levels.
+
+Open, each with its figure in `signoff/pending`: the filtering-phase goal
+(1370 cycles against 1344), the chroma write-back at issue plus 10 cycles
+against 9, and the four-state check of the whole top, which Icarus cannot
+compile. Also open: the top placed at its present outline, clock trees,
+routing, GDS, the power grid's IR drop, scan insertion, and the whole sign-off
+run. The RTL is not frozen.
