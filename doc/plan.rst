@@ -161,6 +161,26 @@ pins and 300 ps inside an engine, which leaves 45 ps for the top's clock
 gates. The top's own sinks are balanced to the engines' sinks. SRAM clock pins
 hang on the register tree, not on a separate macro tree.
 
+Scan
+----
+
+Scan is inserted in the layout. After the floorplan every ``DFFHQNx1`` is
+replaced by ``SDFHx1`` with its enable on ``scan_en``, and after global
+placement the flops are stitched by location: the core is cut into one
+horizontal band a chain with equal flop counts, and each band is walked in rows
+of alternating direction. ``SDFHx1`` has only ``QN``, so every stage inverts.
+
+The engine has four chains from ``scan_in[3:0]`` to ``scan_out[3:0]``. The
+top has eight. Top chain ``k`` runs through the top's own flops of its band and
+then through engine chain ``k`` of ``u_engine0`` and ``u_engine1`` (``k`` < 4)
+or chain ``k`` - 4 of ``u_engine2`` and ``u_engine3``, as the RTL joins the
+engines' ports. The reset synchronizers (``DFFASRHQNx1``, which has no scan
+twin) and every flop of the register bridge stay out of the chains: the bridge
+holds both clock domains and the synchronizers of the crossing, so no chain
+ends on a synchronizer's first stage or changes clock. The flow times the
+shift paths with ``scan_en`` left free, so they get their hold repair, and
+sign-off holds ``scan_en`` by case analysis in each mode.
+
 Floorplan
 ---------
 
@@ -175,9 +195,10 @@ Engine
 The engine holds two ``fakeram_256x128`` (16.72 by 84 um) and two
 ``fakeram7_256x32`` (8.36 by 42 um), 3,511 um2 of macros. The synthesized
 engine has about 66,000 cells and 8,500 um2 of cell area (``runs/``), against
-an estimate of 26,000 cells and 3,800 um2 before the RTL existed. About 8,600
-um2 of placed cells at 54% need 15,900 um2 of free core, so with the macros and
-their halos the engine is 100.2 um wide and 200.9 um tall (2:1). The SRAMs
+an estimate of 26,000 cells and 3,800 um2 before the RTL existed. Scan adds
+0.073 um2 to each of the 9,752 flops (``SDFHx1`` in place of ``DFFHQNx1``), so
+about 9,200 um2 of placed cells at 54% need 17,000 um2 of free core. With the
+macros and their halos the engine is 102.8 um wide and 205.2 um tall (2:1). The SRAMs
 stand in two columns on the outer (west) edge with their pins turned to the
 logic, and the engine's pins are on the channel (east) edge.
 
@@ -211,11 +232,11 @@ throughput.
 Top
 ~~~
 
-The four engines stand 2x2 with 12 um channels in the north-east, 2 x 100.2 +
-12 = 212.4 um wide and 2 x 200.9 + 12 = 413.8 um tall: ``u_engine0``
+The four engines stand 2x2 with 12 um channels in the north-east, 2 x 102.8 +
+12 = 217.6 um wide and 2 x 205.2 + 12 = 422.4 um tall: ``u_engine0``
 north-west in R0, ``u_engine1`` north-east in MY, ``u_engine3`` south-west in
 MX and ``u_engine2`` south-east in R180, so that every engine's pins face the
-central vertical channel. A 3:2 outline of 310.2 by 465.5 um leaves a west
+central vertical channel. A 3:2 outline of 315.4 by 474.1 um leaves a west
 column of about 95 um for the ten top SRAMs (four of 33.25 by 84 um and six of
 16.72 by 84 um), the intake, edge derivation and dispatch beside the input
 pins, and a south band of about 50 um for the register block, scan access and

@@ -6,7 +6,7 @@ import odb
 
 TARGETS = {
     "dbf_engine": {
-        "size": (100.224, 200.88),
+        "size": (102.816, 205.2),
         "aspect": 2.0,
         "utilization": 54.0,
         "max_routing_layer": "M5",
@@ -17,7 +17,7 @@ TARGETS = {
         "scan_chains": 4,
     },
     "weta_dbf": {
-        "size": (310.176, 465.48),
+        "size": (315.36, 474.12),
         "aspect": 1.5,
         "utilization": None,
         "max_routing_layer": "M7",
@@ -31,13 +31,14 @@ TARGETS = {
         ],
         "macro_pin_side": [("fakeram*", "east")],
         "orientations": {"u_engine0": "R0", "u_engine1": "MY", "u_engine3": "MX", "u_engine2": "R180"},
-        "engine_region": (212.448, 413.76),
+        "engine_region": (217.632, 422.4),
         "channel_max": 12.0,
         "scan_chains": 8,
     },
 }
 
 UTILIZATION_TOLERANCE = 3.0
+SLVT_MAX_PCT = float(os.environ.get("SLVT_MAX_PCT", "28"))
 ASPECT_TOLERANCE = 0.01
 SIZE_TOLERANCE = 0.05
 NON_CELL_MASTERS = ("FILLER*", "DECAP*")
@@ -141,10 +142,23 @@ def main():
         utilization = 100.0 * cell_area / (core_area - macro_area)
         message = (f"utilization {utilization:.1f}% ({cell_area:.0f} um2 of cells in "
                    f"{core_area - macro_area:.0f} um2), target {target['utilization']}%")
-        if abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
+        if os.environ.get("CHECK_STAGE") == "routed":
+            # the target holds after placement; the tree and repairs add to it later
+            notes.append(f"routed {message}")
+            print(f"note: routed {message}, judged after placement only")
+        elif abs(utilization - target["utilization"]) > UTILIZATION_TOLERANCE:
             fail(message)
         else:
             passed(message)
+
+    # threshold voltage: the SLVT share of standard cells
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 0.0
+    message = f"SLVT {share:.1f}% of {len(cells)} cells, limit {SLVT_MAX_PCT}%"
+    if not cells or share > SLVT_MAX_PCT:
+        fail(message)
+    else:
+        passed(message)
 
     # keep-outs around macros, and channels too narrow for rows left empty
     halo = min(float(env("MACRO_ROWS_HALO_X", "0")), float(env("MACRO_ROWS_HALO_Y", "0")))

@@ -1,9 +1,9 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))setup.mk
 
-# floorplan: 2:1 sized for 54% after placement. About 8,600 um2 of placed cells
-# at 54% and 3,511 um2 of macros with their halos give 100 x 200 um
-export DIE_AREA = 0 0 100.224 200.88
-export CORE_AREA = 0.756 1.08 99.468 199.8
+# floorplan: 2:1 sized for 54% after placement with scan flops. About 9,200 um2
+# of placed cells at 54% and 3,511 um2 of macros with their halos give 103 x 205 um
+export DIE_AREA = 0 0 102.816 205.2
+export CORE_AREA = 0.756 1.08 102.06 204.12
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -12,6 +12,13 @@ export TAP_ROW_MIN_WIDTH = 8
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export FLOW_LIB = $(REPO_DIR)/flow/lib
+
+# scan: every flop swapped after the floorplan, four chains stitched by
+# location after global placement
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+export SCAN_CHAINS = 4
+export SCAN_ROW_UM = 2.16
+export SCAN_PORT_SIDE = right
 
 # signals on M2 to M5, grid to M6
 export MIN_ROUTING_LAYER = M2
@@ -24,9 +31,21 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/evict.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+
+# clock tree: SRAM clock pins on the register leaves, then repair against the
+# constraints with propagated clocks at both corners
+export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC := $(SDC_FILE)
+export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x32/clk
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# routing
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
 
 # timing is read from scripts/check_placed.tcl; the stock metrics take minutes a stage here
 export SKIP_REPORT_METRICS = 1

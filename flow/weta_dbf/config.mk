@@ -1,10 +1,10 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))setup.mk
 
-# floorplan: 3:2, engines of 100.2 x 200.9 um 2x2 in the north-east with 12 um
-# channels (212.4 x 413.8 um), a west column of about 95 um for the SRAMs and the
+# floorplan: 3:2, engines of 102.8 x 205.2 um 2x2 in the north-east with 12 um
+# channels (217.6 x 422.4 um), a west column of about 95 um for the SRAMs and the
 # intake, and a south band of about 50 um for registers, scan and output
-export DIE_AREA = 0 0 310.176 465.48
-export CORE_AREA = 1.08 1.08 309.096 464.4
+export DIE_AREA = 0 0 315.36 474.12
+export CORE_AREA = 1.08 1.08 314.28 473.04
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -13,6 +13,15 @@ export TAP_ROW_MIN_WIDTH = 8
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export FLOW_LIB = $(REPO_DIR)/flow/lib
+
+# scan: the top's own flops in eight chains, each ahead of two engine chains;
+# the register bridge stays out, because it holds both clock domains and the
+# synchronizers of its crossing
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+export SCAN_SKIP = u_regs/u_bridge/*
+export SCAN_CHAINS = 8
+export SCAN_ROW_UM = 4.32
+export SCAN_PORT_SIDE = left
 
 # signals on M2 to M7, M8 and M9 for the grid
 export MIN_ROUTING_LAYER = M2
@@ -25,8 +34,24 @@ export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/evict.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
+
+# clock tree: SRAM clock pins on the register leaves; the engines stay in the
+# tree, which reads their insertion delay from their views
+export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC := $(SDC_FILE)
+export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x256/clk
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# routing
+export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+
+# final report and GDS: the engines' layout comes from their own run
+export PRE_FINAL_REPORT_TCL = $(FLOW_LIB)/final_rc.tcl
+export ADDITIONAL_GDS = $(VIEWS_DIR)/dbf_engine.gds
 
 export SKIP_REPORT_METRICS = 1
