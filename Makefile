@@ -28,29 +28,46 @@ STAMPS = build/$(1)/stamp
 
 FLOW_LIB_FILES = $(wildcard flow/lib/*.tcl)
 
-# stage inputs, hashed: a stage reruns when their content changes;
-# synthesis reads the sources, constraints and views that the flow itself resolves
+# stage inputs, hashed: a stage reruns when their content changes or the stage
+# before it reran; synthesis reads the sources, constraints and views that the
+# flow itself resolves
 synth_INPUTS = flow/$(1)/setup.mk $(shell $(call ORFS,$(1)) print-VERILOG_FILES print-SDC_FILE \
                print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*://')
-floorplan_INPUTS = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(FLOW_LIB_FILES)
+floorplan_INPUTS = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) \
+                   $(addprefix flow/lib/,floorplan.tcl pins.tcl tapcell.tcl scan.tcl scan_swap.tcl fastroute.tcl)
+gp_INPUTS = $(addprefix flow/lib/,scan_stitch.tcl supply.tcl)
+place_INPUTS = flow/lib/evict.tcl
+cts_INPUTS = $(addprefix flow/lib/,cts_pre.tcl cts_post.tcl) $(shell $(call ORFS,$(1)) print-SDC_FILE | sed 's/^[A-Z_]*://')
+grt_INPUTS = $(wildcard flow/lib/grt_*.tcl)
+route_INPUTS = $(wildcard flow/lib/route_*.tcl)
+final_INPUTS = $(wildcard flow/lib/final_*.tcl)
 
 # hash of the input files, the settings and the stage before
 define stamp_recipe
 	@mkdir -p $(dir $@)
-	@{ echo '$(5)'; cat $(3) /dev/null; cat $(4) /dev/null; } \
-	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@new=$@.$$$$$$$$; { echo '$(5)'; cat $(3) /dev/null; cat $(4) /dev/null; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@ changed"; fi
 endef
 
 .PHONY: FORCE
 FORCE:
 
+# stage name, stage before, ORFS steps
+define stage_rule
+$(call STAMPS,$(1))/$(2).hash: $(call STAMPS,$(1))/$(3).hash FORCE
+	$$(call stamp_recipe,$(2),$(1),$$(call $(2)_INPUTS,$(1)),$$<,$$($(1)_ARGS))
+
+$(call STAMPS,$(1))/$(2).done: $(call STAMPS,$(1))/$(2).hash $(call STAMPS,$(1))/$(3).done
+	$$(call ORFS,$(1)) $(4)
+	cp $$< $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call STAMPS,$(1))/$(2).done
+endef
+
 define block_rules
 $(call STAMPS,$(1))/synth.hash: FORCE
 	$$(call stamp_recipe,synth,$(1),$$(call synth_INPUTS,$(1)),,$$(DONT_USE_CELLS) $$($(1)_SOURCES))
-
-$(call STAMPS,$(1))/floorplan.hash: $(call STAMPS,$(1))/synth.hash FORCE
-	$$(call stamp_recipe,floorplan,$(1),$$(call floorplan_INPUTS,$(1)),$$<,$$($(1)_ARGS))
 
 $(call STAMPS,$(1))/synth.done: $(call STAMPS,$(1))/synth.hash
 	rm -f $(call RESULTS,$(1))/clock_period.txt
@@ -58,45 +75,73 @@ $(call STAMPS,$(1))/synth.done: $(call STAMPS,$(1))/synth.hash
 	$$(call ORFS,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 	cp $$< $$@
 
-$(call STAMPS,$(1))/floorplan.done: $(call STAMPS,$(1))/floorplan.hash $(call STAMPS,$(1))/synth.done
-	$$(call ORFS,$(1)) clean_floorplan clean_place
-	$$(call ORFS,$(1)) do-floorplan
-	cp $$< $$@
-
-$(call STAMPS,$(1))/gp.done: $(call STAMPS,$(1))/floorplan.done
-	$$(call ORFS,$(1)) clean_place
-	$$(call ORFS,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	cp $$< $$@
-
-$(call STAMPS,$(1))/place.done: $(call STAMPS,$(1))/gp.done
-	$$(call ORFS,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	cp $$< $$@
-
-.PHONY: synth-$(1) floorplan-$(1) gp-$(1) place-$(1) gui-$(1)
+.PHONY: synth-$(1) gui-$(1)
 synth-$(1): $(call STAMPS,$(1))/synth.done
-floorplan-$(1): $(call STAMPS,$(1))/floorplan.done
-gp-$(1): $(call STAMPS,$(1))/gp.done
-place-$(1): $(call STAMPS,$(1))/place.done
 gui-$(1):
 	$$(call ORFS,$(1)) gui_$$(or $$(STAGE),3_place)
+
+$(call stage_rule,$(1),floorplan,synth,clean_floorplan clean_place do-floorplan)
+$(call stage_rule,$(1),gp,floorplan,clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+$(call stage_rule,$(1),place,gp,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+$(call stage_rule,$(1),cts,place,clean_cts do-cts)
+$(call stage_rule,$(1),grt,cts,clean_route do-5_1_grt)
+$(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(call stage_rule,$(1),final,route,do-finish do-gds)
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
-# engine views for the top, from the latest placed database as it stands (the
-# detailed placement if newer, else the global placement of ci-place); one session
-# a corner, since with both loaded the fast view takes the slow clock-to-output
-ENGINE_PLACED = $(if $(shell test $(call RESULTS,dbf_engine)/3_place.odb -nt \
-                  $(call RESULTS,dbf_engine)/3_3_place_gp.odb && echo yes),3_place,3_3_place_gp)
+# Liberty views, one session a corner, and the LEF abstract: level, source
+# stage, folder
+define views_recipe
+	for corner in slow typical fast; do \
+	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(2) VIEW_DIR=$(3) \
+	    VIEW_SDC=$(CURDIR)/constraints/$(1).sdc || exit 1; \
+	done
+endef
 
-.PHONY: views-dbf_engine
-views-dbf_engine:
-	test -f $(call RESULTS,dbf_engine)/$(ENGINE_PLACED).odb
-	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=slow TIMING_MODEL=1 do-generate_abstract
-	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=fast TIMING_MODEL=1 do-generate_abstract
-	$(call ORFS,dbf_engine) ABSTRACT_SOURCE=$(ENGINE_PLACED) CORNERS=typical TIMING_MODEL=1 do-generate_abstract
-	mkdir -p build/weta_dbf/views
-	cp $(addprefix $(call RESULTS,dbf_engine)/dbf_engine,.lef _slow.lib _fast.lib _typical.lib) build/weta_dbf/views/
+# engine views for the top from the routed engine, with its GDS for the merge
+VIEW_DIR = $(CURDIR)/build/weta_dbf/views
+
+.PHONY: views-dbf_engine views-early-dbf_engine handoff
+views-dbf_engine: $(call STAMPS,dbf_engine)/final.done
+	$(call views_recipe,dbf_engine,6_final,$(VIEW_DIR))
+	cp $(call RESULTS,dbf_engine)/6_final.gds $(VIEW_DIR)/dbf_engine.gds
+
+# early views from the global placement, for the top's synthesis in CI
+views-early-dbf_engine: $(call STAMPS,dbf_engine)/gp.done
+	$(call views_recipe,dbf_engine,3_3_place_gp,$(VIEW_DIR))
+
+# the block's hand-off: GDS, LEF, Liberty, netlist, SPEF and constraints
+HANDOFF_DIR = $(CURDIR)/build/handoff
+
+handoff: $(call STAMPS,weta_dbf)/final.done
+	$(call views_recipe,weta_dbf,6_final,$(HANDOFF_DIR))
+	cp $(addprefix $(call RESULTS,weta_dbf)/6_final,.gds .v .spef) $(HANDOFF_DIR)/
+	cp constraints/weta_dbf.sdc /opt/signoff/sdc.tcl $(HANDOFF_DIR)/
+
+# sign-off of both levels from the sources: the engine to GDS and its run, its
+# views, then the top to GDS and its run, then the project's own checks of the
+# layout; every step runs, and the target fails if any did
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-dbf_engine signoff-weta_dbf signoff-checks
+signoff:
+	status=0; \
+	$(MAKE) signoff-dbf_engine || status=1; \
+	$(MAKE) views-dbf_engine && $(MAKE) signoff-weta_dbf || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-dbf_engine: final-dbf_engine
+	signoff run signoff/dbf_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-weta_dbf: final-weta_dbf
+	signoff run signoff/weta_dbf.toml -j $(SIGNOFF_JOBS)
+
+signoff-checks:
+	bash scripts/layout_checks.sh
 
 # checks of a placed level, in the flow's environment
 .PHONY: check-placed-% check-floorplan-%

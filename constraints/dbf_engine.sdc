@@ -40,12 +40,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drivers and loads
-# The Liberty views are written with TIMING_MODEL set, because a driving
-# cell on a clock port would be counted into every arc of the model.
+# The Liberty views are written with TIMING_MODEL set and no driving cells,
+# because a driver on the clock port is counted into every arc of the model,
+# and the top times its own drivers into the engine's pins.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
 if {![info exists ::env(TIMING_MODEL)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 }
 
 # port budgets, counted from the mean clock arrival at the registers
@@ -59,17 +59,34 @@ if {$mode eq "shift"} {
 }
 
 # window, edge, line-buffer and control ports
-set data_in [get_ports -filter "direction == input" {rst_n edge_in_* win_in_* lb_in_* win_out_* ctl_*}]
+set data_in [get_ports -filter "direction == input" {edge_in_* win_in_* lb_in_* win_out_* ctl_*}]
 set data_out [get_ports -filter "direction == output" {edge_in_* win_in_* lb_in_* win_out_* ctl_*}]
 set_input_delay {*}$clk_edge -max $port_budget $data_in
 set_input_delay {*}$clk_edge -min 0 $data_in
 set_output_delay {*}$clk_edge -max $port_budget $data_out
 set_output_delay {*}$clk_edge -min 0 $data_out
 
+# reset
+# rst_n also opens the pass clock gate, which sits near the root of the tree
+# and so is clocked about 300 ps ahead of the registers; a tighter budget
+# leaves that gate's enable its setup
+set reset_budget 200
+if {$mode eq "shift"} {
+  set reset_budget $port_budget
+}
+set_input_delay {*}$clk_edge -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+
 # scan
+# The flow times scan_en at the functional period only to repair the hold of
+# the shift paths. Sign-off holds it by case analysis in func and times it in
+# shift at 10 ns, so in the flow it counts no delay outside the engine.
 set scan_in [get_ports {scan_en scan_in*}]
 set scan_out [get_ports {scan_out*}]
 set_input_delay {*}$clk_edge -max $scan_budget $scan_in
 set_input_delay {*}$clk_edge -min 0 $scan_in
 set_output_delay {*}$clk_edge -max $scan_budget $scan_out
 set_output_delay {*}$clk_edge -min 0 $scan_out
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$clk_edge -max 0 [get_ports scan_en]
+}

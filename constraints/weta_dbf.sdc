@@ -43,12 +43,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # drivers and loads
-# The Liberty views are written with TIMING_MODEL set, because a driving
-# cell on a clock port would be counted into every arc of the model.
+# The Liberty views are written with TIMING_MODEL set and no driving cells,
+# because a driver on a clock port is counted into every arc of the model.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
 if {![info exists ::env(TIMING_MODEL)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports {clk reg_clk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 }
 
 # port budgets, counted from the mean clock arrival at the registers

@@ -53,9 +53,10 @@ derated by 10% each way instead.
 Clocks are ideal until the tree is built. After clock tree synthesis the
 flow must set ``clock_tree_built`` to 1 and read the file again, before
 timing repair. The file then propagates the clocks and counts every port
-delay from the mean clock arrival at the registers (``at_mean_arrival``). With ``TIMING_MODEL`` set, the clock
-ports get no driving cell, so that the Liberty views written from the layout
-do not count the driver's delay into every arc.
+delay from the mean clock arrival at the registers (``at_mean_arrival``). With ``TIMING_MODEL`` set, the
+engine's constraints give no port a driving cell, so that the Liberty views
+written from the layout do not count a driver's delay into every arc, and the
+top times its own drivers into the engine's pins.
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output is loaded with
 5 fF, at both levels.
@@ -104,7 +105,7 @@ Engine ports
 ------------
 
 The engine's port budgets are the project's own. Every engine port except
-``clk`` is registered just inside the engine, and the top registers the
+``clk`` and ``rst_n`` is registered just inside the engine, and the top registers the
 engine's signals in flops placed beside the channel that the engine's pins
 face. A path across the boundary therefore has one flop at each end, a port
 buffer and at most about 100 um of wire. The delays below are for LVT cells
@@ -161,15 +162,24 @@ whole data word, and the read select of the output queue.
    * - Ports
      - ``func``
      - ``shift``
-   * - ``edge_in_*``, ``win_in_*``, ``lb_in_*``, ``win_out_*``, ``ctl_*``,
-       ``rst_n``
+   * - ``edge_in_*``, ``win_in_*``, ``lb_in_*``, ``win_out_*``, ``ctl_*``
      - 500 ps both ways
+     - 3000 ps (30%)
+   * - ``rst_n``
+     - 200 ps
      - 3000 ps (30%)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 283 ps (30%)
      - 3000 ps (30%)
 
-``rst_n`` is the top's synchronized reset and is timed like any other input.
+``rst_n`` is the top's synchronized reset. Besides the registers' synchronous
+resets it opens the pass clock gate, which stands near the root of the
+engine's tree and is clocked about 300 ps ahead of the registers, so the
+gate's enable has about 300 ps less than a register's input. Its budget is
+200 ps, which the top meets because its reset synchronizer is a flop of the
+same tree with a short path to the four engines' pins. The flow, which times
+``scan_en`` at the functional period only to repair the hold of the shift
+paths, counts no delay outside the engine for it.
 The minimum delays are 0 ps: an input may change at the mean clock arrival,
 and an output must not change before it. The hold margin across the
 boundary, with the skew between the levels, is checked at the top against

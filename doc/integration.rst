@@ -17,8 +17,8 @@ Hand-off views
    * - GDS, LEF abstract
      - ``make views`` from the routed top
    * - Liberty (SS, TT, FF)
-     - one OpenROAD session for each corner, from an SDC without a driving
-       cell on the clock port
+     - one OpenROAD session for each corner (``scripts/write_views.tcl``),
+       from the constraints without driving cells and the flow's extraction
    * - Netlist, SPEF, SDC
      - the routed top, its extraction and ``constraints/``
    * - Engine abstract
