@@ -1,20 +1,21 @@
 #!/usr/bin/env bash
-# The checks of every landing: model, unit benches, the four-state reset check,
-# sign-off's lock, design, bench and mutant groups at both levels, the engine
-# placed to global placement with its checks, and the early sign-off of both
-# levels. Each step counts as one pass or one failure; a step that cannot run
-# fails.
+# The checks of every landing in two lanes side by side: the engine placed to
+# global placement with its checks, the four-state reset check and the early
+# sign-off of both levels, and beside it the model, the unit benches and
+# sign-off's source groups at both levels. Each step counts as one pass or one
+# failure; a step that cannot run fails.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 logs=$root/build/ci
 mkdir -p "$logs"
+results=$logs/results
+rm -f "$results"
 
-passed=0
-failed=0
-listed=0
-failures=""
+record() {
+  echo "$1 $2" >> "$results"
+}
 
 step() {
   local name=$1
@@ -22,11 +23,10 @@ step() {
   local start=$SECONDS
   echo "== $name"
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    record pass "$name"
     echo "   passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    record fail "$name"
     echo "   FAILED in $((SECONDS - start)) s, last lines of build/ci/$name.log:"
     tail -n 15 "$logs/$name.log" | sed 's/^/   | /'
   fi
@@ -58,46 +58,79 @@ own_step() {
   shift 2
   echo "== $name"
   if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    record pass "$name"
     echo "   passed"
   elif grep -q "^$key[[:space:]]" signoff/pending; then
-    listed=$((listed + 1))
+    record listed "$name"
     echo "   FAILED, a listed miss: $(grep "^$key[[:space:]]" signoff/pending)"
     tail -n 5 "$logs/$name.log" | sed 's/^/   | /'
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    record fail "$name"
     echo "   FAILED, last lines of build/ci/$name.log:"
     tail -n 15 "$logs/$name.log" | sed 's/^/   | /'
   fi
 }
 
-# model
-step model_tests python3 -m pytest -q tests/unit/test_model.py
-step model_cases python3 model/dbf_model.py check tests/cases
+# the engine's placement in CI is neither timing- nor routability-driven, which
+# makes it a quarter of the time; its checks are structural, and timing is
+# judged on the full runs
+ci_engine_args="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 
-# unit benches
-step unit_filter make -f tests/unit/Makefile.filter
-step unit_front bash tests/unit/run_front.sh
-step unit_back make -f tests/unit/Makefile.back all
-step unit_engine bash tests/unit/run_engine.sh
-own_step xcheck xcheck bash tests/xcheck/run.sh
+engine_lane() {
+  step engine_placed_check make check-placed-dbf_engine ENGINE_ARGS="$ci_engine_args" CHECK_PLACED_ODB="$root/build/dbf_engine/placed.odb"
+  own_step engine_floorplan_check check_floorplan make check-floorplan-dbf_engine ENGINE_ARGS="$ci_engine_args" CHECK_ODB="$root/build/dbf_engine/placed.odb"
+  step engine_early signoff_step "$logs/engine_early" signoff/dbf_engine.toml --early build/dbf_engine/placed.odb
+  own_step xcheck xcheck bash tests/xcheck/run.sh
+  record done engine
+}
 
-# sign-off groups that need only the sources; each run empties its own folder
-step signoff_engine signoff_step "$logs/signoff_engine" signoff/dbf_engine.toml --only lock,design,bench,mutants
-step signoff_top signoff_step "$logs/signoff_top" signoff/weta_dbf.toml --only lock,design,bench,mutants
+top_lane() {
+  step top_synth make views-early-dbf_engine synth-weta_dbf ENGINE_ARGS="$ci_engine_args"
+  step top_early signoff_step "$logs/top_early" signoff/weta_dbf.toml --early build/weta_dbf/results/asap7/weta_dbf/base/1_2_yosys.v
+  record done top
+}
 
-# engine to global placement, then the top's synthesis against the engine's views
-step engine_place make gp-dbf_engine
-step engine_placed_check make check-placed-dbf_engine CHECK_PLACED_ODB="$root/build/dbf_engine/placed.odb"
-own_step engine_floorplan_check check_floorplan make check-floorplan-dbf_engine CHECK_ODB="$root/build/dbf_engine/placed.odb"
-step engine_early signoff_step "$logs/engine_early" signoff/dbf_engine.toml --early build/dbf_engine/placed.odb
-step top_synth make views-dbf_engine synth-weta_dbf
-step top_early signoff_step "$logs/top_early" signoff/weta_dbf.toml --early build/weta_dbf/results/asap7/weta_dbf/base/1_2_yosys.v
+bench_lane() {
+  step model_tests python3 -m pytest -q tests/unit/test_model.py
+  step model_cases python3 model/dbf_model.py check tests/cases
+  step unit_filter make -f tests/unit/Makefile.filter
+  step unit_front bash tests/unit/run_front.sh
+  step unit_back make -f tests/unit/Makefile.back all
+  step unit_engine bash tests/unit/run_engine.sh
+
+  # sign-off groups that need only the sources; each run empties its own folder
+  step signoff_engine signoff_step "$logs/signoff_engine" signoff/dbf_engine.toml -j 4 --only lock,design,bench,coverage,mutants
+  step signoff_top signoff_step "$logs/signoff_top" signoff/weta_dbf.toml -j 4 --only lock,design,bench,coverage,mutants
+  record done bench
+}
+
+# the benches beside the engine's placement, then the engine's checks beside
+# the top's synthesis
+bench_lane > "$logs/bench_lane.out" 2>&1 &
+bench=$!
+step engine_place make gp-dbf_engine ENGINE_ARGS="$ci_engine_args"
+engine_lane > "$logs/engine_lane.out" 2>&1 &
+engine=$!
+top_lane > "$logs/top_lane.out" 2>&1 &
+top=$!
+wait $engine
+wait $top
+wait $bench
+cat "$logs/engine_lane.out" "$logs/top_lane.out" "$logs/bench_lane.out"
+
+# a lane that stopped early has no done line
+for lane in engine top bench; do
+  if ! grep -q "^done $lane$" "$results"; then
+    record fail "${lane}_lane_incomplete"
+  fi
+done
+passed=$(grep -c '^pass ' "$results")
+failed=$(grep -c '^fail ' "$results")
+listed=$(grep -c '^listed ' "$results")
 
 echo
-if [ -n "$failures" ]; then
-  echo "failed steps:$failures"
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: $(grep '^fail ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 if [ "$listed" -gt 0 ]; then
   echo "listed misses: $listed (signoff/pending)"
