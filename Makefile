@@ -121,6 +121,11 @@ handoff: $(call STAMPS,weta_dbf)/final.done
 	cp $(addprefix $(call RESULTS,weta_dbf)/6_final,.gds .v .spef) $(HANDOFF_DIR)/
 	cp constraints/weta_dbf.sdc /opt/signoff/sdc.tcl $(HANDOFF_DIR)/
 
+# the bumps' feed points for sign-off's drop analysis, from the top's grid
+.PHONY: bumps
+bumps: $(call STAMPS,weta_dbf)/floorplan.done
+	openroad -python -exit scripts/bump_sources.py $(call RESULTS,weta_dbf)/2_floorplan.odb signoff/weta_dbf.bumps.toml
+
 # sign-off of both levels from the sources: the engine to GDS and its run, its
 # views, then the top to GDS and its run, then the project's own checks of the
 # layout; every step runs, and the target fails if any did

@@ -1,4 +1,4 @@
-include = "signoff/weta_dbf.limits.toml"
+include = ["signoff/weta_dbf.limits.toml", "signoff/weta_dbf.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -60,4 +60,4 @@ reason = "scan chains are stitched in the layout; the RTL ties scan_out low and 
 
 [[mutants.keep]]
 module = "dbf_eng_path"
-reason = "tool: Yosys writes the part-select writes of side_blocks, whose offsets depend on the edge direction, as part-selects with a negative base, and Verilator 5.046 reads those as zero, so with no mutant on every run fails on the engine's data"
+reason = "tool: Yosys writes the part-select writes of side_blocks, whose offsets depend on the edge direction, as part-selects with a negative base, and Verilator 5.046 reads those as zero, so with no mutant on every run fails on the engine's data; tried again with signoff 1.6d, with the same failure"
