@@ -198,9 +198,16 @@ engine has about 66,000 cells and 8,500 um2 of cell area (``runs/``), against
 an estimate of 26,000 cells and 3,800 um2 before the RTL existed. Scan adds
 0.073 um2 to each of the 9,752 flops (``SDFHx1`` in place of ``DFFHQNx1``), so
 about 9,200 um2 of placed cells at 54% need 17,000 um2 of free core. With the
-macros and their halos the engine is 102.8 um wide and 205.2 um tall (2:1). The SRAMs
-stand in two columns on the outer (west) edge with their pins turned to the
-logic, and the engine's pins are on the channel (east) edge.
+macros and their halos the engine is 102.8 um wide and 205.2 um tall (2:1).
+The two ``fakeram_256x128`` stand on the west edge, one above the other, and
+the two ``fakeram7_256x32`` east of them at the north and south ends, all with
+their pins turned east to the logic. The middle of the second column stays
+open, because the macros block M1 to M4, the engine routes no signal above
+M5, and a wide macro's pins behind a narrow one can reach the logic only
+along the 10 um channel between the columns. With pair C's wide macro in the
+outer of two full columns, 708 global-route overflows gathered over the inner
+column (``runs/engine_cts_2.rst``). The engine's pins are on the channel
+(east) edge.
 
 ``LINES_PER_CYCLE`` sizes the line filters of the datapath. The datapath
 alone, synthesized on its own, has these sizes:

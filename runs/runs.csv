@@ -10,3 +10,4 @@ top_place_1,weta_dbf,top_synth_1 with engine_place_2 views,detailed placement,34
 engine_place_4,dbf_engine,fd91bfa,global placement,100.2 x 200.9,65308,8524,53.4,-34.1,-1.4,-5.3,not measured,not routed,engine_place_4.rst
 engine_place_5,dbf_engine,a2aaf9e + working edits,global placement (make ci-place),100.2 x 200.9,64648,8471,53.1,-25.8,-0.2,-5.3,232 on M2 (global route probe),not routed,engine_place_5.rst
 engine_cts_1,dbf_engine,5ff97d3 + working edits,clock tree (stopped in hold repair),102.8 x 205.2,,,,-322.3 (tree without repair),-6.19,-103.0 (tree without repair),not measured,not routed,engine_cts_1.rst
+engine_cts_2,dbf_engine,34ef2cd + working edits,clock tree and global route (stopped on overflow),102.8 x 205.2,,,,-8.8,,-173.0,708 (M2 467 and M4 234),not routed,engine_cts_2.rst

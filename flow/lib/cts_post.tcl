@@ -3,7 +3,7 @@ source $::env(FLOW_LIB)/floorplan.tcl
 # a leaf net is a register leaf of ROOT when buffers alone lead back to ROOT
 proc leaf_root {net} {
   set seen 0
-  while {$seen < 64} {
+  while {$seen < 10000} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -59,9 +59,24 @@ foreach entry $::macro_clocks {
   if {$best eq ""} {
     utl::error FLW 952 "no register leaf of $root for $inst_name/$pin"
   }
-  $iterm connect [$block findNet $best]
-  utl::info FLW 953 "$inst_name/$pin on $best, [format %.1f [um $best_distance]] um from a sink"
+
+  # a buffer at the pin, so that the leaf drives a small load at the end of
+  # the wire; the macro's clock pin alone at the far end of 88 um added
+  # 164 ps at the fast corner
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] "macro_clkbuf_$inst_name"]
+  set net [odb::dbNet_create $block "macro_clknet_$inst_name"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $best]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set x [expr {[$pin_box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMax] + [dbu 1.0] : [$macro_box xMin] - [dbu 1.0] - [[$buffer getMaster] getWidth]}]
+  $buffer setLocation $x [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 "$inst_name/$pin on $best through a buffer, [format %.1f [um $best_distance]] um from a sink"
 }
+global_connect
 
 # timing with the tree: the constraints again with propagated clocks, then
 # repair; the platform bars the delay cells, which give hold repair more

@@ -46,6 +46,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC := $(SDC_FILE)
 export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x256/clk
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # routing
 export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
