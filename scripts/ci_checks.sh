@@ -81,6 +81,10 @@ engine_lane() {
   own_step engine_floorplan_check check_floorplan make check-floorplan-dbf_engine ENGINE_ARGS="$ci_engine_args" CHECK_ODB="$root/build/dbf_engine/placed.odb"
   step engine_early signoff_step "$logs/engine_early" signoff/dbf_engine.toml --early build/dbf_engine/placed.odb
   own_step xcheck xcheck bash tests/xcheck/run.sh
+  step xcheck_self_test bash tests/xcheck/run.sh --self-test
+  step engine_netlist env NETLIST_DB=build/dbf_engine/placed.odb NETLIST_OUT=build/dbf_engine/placed.v openroad -no_init -exit -threads 1 scripts/write_netlist.tcl
+  step engine_scan bash tests/scan/run.sh build/dbf_engine/placed.v dbf_engine
+  step scan_self_test bash tests/scan/run.sh --self-test
   record done engine
 }
 
