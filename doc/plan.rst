@@ -279,3 +279,39 @@ dense workload that prints ``FIGURE window_cycles`` and ``FIGURE
 filter_cycles`` and gives the activity for power. Each engine is tested in
 place by the top's bench. The review findings and the test or run that covers
 each are in :doc:`design_review`.
+
+The four-state reset check (``tests/xcheck/run.sh``) simulates the top in
+Icarus with its own RTL and the engine's synthesized netlist in all four
+engine places, since Icarus does not compile the engine's RTL. The kit has
+Verilog models for the RVT cells only, so renamed copies serve the LVT and
+SLVT cells at run time. Both resets are held low for 24 ``clk`` cycles and
+released, and for the next 400 cycles these outputs must never be X or Z:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs
+   * - ``weta_dbf``
+     - ``pix_in_ready``, ``meta_in_ready``, ``pix_out_valid``, ``reg_ack``,
+       ``scan_out``
+   * - each engine
+     - ``edge_in_ready``, ``win_in_ready``, ``lb_in_ready``,
+       ``win_out_valid``, ``ctl_idle``
+
+A read of the ID register must then return 0x57444246. A second run has an
+idle stand-in in each engine's place.
+
+The scan shift check (``tests/scan/run.sh``) holds both resets inactive and
+``scan_en`` high, runs both clocks from the same edges, and shifts a
+pseudo-random stream into every ``scan_in`` for twice the longest chain plus
+64 cycles. Each chain must show a length L and polarity p with
+``scan_out(t) = scan_in(t - L) xor p`` for every t from L on, with no X after
+the flush, and the lengths must add up to the scan flops of the netlist,
+counted through the engine instances at the top. Only the cells that can reach
+a ``scan_out`` are simulated, with behavioural flop models that keep the
+kit's X rules. Icarus runs netlists of up to 20,000 scan cells, and above
+that Verilator runs twice from different power-up states, so the top's
+four-state shift run is a separate Icarus run (``SIM=icarus``) of about 17
+minutes. Both scripts have a ``--self-test`` that runs them on damaged inputs
+and expects them to fail.
