@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# The project's own checks of both routed levels, after sign-off. Each check
+# counts as one pass or one failure; a check that cannot run fails.
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+logs=$root/build/layout_checks
+mkdir -p "$logs"
+engine=build/dbf_engine/results/asap7/dbf_engine/base
+top=build/weta_dbf/results/asap7/weta_dbf/base
+
+passed=0
+failed=0
+failures=""
+
+check() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "   FAILED in $((SECONDS - start)) s, last lines of build/layout_checks/$name.log:"
+  fi
+  tail -n 12 "$logs/$name.log" | sed 's/^/   | /'
+}
+
+# outline, pins, macros, SLVT share and chains of the routed databases
+check engine_floorplan make check-floorplan-dbf_engine CHECK_STAGE=routed CHECK_ODB="$root/$engine/6_final.odb"
+check top_floorplan make check-floorplan-weta_dbf CHECK_STAGE=routed CHECK_ODB="$root/$top/6_final.odb"
+
+# reset and scan in simulation of the routed netlists
+check engine_xcheck env NETLIST="$root/$engine/6_final.v" BUILD="$root/build/verif/xcheck_final" bash tests/xcheck/run.sh
+check engine_scan bash tests/scan/run.sh "$engine/6_final.v" dbf_engine
+check top_scan bash tests/scan/run.sh "$top/6_final.v" weta_dbf "$engine/6_final.v"
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed checks:$failures"
+fi
+echo "layout checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
