@@ -25,6 +25,12 @@ name = ["scan_*"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+# the reset also opens the pass clock gate near the root of the tree
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
