@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# The checks of every landing in two lanes side by side: the engine placed to
-# global placement with its checks, the four-state reset check and the early
-# sign-off of both levels, and beside it the model, the unit benches and
-# sign-off's source groups at both levels. Each step counts as one pass or one
+# The checks of every landing in lanes side by side: the engine placed to
+# global placement with its checks, the reset and scan checks and the early
+# sign-off of both levels, and beside them the model, the unit benches and
+# sign-off's source groups at each level. Each step counts as one pass or one
 # failure; a step that cannot run fails.
 set -u
 
@@ -104,14 +104,20 @@ bench_lane() {
 
   # sign-off groups that need only the sources; each run empties its own folder
   step signoff_engine signoff_step "$logs/signoff_engine" signoff/dbf_engine.toml -j 4 --only lock,design,bench,coverage,mutants
-  step signoff_top signoff_step "$logs/signoff_top" signoff/weta_dbf.toml -j 4 --only lock,design,bench,coverage,mutants
   record done bench
+}
+
+top_signoff_lane() {
+  step signoff_top signoff_step "$logs/signoff_top" signoff/weta_dbf.toml -j 4 --only lock,design,bench,coverage,mutants
+  record done top_signoff
 }
 
 # the benches beside the engine's placement, then the engine's checks beside
 # the top's synthesis
 bench_lane > "$logs/bench_lane.out" 2>&1 &
 bench=$!
+top_signoff_lane > "$logs/top_signoff_lane.out" 2>&1 &
+top_signoff=$!
 step engine_place make gp-dbf_engine ENGINE_ARGS="$ci_engine_args"
 engine_lane > "$logs/engine_lane.out" 2>&1 &
 engine=$!
@@ -120,10 +126,11 @@ top=$!
 wait $engine
 wait $top
 wait $bench
-cat "$logs/engine_lane.out" "$logs/top_lane.out" "$logs/bench_lane.out"
+wait $top_signoff
+cat "$logs/engine_lane.out" "$logs/top_lane.out" "$logs/bench_lane.out" "$logs/top_signoff_lane.out"
 
 # a lane that stopped early has no done line
-for lane in engine top bench; do
+for lane in engine top bench top_signoff; do
   if ! grep -q "^done $lane$" "$results"; then
     record fail "${lane}_lane_incomplete"
   fi
