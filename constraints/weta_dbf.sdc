@@ -97,6 +97,16 @@ set_input_delay {*}$clk_edge -min 0 $scan_in
 set_output_delay {*}$clk_edge -max $scan_budget $scan_out
 set_output_delay {*}$clk_edge -min 0 $scan_out
 
+# scan enable in the flow
+# The flow times scan_en at the functional period only to repair the hold of
+# the shift paths. No mode times its setup there: func holds it at 0 and shift
+# runs at 10 ns. Its setup into the engines' clock gates, which their views
+# require well ahead of the edge, would otherwise steer the flow's repair, so
+# the flow alone drops it.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # resets
 # rst_n and reg_rst_n assert and release at any time, asynchronously to both
 # clocks. A release must reach both stages of every reset synchronizer within

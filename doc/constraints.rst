@@ -218,4 +218,14 @@ The top has three kinds of exception, and the engine only the first.
        before it is used. No hold check applies between asynchronous clocks.
 
 The bound of 943 ps is the specification's longest maximum delay. No false
-path or multicycle path lies inside one clock, and no clock group is used.
+path or multicycle path lies inside one clock in either mode, and no clock
+group is used.
+
+The flow reads the top's constraints without a mode, and there alone they add
+``set_false_path -setup -from [get_ports scan_en]``. The flow leaves
+``scan_en`` free so that the shift paths get their hold repair, but no mode
+times its setup at the functional period: ``func`` holds it at 0, and
+``shift`` times it at 10 ns, which sign-off checks without the exception. Its
+setup into the engines' clock gates, which their views require well ahead of
+the edge, would otherwise steer the top's repair. The engine's own flow gives
+``scan_en`` no delay outside the engine for the same reason.
