@@ -48,8 +48,10 @@ export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x256/clk
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
-# routing
+# routing; the repair after the tree is the top's last, because the engine's
+# repair at global route took 26 minutes
 export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report and GDS: the engines' layout comes from their own run
 export PRE_FINAL_REPORT_TCL = $(FLOW_LIB)/final_rc.tcl
