@@ -11,3 +11,7 @@ engine_place_4,dbf_engine,fd91bfa,global placement,100.2 x 200.9,65308,8524,53.4
 engine_place_5,dbf_engine,a2aaf9e + working edits,global placement (make ci-place),100.2 x 200.9,64648,8471,53.1,-25.8,-0.2,-5.3,232 on M2 (global route probe),not routed,engine_place_5.rst
 engine_cts_1,dbf_engine,5ff97d3 + working edits,clock tree (stopped in hold repair),102.8 x 205.2,,,,-322.3 (tree without repair),-6.19,-103.0 (tree without repair),not measured,not routed,engine_cts_1.rst
 engine_cts_2,dbf_engine,34ef2cd + working edits,clock tree and global route (stopped on overflow),102.8 x 205.2,,,,-8.8,,-173.0,708 (M2 467 and M4 234),not routed,engine_cts_2.rst
+engine_cts_3,dbf_engine,b68927e,clock tree and global route,102.8 x 205.2,73204,10015,58.7,0.1 (after the tree),,-79.1 (after the tree),0,28505 after the first routing iteration,engine_cts_3.rst
+top_cts_1,weta_dbf,55f4b1b with engine_cts_3 views (global route),clock tree,315.4 x 474.1,61933,,,-394.3 (after the tree),,1.2 (after the tree),not measured,not routed,top_cts_1.rst
+engine_cts_3,dbf_engine,b68927e,clock tree and global route,102.8 x 205.2,73204,10015,58.7,0.1 (after the tree),,-79.1 (after the tree),0,28505 after the first routing iteration,engine_cts_3.rst
+top_cts_1,weta_dbf,55f4b1b with engine_cts_3 views (global route),clock tree,315.4 x 474.1,61933,,,-394.3 (after the tree),,1.2 (after the tree),not measured,not routed,top_cts_1.rst
