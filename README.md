@@ -8,11 +8,12 @@ boundary strengths, filters 64x64 windows on four identical engines
 blocks to the loop-filter stage. It is implemented in ASAP7 at 1.06 GHz as the
 top level `weta_dbf` with the engine partition inside it.
 
-![Engine after global placement](runs/engine_place_4.png)
+![Engine after the clock tree](runs/engine_cts_3.png)
 
-The design is not signed off. The RTL, the testbench and the flow through
-placement exist for both levels; clock trees, routing, GDS and the whole
-sign-off run are the next work.
+The design is not signed off. Both levels have scan chains and clock trees;
+the engine and the top are being routed in their first full pass, whose
+figures so far are below. The closure work that this pass shows is listed
+under Status.
 
 ## Targets
 
@@ -20,15 +21,16 @@ sign-off run are the next work.
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 592 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` |
-| Engine cells (synthesis, plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 64,648 placed: under the synthesis bar, 2.5 times the plan | `runs/engine_place_5.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned | 42,233 synthesized: under the synthesis bar of 48,000, 2.6 times the plan | `runs/first_synthesis.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -25.8 ps after global placement, ideal clock | `runs/engine_place_5.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | not measured at the present outline; -787 ps in a first placement against engine views without a clock tree | `runs/top_place_1.rst` |
-| Hold at FF | slack at least 0 | not measured on a clock tree | |
-| Insertion delay, skew | at most 595 ps, 100 ps | no clock tree yet | |
-| SLVT share | at most 28% of cells | 8.2% (engine) | `runs/engine_place_5.rst` |
-| Engine outline and utilization | 2:1 at 54% | 100.2 x 200.9 um, 53.1% | `runs/engine_place_5.rst` |
-| Top outline and channels | 3:2, channels at most 12 um | 310.2 x 465.5 um, 12 um channels, not yet placed at this outline | `flow/weta_dbf/config.mk` |
+| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 73,204 after the tree with scan, repair and taps; 65,493 synthesized | `runs/engine_cts_3.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 61,933 after the tree (5,541 of them hold buffers); 42,233 synthesized | `runs/top_cts_1.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +0.1 ps after the tree, placement parasitics | `runs/engine_cts_3.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -394 ps after the tree, placement parasitics | `runs/top_cts_1.rst` |
+| Hold at FF | slack at least 0 | engine -79 ps (SRAM inputs), top +1.2 ps, after the tree | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone 231 to 636 ps; top about 1,000 ps to its registers, open | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
+| SLVT share | at most 28% of cells | engine 7.9%, top 8.5% | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
+| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um, 58.7% after the tree | `runs/engine_cts_3.rst` |
+| Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
+| Global route overflow | none | engine 0 | `runs/engine_cts_3.rst` |
 | Static IR drop at 1.25 times peak | at most 3% per rail | not run | |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
@@ -52,25 +54,41 @@ Python packages and checks that the rest is there.
 
     make ci
 
-This runs the model's tests, the unit benches, the four-state reset check,
-`signoff run --only lock,design,bench,mutants` at both levels, the engine
-through global placement with its placement and floorplan checks, and
-`signoff run --early` on both levels, and closes with a line
-`ci: N passed, N failed`. It took 45 minutes on a clean clone (`runs/ci_1.rst`).
+This runs the model's tests, the unit benches, the four-state reset check and
+the scan shift check (each with a self-test on damaged inputs),
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+engine through global placement with its placement and floorplan checks, and
+`signoff run --early` on both levels, in lanes side by side, and closes with a
+line `ci: N passed, N failed`. The last clean-clone run took 28 minutes
+(`runs/ci_2.rst`). Its placement of the engine is neither timing- nor
+routability-driven; timing is judged on the full runs.
 
-`make signoff` (the whole flow to GDS and every sign-off check) is not written
-yet.
+`make signoff` builds both levels from the sources to GDS, runs
+`signoff run` on each level, and then the layout checks
+(`scripts/layout_checks.sh`): the floorplan targets of the routed databases,
+the reset check on the routed engine and the scan shift check through every
+chain of both routed netlists. `make handoff` writes the top's GDS, LEF,
+Liberty (one session a corner), netlist, SPEF and constraints to
+`build/handoff`.
 
 ## Status
 
 Closed: the specification and reference model, the RTL of both levels, the
-testbench (all eleven runs pass, mutants and the source-only sign-off groups
-pass at both levels), constraints by mode, the engine placed in its outline
-with its checks, and the early sign-off of both levels.
+testbench (all eleven runs pass, mutants, coverage and the source-only
+sign-off groups pass at both levels), constraints by mode, scan insertion in
+the layout (4 chains in the engine, 8 at the top through the engines'
+chains), the four-state reset check of the whole top with the engines as
+their synthesized netlist, and the early sign-off of both levels.
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
-(1370 cycles against 1344), the chroma write-back at issue plus 10 cycles
-against 9, and the four-state check of the whole top, which Icarus cannot
-compile. Also open: the top placed at its present outline, clock trees,
-routing, GDS, the power grid's IR drop, scan insertion, and the whole sign-off
-run. The RTL is not frozen.
+(1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
+against 9. Also open: the routing and GDS of both levels, the whole sign-off
+run at each level, the clock trees' insertion (the engine alone reaches
+636 ps at an SRAM clock pin, the top about 1 ns), the top's setup (-394 ps
+after the tree) and the engine's SRAM-input hold (-79 ps).
+
+RTL freeze is declared at this commit: a later RTL change needs a reason from
+a report, a review finding or a failing test. The reports of this pass give
+two such reasons, both listed in the run records: the pass clock gate's
+enable is clocked near the root of the engine's tree (`runs/engine_cts_1.rst`),
+and the engine's two levels of clock gating set its insertion delay.
