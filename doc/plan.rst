@@ -267,6 +267,26 @@ inside an engine and 2.0% on the top grid. Sign-off analyses the workload at
 is taken as 1.5 mW per 256x32, 4 mW per 256x128 and 7 mW per 256x256 at one
 access a cycle.
 
+The static drop of both rails is checked at each level by
+``scripts/ir_drop.sh``, which runs ``scripts/ir_drop.tcl`` in OpenROAD on the
+routed database and its extraction. ``scripts/activity.sh`` first builds the
+testbench with Verilator and runs ``+test=workload`` twice: the first run must
+pass and gives the steady window, from the first output beat to the last
+input beat, and the second dumps that window to
+``build/activity/workload.vcd.gz``. The power reader matches names only at
+the ports of the flat netlists, so only ports are annotated from the
+simulation; inputs missing from the dump take an activity of 0.1 and the tool
+propagates the rest. Power is taken from the WC Liberty at its 0.63 V supply,
+each SRAM at the larger of its Liberty power and the figures above, and each
+engine in the top at the engine run's total. The engine is fed at its M6
+straps, the top at the 20 um pads of the bump checkerboard, and a pad that
+covers no M9 strap of its rail fails the check. The platform gives M8 and M9
+no resistance, so 8.4e-3 and 8.9e-3 ohm a square from the extraction rules
+are set first. Static drop is linear in the load current, so the drop at 1.25
+times the power is the solved drop times 1.25, checked against 1.0% in the
+engine and 2.0% on the top. The report, the voltages and a map of each rail
+are written to ``build/ir/``.
+
 Verification
 ------------
 

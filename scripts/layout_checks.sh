@@ -39,6 +39,10 @@ check engine_xcheck env NETLIST="$root/$engine/6_final.v" BUILD="$root/build/ver
 check engine_scan bash tests/scan/run.sh "$engine/6_final.v" dbf_engine
 check top_scan bash tests/scan/run.sh "$top/6_final.v" weta_dbf "$engine/6_final.v"
 
+# static drop at 1.25 times the workload's power, with the workload's activity
+check activity bash scripts/activity.sh
+check ir_drop bash scripts/ir_drop.sh
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed checks:$failures"
