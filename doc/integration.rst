@@ -26,6 +26,133 @@ Hand-off views
    * - IR map and clock report
      - ``make signoff``, with the activity of the dense workload run
 
+Timing reports
+--------------
+
+The routed block is timed flat by two scripts in OpenSTA (``sta``). The four
+engines are linked as the engine's routed netlist, not as its Liberty view,
+and each copy gets the engine's parasitics with ``read_spef -path``, so that
+the paths across an engine boundary and the clock tree inside every engine
+are timed with their wires. Every corner (and mode) runs in a session of its
+own, at most two at a time. Each script is called from the repository root
+and writes under ``build/timing/``.
+
+Both scripts read the same inputs. Sign-off's own extraction can be used
+instead of the flow's by giving its files with ``--spef`` and
+``--engine-spef`` together with the matching corner (``--corners``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Input
+     - Default
+     - Option
+   * - Top netlist
+     - ``build/weta_dbf/results/asap7/weta_dbf/base/6_final.v``
+     - ``--netlist``
+   * - Top parasitics
+     - ``6_final.spef`` beside the top netlist
+     - ``--spef``
+   * - Engine netlist
+     - ``build/dbf_engine/results/asap7/dbf_engine/base/6_final.v``
+     - ``--engine-netlist``
+   * - Engine parasitics
+     - ``6_final.spef`` beside the engine netlist, read into ``u_engine0``
+       to ``u_engine3``
+     - ``--engine-spef``
+   * - Constraints
+     - ``constraints/weta_dbf.sdc`` with ``SIGNOFF_MODE`` set and
+       ``clock_tree_built`` at 1
+     - ``--sdc``
+   * - Liberty
+     - the ASAP7 NLDM views of the LVT and SLVT cells at SS (slow), TT
+       (typical) or FF (fast), and the three SRAM views
+     -
+
+A run stops with an error, and the script exits non-zero, when an input is
+missing, a cell or engine links as a black box, ``read_spef`` warns about a
+name it can't find, a session fails or runs over 25 minutes, or a figure is
+missing from its report. With ``--design dbf_engine`` either script times the
+engine alone against ``constraints/dbf_engine.sdc``, with its results in a
+``dbf_engine`` folder below the usual one.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.sh`` times setup and hold at the slow and fast corners in
+the ``func`` and ``shift`` modes, and prints one line for each corner and mode
+(``flat timing: setup X ps, hold Y ps``). Slack is reported and not judged,
+so exit status 0 means only that every session ran and its report was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File in ``build/timing/flat/``
+     - Contents
+   * - ``CORNER_MODE.txt``
+     - the inputs, the count of register clock pins that see no active clock
+       edge, the annotation count, worst slack, TNS and failing endpoints for
+       setup and hold, the five worst endpoints of each with the worst path in
+       full, and for each engine the five worst setup and hold paths into it
+       and out of it, the worst in full
+   * - ``summary.csv``
+     - ``corner``, ``mode``, ``setup_wns_ps``, ``setup_tns_ps``,
+       ``hold_wns_ps``, ``hold_tns_ps``, ``failing_endpoints``
+   * - ``boundary.csv``
+     - ``corner``, ``mode``, ``engine``, ``direction`` (``in`` or ``out``),
+       ``setup_ps``, ``hold_ps``, the worst slack across that boundary, or
+       ``none`` where no timed path crosses it
+   * - ``CORNER_MODE.log``
+     - the session's log
+
+The ``wns`` columns hold the worst slack, which is positive when the check is
+met. ``failing_endpoints`` adds the endpoints failing setup to those failing
+hold. The engine's clock pin is left out of the boundary paths.
+
+In ``shift`` the case analysis of ``scan_en`` at 1 makes OpenSTA disable the
+rising ``CLK`` to ``GCLK`` arc of ``ICGx1_ASAP7_75t_L``. Every flop behind a
+clock gate then sees only the falling edge and is not timed, which is every
+engine flop, so ``boundary.csv`` shows ``none`` for the engines in that mode.
+The report counts these registers, and the script prints the count.
+Sign-off times them in its own ``shift`` run.
+
+Clock report
+~~~~~~~~~~~~
+
+``scripts/clock_report.sh`` measures the insertion delay of ``clk`` and
+``reg_clk`` at the slow, typical and fast corners in the ``func`` mode. The
+sinks are every flop and SRAM clock pin that ``all_registers`` lists, at both
+levels; the clock gates are not sinks. The insertion delay of a sink is the
+arrival of its active edge from the clock port, which is driven by the
+constraints' ``BUFx4_ASAP7_75t_L``, midway between the early and the late
+arrival, so that the 5% derates cancel. The script checks the ``clk`` figures
+of all sinks against the clock tree budget in :doc:`plan` and prints PASS or
+FAIL for each corner. ``reg_clk`` is reported only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File in ``build/timing/clock/``
+     - Contents
+   * - ``CORNER.txt``
+     - for each clock and level (``top``, ``u_engine0`` to ``u_engine3``,
+       ``all``) the sink count and the least, mean and largest insertion
+       delay, the skew (largest less least) and the largest late arrival,
+       the five earliest and latest sinks, the limits, OpenSTA's own latency
+       summary and the verdict
+   * - ``summary.csv``
+     - ``corner``, ``clock``, ``level``, ``sinks``, ``min_ps``, ``mean_ps``,
+       ``max_ps``, ``skew_ps``, ``late_ps``, ``result`` (PASS or FAIL on the
+       checked row, ``report`` elsewhere)
+
+A corner fails when the largest insertion delay or the skew is over its limit,
+or when a register clock pin is reached by neither clock. The limits can be
+set in ps with ``--insertion-max`` and ``--skew-max``, for instance to the
+engine's share of the budget when the engine is timed alone.
+
 Clocks and resets
 -----------------
 

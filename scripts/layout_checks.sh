@@ -39,6 +39,10 @@ check engine_xcheck env NETLIST="$root/$engine/6_final.v" BUILD="$root/build/ver
 check engine_scan bash tests/scan/run.sh "$engine/6_final.v" dbf_engine
 check top_scan bash tests/scan/run.sh "$top/6_final.v" weta_dbf "$engine/6_final.v"
 
+# flat timing across both levels, and the clock report against 595 ps and 100 ps
+check flat_timing bash scripts/flat_timing.sh
+check clock_report bash scripts/clock_report.sh
+
 # static drop at 1.25 times the workload's power, with the workload's activity
 check activity bash scripts/activity.sh
 check ir_drop bash scripts/ir_drop.sh
