@@ -44,3 +44,32 @@ with 28,505 violations after its first iteration, which took 35 minutes.
 Open for closure: the SRAM clock pins need a leaf of matching latency near
 them (the ungated registers are few and far from the SRAMs), and the engine's
 insertion of up to 636 ps exceeds the plan's 300 ps.
+
+The clock report and flat timing ran on the same tree, timed alone with
+placement parasitics (``scripts/clock_report.sh --design dbf_engine`` and
+``scripts/flat_timing.sh --design dbf_engine``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest insertion
+     - Skew
+     - Result against 595 ps and 100 ps
+   * - slow
+     - 596.2 ps
+     - 175.4 ps
+     - FAIL
+   * - typical
+     - 462.6 ps
+     - 152.1 ps
+     - FAIL
+   * - fast
+     - 388.2 ps
+     - 139.9 ps
+     - FAIL
+
+The latest sinks are the four SRAM clock pins (582 to 596 ps at the slow
+corner), the latest register 523 ps. Flat timing of ``func`` read setup
+-23.5 ps and hold -62.7 ps at the slow corner, and setup +155.6 ps and hold
+-104.5 ps at the fast one.
