@@ -47,3 +47,17 @@ engines' own insertion, which itself must shrink from about 480 ps; the SRAM
 clock pins on leaves of matching latency.
 
 .. image:: top_cts_1.png
+
+The scan shift check ran on this tree's netlist with the engine's netlist of
+run engine_cts_3 (global route) in all four places
+(``tests/scan/run.sh``, Verilator, twice from different power-up states):
+
+::
+
+  pass    chain 0: length 5783, polarity 1
+  pass    chain 2: length 5784, polarity 0
+  pass    chain lengths add up to 46267, the netlist has 46267 SDFH cells
+  9 passed, 0 failed
+
+Each top chain holds its band's 907 or 908 top flops and two engine chains of
+2,438 flops.
