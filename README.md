@@ -26,7 +26,7 @@ under Status.
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +0.1 ps after the tree, placement parasitics | `runs/engine_cts_3.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -394 ps after the tree, placement parasitics | `runs/top_cts_1.rst` |
 | Hold at FF | slack at least 0 | engine -79 ps (SRAM inputs), top +1.2 ps, after the tree | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | engine alone: largest 596 ps, skew 175 ps at SS (clock report, placement parasitics); top about 1,000 ps to its registers, open | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | 806 to 1,156 ps, skew 349 ps at SS over both levels after their trees (placement parasitics), open | `runs/clock_1.rst` |
 | SLVT share | at most 28% of cells | engine 7.9%, top 8.5% | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um, 58.7% after the tree | `runs/engine_cts_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
