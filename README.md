@@ -10,10 +10,13 @@ top level `weta_dbf` with the engine partition inside it.
 
 ![Engine after the clock tree](runs/engine_cts_3.png)
 
-The design is not signed off. Both levels have scan chains and clock trees;
-the engine and the top are being routed in their first full pass, whose
-figures so far are below. The closure work that this pass shows is listed
-under Status.
+The design is not signed off. In its first full pass both levels got scan
+chains and clock trees, the engine a global route without overflow, and the
+own checks of timing, clocks, scan and drop ran on what the pass reached.
+Neither level is routed yet: the engine's detailed routing was converging too
+slowly (4,905 violations after three iterations of about 40 minutes), and the
+top's global route was congested over the west engines. The closure work
+that this pass shows is listed under Status.
 
 ## Targets
 
@@ -76,16 +79,36 @@ Liberty (one session a corner), netlist, SPEF and constraints to
 Closed: the specification and reference model, the RTL of both levels, the
 testbench (all eleven runs pass, mutants, coverage and the source-only
 sign-off groups pass at both levels), constraints by mode, scan insertion in
-the layout (4 chains in the engine, 8 at the top through the engines'
-chains), the four-state reset check of the whole top with the engines as
-their synthesized netlist, and the early sign-off of both levels.
+the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
+engines' chains, 46,267 scan flops shifted through in simulation), the
+four-state reset check of the whole top with the engines as their
+synthesized netlist, the early sign-off of both levels, and CI
+(`runs/ci_3.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
-against 9. Also open: the routing and GDS of both levels, the whole sign-off
-run at each level, the clock trees' insertion (the engine alone reaches
-636 ps at an SRAM clock pin, the top about 1 ns), the top's setup (-394 ps
-after the tree) and the engine's SRAM-input hold (-79 ps).
+against 9.
+
+Open from the first full pass, with the run that shows each:
+
+- Engine routability: detailed routing did not converge on M2 and M3 at 58.7%
+  utilization after the tree (`runs/engine_route_1.rst`). No GDS and no whole
+  sign-off run exist for either level yet.
+- Top floorplan: the engines' pins face the central channel while their
+  drivers stand in the west column, so every engine net crosses a west
+  engine on M6 and M7 (`runs/top_route_1.rst`).
+- Clock trees: 806 to 1,156 ps of insertion and 349 ps of skew at SS over
+  both levels against 595 ps and 100 ps (`runs/clock_1.rst`); the engine's
+  own tree reaches 596 ps with its SRAM clock pins latest.
+- Timing after the trees: engine setup met with hold misses of up to -79 ps
+  on SRAM inputs; top setup -394 ps (`runs/engine_cts_3.rst`,
+  `runs/top_cts_1.rst`).
+- Top grid: 4.36% of static drop at 1.25 times the workload against 2.0%
+  (`runs/ir_1.rst`).
+- The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason; tried
+  again with signoff 1.6d, the workload still fails on the RTL as Yosys reads
+  it.
+- CI takes 28 to 30 minutes against an aim of 20.
 
 RTL freeze is declared at this commit: a later RTL change needs a reason from
 a report, a review finding or a failing test. The reports of this pass give
