@@ -24,8 +24,8 @@ that this pass shows is listed under Status.
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 592 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` |
-| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 73,204 after the tree with scan, repair and taps; 65,493 synthesized | `runs/engine_cts_3.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 61,933 after the tree (5,541 of them hold buffers); 42,233 synthesized | `runs/top_cts_1.rst` |
+| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 73,204 after the tree with scan, repair and taps | `signoff run --only size`, `runs/engine_cts_3.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 42,233 synthesized (sign-off `size` passes); 61,933 after the tree, 5,541 of them hold buffers | `signoff run --only size`, `runs/top_cts_1.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +0.1 ps after the tree, placement parasitics | `runs/engine_cts_3.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -394 ps after the tree, placement parasitics | `runs/top_cts_1.rst` |
 | Hold at FF | slack at least 0 | engine -79 ps (SRAM inputs), top +1.2 ps, after the tree | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
