@@ -29,6 +29,7 @@ that this pass shows is listed under Status.
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +0.1 ps after the tree, placement parasitics | `runs/engine_cts_3.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -394 ps after the tree, placement parasitics | `runs/top_cts_1.rst` |
 | Hold at FF | slack at least 0 | engine -79 ps (SRAM inputs), top +1.2 ps, after the tree | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
+| Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
 | Insertion delay, skew | at most 595 ps, 100 ps | 806 to 1,156 ps, skew 349 ps at SS over both levels after their trees (placement parasitics), open | `runs/clock_1.rst` |
 | SLVT share | at most 28% of cells | engine 7.9%, top 8.5% | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um, 58.7% after the tree | `runs/engine_cts_3.rst` |
