@@ -11,10 +11,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # the constraints without driving cells; a routed source gives its tree and
-# extraction, and an early one (for synthesis of the top only) ideal clocks
+# extraction, one after the tree its tree with placement parasitics, and an
+# earlier one (for synthesis of the top only) ideal clocks
 set ::env(TIMING_MODEL) 1
 set routed [expr {$::env(VIEW_SOURCE) eq "6_final"}]
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {[string index $::env(VIEW_SOURCE) 0] >= 4}]
 source $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
