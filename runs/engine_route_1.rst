@@ -1,9 +1,9 @@
-Engine detailed routing 1: slow convergence on M2 and M3
-========================================================
+Engine detailed routing 1: slow iterations on M2 and M3
+=======================================================
 
 Detailed routing of engine run 3 (``runs/engine_cts_3.rst``) ran with eight
 threads after a global route without overflow. Its iterations, each over the
-whole block, took 31, 46 and 38 minutes and 20 to 24 GB:
+whole block, took 31, 46, 38 and 28 minutes and 20 to 24 GB:
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +28,20 @@ whole block, took 31, 46 and 38 minutes and 20 to 24 GB:
      - 2,406
      - 1,442
      - 813
+   * - 3
+     - 1,052
+     - 485
+     - 279
+     - 217
 
 After iteration 2 the largest classes were end-of-line keep-outs on M2
 (1,485), metal spacing on M3 (699), shorts on M2, M3 and M4 (309, 177 and
-229) and end-of-line spacing on M2 (334). All 497,585 um of wire lie on M2 to
-M5, 43% of it on M3. The count fell by a fifth from iteration 1 to 2, and the
-third iteration was at 4,905 violations after a fifth of its work, so the
-route was not converging within the session. It was still running when the
-session ended, and no routed database, GDS or sign-off run of the engine
-exists from this pass.
+229) and end-of-line spacing on M2 (334). After iteration 3 the same classes
+led at a fifth of those counts: keep-outs on M2 (228), shorts on M2 (136) and
+spacing on M3 (91). All 497,993 um of wire lie on M2 to M5, 43% of it on M3.
+The route was converging, but at about half an hour an iteration it was
+still in its fifth iteration when the session ended, so no routed database,
+GDS or sign-off run of the engine exists from this pass.
 
 The violations gather where the router has the least room: four signal
 layers, M2 used at 50% and M3 at 57% by the global route, and 58.7% of the
