@@ -50,8 +50,8 @@ the tree, the hold cells and the taps added 4.7 points. The report of the
 violations' places, which the router writes every fifth iteration, was not
 reached, so their spread over the block is not known.
 
-Open for closure: a routable engine needs less demand on M2 and M3 per unit
-of area, by a lower utilization (a larger outline at the same 2:1 shape), by
+Open for closure: a route that ends within a session needs less demand on M2
+and M3 per unit of area, by a lower utilization (a larger outline at the same 2:1 shape), by
 padding between cells in the detailed placement, or by a larger M2
 adjustment in the global route, each to be judged at global route with the
 router's own report of its places.
