@@ -3,7 +3,7 @@ Engine detailed routing 1: slow iterations on M2 and M3
 
 Detailed routing of engine run 3 (``runs/engine_cts_3.rst``) ran with eight
 threads after a global route without overflow. Its iterations, each over the
-whole block, took 31, 46, 38 and 28 minutes and 20 to 24 GB:
+whole block, took 31, 46, 38, 28 and 8 minutes and 20 to 24 GB:
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +33,22 @@ whole block, took 31, 46, 38 and 28 minutes and 20 to 24 GB:
      - 485
      - 279
      - 217
+   * - 4
+     - 626
+     - 260
+     - 136
+     - 181
 
 After iteration 2 the largest classes were end-of-line keep-outs on M2
 (1,485), metal spacing on M3 (699), shorts on M2, M3 and M4 (309, 177 and
 229) and end-of-line spacing on M2 (334). After iteration 3 the same classes
 led at a fifth of those counts: keep-outs on M2 (228), shorts on M2 (136) and
 spacing on M3 (91). All 497,993 um of wire lie on M2 to M5, 43% of it on M3.
-The route was converging, but at about half an hour an iteration it was
-still in its fifth iteration when the session ended, so no routed database,
-GDS or sign-off run of the engine exists from this pass.
+After iteration 4, 626 remained, 103 of them shorts on M2 and 99 end-of-line
+keep-outs on M4. The route was converging, and its iterations had shortened
+to 8 minutes, but it was still in its sixth iteration when the session ended,
+so no routed database, GDS or sign-off run of the engine exists from this
+pass.
 
 The violations gather where the router has the least room: four signal
 layers, M2 used at 50% and M3 at 57% by the global route, and 58.7% of the

@@ -14,8 +14,8 @@ The design is not signed off. In its first full pass both levels got scan
 chains and clock trees, the engine a global route without overflow, and the
 own checks of timing, clocks, scan and drop ran on what the pass reached.
 Neither level is routed yet: the engine's detailed routing was still
-converging when the session ended (1,052 violations after four iterations of
-28 to 46 minutes), and the top's global route was congested over the west
+converging when the session ended (626 violations after five iterations of
+8 to 46 minutes), and the top's global route was congested over the west
 engines. The closure work
 that this pass shows is listed under Status.
 
@@ -93,9 +93,9 @@ against 9.
 
 Open from the first full pass, with the run that shows each:
 
-- Engine routability: detailed routing takes about half an hour an
-  iteration and had 1,052 violations, mostly on M2 and M3, after four, at
-  58.7% utilization after the tree (`runs/engine_route_1.rst`). No GDS and no whole
+- Engine routability: detailed routing took 2 hours 31 minutes for five
+  iterations and had 626 violations left, mostly on M2 to M4, at 58.7%
+  utilization after the tree (`runs/engine_route_1.rst`). No GDS and no whole
   sign-off run exist for either level yet.
 - Top floorplan: the engines' pins face the central channel while their
   drivers stand in the west column, so every engine net crosses a west
