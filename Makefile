@@ -91,13 +91,16 @@ endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
+# the engine's abstract leaves M6 open between its straps, its grid's only layer
+dbf_engine_OPEN_LAYER = M6
+
 # Liberty views, one session a corner, and the LEF abstract: level, source
 # stage, folder
 define views_recipe
 	for corner in slow typical fast; do \
 	  $(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SOURCE=$(2) VIEW_DIR=$(3) \
-	    VIEW_SDC=$(CURDIR)/constraints/$(1).sdc || exit 1; \
+	    VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_OPEN_LAYER=$($(1)_OPEN_LAYER) || exit 1; \
 	done
 endef
 
@@ -108,6 +111,12 @@ VIEW_DIR = $(CURDIR)/build/weta_dbf/views
 views-dbf_engine: $(call STAMPS,dbf_engine)/final.done
 	$(call views_recipe,dbf_engine,6_final,$(VIEW_DIR))
 	cp $(call RESULTS,dbf_engine)/6_final.gds $(VIEW_DIR)/dbf_engine.gds
+
+# views from the engine's global route, so that the top can run while the
+# engine routes; its figures then rest on the engine's estimated parasitics
+.PHONY: views-grt-dbf_engine
+views-grt-dbf_engine: $(call STAMPS,dbf_engine)/grt.done
+	$(call views_recipe,dbf_engine,5_1_grt,$(VIEW_DIR))
 
 # early views from the global placement, for the top's synthesis in CI
 views-early-dbf_engine: $(call STAMPS,dbf_engine)/gp.done

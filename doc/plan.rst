@@ -258,7 +258,39 @@ M1 and M2, straps on M5 and M6, and the SRAM pins joined from M4 to M5. The top
 routes signals up to M7 and keeps M8 and M9 for power, dropping from M8 to the
 engines' M6 straps through stacked vias. Bumps stand on a 50 um pitch over the
 whole block, VDD and VSS alternating in a checkerboard, and each feeds the M9
-straps under its 20 um pad. Those points are the sign-off sources.
+straps under its 20 um pad. For sign-off, ``make bumps`` writes those contacts
+as feed points every 2 um along each strap of the pad's rail under the pad
+(``signoff/weta_dbf.bumps.toml``, from ``scripts/bump_sources.py``).
+
+.. list-table:: Grid straps (width and pitch of each VDD and VSS pair, um)
+   :header-rows: 1
+
+   * - Layer
+     - Engine
+     - Top
+   * - M1, M2
+     - 0.018 rails, 0.54
+     - 0.018 rails, 0.54
+   * - M5
+     - 0.12, 5.4
+     - 0.12, 5.4
+   * - M6
+     - 0.288, 5.4
+     - 0.288, 5.4
+   * - M7
+     - none
+     - 0.544, 10.0
+   * - M8, M9
+     - none
+     - 1.6, 5.0
+
+The top's logic hangs on M5 and M6 straps as dense as the engine's, since the
+cell density is about the same. M8 and M9 carry nothing else, so they form a
+dense mesh on which each 20 um bump covers four straps of its rail. The
+engine's abstract blocks M1 to M5 over the whole engine, but on M6 it holds
+only the engine's straps as supply pins, so that the top routes across the
+engines on M6 between them as well as on M7. The top's M6 straps cross the
+engines too, at an offset that keeps them clear of the engine's own.
 
 The static IR drop is at most 3% of the supply per rail at 1.25 times the peak
 workload's power. The two levels' drops add, so the limit is shared as 1.0%
