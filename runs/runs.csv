@@ -20,3 +20,5 @@ top_route_1,weta_dbf,55f4b1b,global route (stopped in its overflow iterations),3
 clock_1,both,c74cac7 (top_cts_1 with engine_cts_3),clock report (placement parasitics),,46334 sinks,,,,,,,,clock_1.rst
 engine_route_1,dbf_engine,b68927e,detailed route (unfinished in the session),102.8 x 205.2,,,,,,,0,626 after iteration 4,engine_route_1.rst
 flat_1,both,c74cac7 (top_cts_1 with engine_cts_3),flat timing (placement parasitics),,,,,-632.5 (slow func),-801.2,-92.5 (fast func),,,flat_1.rst
+top_route_2,weta_dbf,82c4b51 with engine_cts_3 views (global route),global route (stopped in its overflow iterations),315.4 x 474.1,,,,-441.8 (after the tree),,-7.0 (after the tree),5654 markers after 10 iterations,not routed,top_route_2.rst
+ir_2,weta_dbf,82c4b51 (top_route_2 tree),static IR drop (own check),,,,,,,,,,ir_2.rst

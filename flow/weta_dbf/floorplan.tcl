@@ -50,6 +50,18 @@ foreach {outer inner axis} {u_engine0 u_engine3 y u_engine1 u_engine2 y u_engine
   }
 }
 
+# the channel between the engine rows keeps no cells: the placer packed the
+# dispatch logic into it, next to the engines' window pins, and global routing
+# overflowed at the crossing of the channels
+set north_west [[[ord::get_db_block] findInst u_engine0] getBBox]
+set north_east [[[ord::get_db_block] findInst u_engine1] getBBox]
+set south_west [[[ord::get_db_block] findInst u_engine3] getBBox]
+set channel_box [list [um [$north_west xMin]] [um [$south_west yMax]] \
+  [um [$north_east xMax]] [um [$north_west yMin]]]
+create_blockage -region $channel_box
+utl::info FLW 922 [format "channel between the engine rows blocked, %.2f um tall" \
+  [expr {[lindex $channel_box 3] - [lindex $channel_box 1]}]]
+
 # west column, north to south in rows of one line-pixel SRAM with one or two
 # metadata SRAMs east of it, pins east; the top routes over them on M5 to M7
 set pixel [insts_of_master fakeram7_256x256]
