@@ -250,6 +250,14 @@ pins, and a south band of about 50 um for the register block, scan access and
 the output collector. The register and scan pins are on the south edge, the
 inputs on the west edge and the outputs on the east edge at the south end.
 
+Both channels between the engines keep no cells: the vertical one has no
+rows, and the rows of the one between the engine rows end at the engines'
+west edge, under a placement blockage. Left open, that channel drew the
+dispatch logic to the engines' window pins at its crossing with the vertical
+channel, and global routing overflowed there (``runs/top_route_2.rst``).
+Repair buffers that the global placer leaves over the engines are moved just
+west or south of the engine block before legalization.
+
 Routing and power
 -----------------
 

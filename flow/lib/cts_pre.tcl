@@ -2,9 +2,22 @@
 # estimate for clock nets
 set_wire_rc -clock -layer M5
 
+# engine settings, to move into flow/dbf_engine/config.mk with its next
+# floorplan run (runs/engine_cts_4.rst)
+if {$::env(DESIGN_NAME) eq "dbf_engine"} {
+  foreach {name value} [list \
+    CTS_GATE_CELL ICGx5_ASAP7_75t_L \
+    CTS_ROOT_BRANCH u_pass_gate.u_icg/CLK \
+    CTS_ARGS "-sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load"] {
+    if {![info exists ::env($name)]} {
+      set ::env($name) $value
+    }
+  }
+}
+
 # the tree builder balances macros on a tree of their own, which clocked them
 # well ahead of the registers; their clock pins leave the net here and join the
-# nearest register leaf once the tree is built
+# register tree on a branch of their own once the tree is built
 set block [ord::get_db_block]
 set ::macro_clocks {}
 foreach inst [$block getInsts] {
@@ -26,3 +39,46 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 951 "[llength $::macro_clocks] macro clock pins held out of the tree"
+
+# clock gates
+# The RTL instantiates ICGx1, which drives the root buffer of its gated tree
+# with a slow edge. Every gate is swapped to CTS_GATE_CELL, whose footprint is
+# the same height and a little wider.
+if {[env_var_exists_and_non_empty CTS_GATE_CELL]} {
+  set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  utl::info FLW 955 "$swapped clock gates swapped to $::env(CTS_GATE_CELL)"
+}
+
+# root branch
+# The pass gate clocks most of the engine's flops and sits on the root net with
+# the other gates, so the tree builder reaches it through the same three levels
+# and pads every other branch to match. One buffer here moves the rest of the
+# root's sinks to a net of their own, and the root net keeps the pass gate and
+# that buffer only.
+if {[env_var_exists_and_non_empty CTS_ROOT_BRANCH]} {
+  lassign [split $::env(CTS_ROOT_BRANCH) /] gate_name gate_pin
+  set branch_pin [[$block findInst $gate_name] findITerm $gate_pin]
+  set root_net [$branch_pin getNet]
+  set rest_net [odb::dbNet_create $block "[$root_net getName]_rest"]
+  $rest_net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {$iterm ne $branch_pin} {
+      $iterm disconnect
+      $iterm connect $rest_net
+    }
+  }
+  set rest_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] \
+    "[$root_net getName]_rest_buffer"]
+  [$rest_buffer findITerm A] connect $root_net
+  [$rest_buffer findITerm Y] connect $rest_net
+  $rest_buffer setLocation {*}[[$branch_pin getInst] getLocation]
+  $rest_buffer setPlacementStatus PLACED
+  utl::info FLW 956 "$::env(CTS_ROOT_BRANCH) alone on [$root_net getName], its other sinks on [$rest_net getName]"
+}
