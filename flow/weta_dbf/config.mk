@@ -33,7 +33,11 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
-export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/evict.tcl
+# repair buffers that the global placer leaves over the engines go to the
+# west or south of the engine block, since the channels between the engines
+# keep no cells; legalization then searches up to 60 um, past the SRAM rows
+export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/evict.tcl
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl

@@ -62,6 +62,30 @@ create_blockage -region $channel_box
 utl::info FLW 922 [format "channel between the engine rows blocked, %.2f um tall" \
   [expr {[lindex $channel_box 3] - [lindex $channel_box 1]}]]
 
+# its rows end at the engines' west edge, so that no tap or end cap is put
+# into the blocked channel
+set channel_west [$north_west xMin]
+set cut 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [$south_west yMax] || [$box yMin] >= [$north_west yMin] || [$box xMax] <= $channel_west} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set sites [expr {($channel_west - $x) / [$row getSpacing]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient $direction $sites $spacing
+  }
+  incr cut
+}
+utl::info FLW 923 "$cut rows cut at the engines' west edge"
+
 # west column, north to south in rows of one line-pixel SRAM with one or two
 # metadata SRAMs east of it, pins east; the top routes over them on M5 to M7
 set pixel [insts_of_master fakeram7_256x256]
