@@ -22,7 +22,10 @@ Hand-off views
    * - Netlist, SPEF, SDC
      - the routed top, its extraction and ``constraints/``
    * - Engine abstract
-     - the same views of ``dbf_engine``, needed to read the top's netlist
+     - the same views of ``dbf_engine``, needed to read the top's netlist;
+       its LEF blocks M1 to M5 over the whole engine and holds only the
+       engine's straps on M6, as supply pins, so that the top can route
+       between them
    * - IR map and clock report
      - ``make signoff``, with the activity of the dense workload run
 
