@@ -37,7 +37,7 @@ longer congested. After five extra iterations:
    * - top_route_2 (M6 open, dispatch in the channel)
      - 8,924
    * - top_route_3 (M6 open, channels kept clear)
-     - 1,915
+     - 1,915 (502 after 10)
 
 Of the 1,915 markers 1,906 are horizontal. The nets named most often are
 ``win_out_data`` (2,209 mentions), the ``u_line_buf`` SRAM ports (319) and
