@@ -18,8 +18,10 @@ fell slowly, at 7 to 11 minutes an iteration:
      - 590, 563, 558, 526, 469
    * - 10 to 14
      - 433, 374, 369, 327, 318
-   * - 15 to 17
-     - 284, 231, 1,615
+   * - 15 to 19
+     - 284, 231, 1,615, 571, 324
+   * - 20 to 24
+     - 300, 273, 139, 138, 114
 
 Every fifth iteration's report places the violations in one patch. After
 iteration 5, 586 of 589 lay at x = 90 to 100 um, y = 140 to 170 um, and after
@@ -47,5 +49,6 @@ against 3,566) removes most of that need, and is the fix taken for the
 engine's next route. The strip may still need a placement density limit
 along the pin edge.
 
-Not reached when this record was written: the end of routing, fill, GDS and
-the engine's sign-off run.
+The route was still running, in its twenty-sixth iteration, when the session
+ended, so the end of routing, fill, GDS and the engine's sign-off run were
+not reached.

@@ -23,6 +23,6 @@ flat_1,both,c74cac7 (top_cts_1 with engine_cts_3),flat timing (placement parasit
 top_route_2,weta_dbf,82c4b51 with engine_cts_3 views (global route),global route (stopped in its overflow iterations),315.4 x 474.1,,,,-441.8 (after the tree),,-7.0 (after the tree),5654 markers after 10 iterations,not routed,top_route_2.rst
 ir_2,weta_dbf,82c4b51 (top_route_2 tree),static IR drop (own check),,,,,,,,,,ir_2.rst
 engine_cts_4,dbf_engine,66dab84 with the clock-tree scripts of this row,clock tree (stage only; placement parasitics),102.8 x 205.2,67585,,,-39.1 (after the tree),,9.5 (after the tree),not run,not routed,engine_cts_4.rst
-engine_route_2,dbf_engine,b68927e (engine_cts_3 global route),detailed route (iteration 18 at the time of the record),102.8 x 205.2,,,,,,,0,231 after iteration 16; 1615 after 17,engine_route_2.rst
-top_route_3,weta_dbf,80fef91 with engine_cts_3 views (global route),global route (in its overflow iterations at the time of the record),315.4 x 474.1,,,,-809.2 (after the tree),,-5.1 (after the tree),1915 markers after 5 iterations,not routed,top_route_3.rst
+engine_route_2,dbf_engine,b68927e (engine_cts_3 global route),detailed route (stopped in iteration 25 by the session's end),102.8 x 205.2,,,,,,,0,114 after iteration 24,engine_route_2.rst
+top_route_3,weta_dbf,80fef91 with engine_cts_3 views (global route),global route (stopped in its overflow iterations by the session's end),315.4 x 474.1,,,,-809.2 (after the tree),,-5.1 (after the tree),30 markers after 20 iterations,not routed,top_route_3.rst
 ci_4,both,65cc263,CI (.ci/run on a clean clone),,,,,,,,,,ci_4.rst

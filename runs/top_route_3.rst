@@ -37,7 +37,7 @@ longer congested. After five extra iterations:
    * - top_route_2 (M6 open, dispatch in the channel)
      - 8,924
    * - top_route_3 (M6 open, channels kept clear)
-     - 1,915 (502 after 10)
+     - 1,915 (502 after 10, 45 after 15, 30 after 20)
 
 Of the 1,915 markers 1,906 are horizontal. The nets named most often are
 ``win_out_data`` (2,209 mentions), the ``u_line_buf`` SRAM ports (319) and
@@ -46,8 +46,9 @@ north-west engine at y = 320 to 400 um, where the window outputs cross to the
 line-buffer SRAMs in the west column, and at the west column's narrow strip
 beside the south-west engine (x = 60 to 110 um, y = 200 to 250 um).
 
-The run was still in its extra iterations when this record was written, so
-its end, timing at global route and detailed routing are not recorded here.
+The run was still in its extra iterations (the twenty-second of 30) when the
+session ended, with 30 markers left after twenty, so its end, timing at
+global route and detailed routing are not recorded here.
 Open for closure: the engines' pin order puts every engine's window pins
 near the channel crossing and its window outputs at the north and south
 ends, far from the SRAMs they feed; the top's repair needs room for

@@ -94,7 +94,8 @@ against 9.
 Open from the first full pass, with the run that shows each:
 
 - Engine routing: detailed routing fell to 231 violations by its seventeenth
-  iteration and then rose again, all of them in a 12 x 30 um strip beside the
+  iteration, jumped to 1,615 and fell again to 114 after the twenty-fifth,
+  when the session ended, all of them in a 12 x 30 um strip beside the
   `lb_in` pins that holds 792 hold buffers, because the old tree clocked the
   line-buffer input registers about 100 ps after the mean arrival that the
   port budgets count from (`runs/engine_route_2.rst`). No routed database,
@@ -105,9 +106,10 @@ Open from the first full pass, with the run that shows each:
   setup -39.1 ps on the `win_out_ready` budget into the SRAMs' `ce_in`
   (`runs/engine_cts_4.rst`). It has not been routed yet, and the top has not
   run with its SRAM clock branches.
-- Top routing: global route still overflows, now on the `win_out_data` nets
-  crossing the north-west engine to the west column (`runs/top_route_3.rst`). Setup after the top's tree is -809 ps, led by
-  the dispatch's paths into `u_engine1/win_in_data`, which now run from the
+- Top routing: global route still overflowed when the session ended (30
+  markers after 20 extra iterations), on the `win_out_data` nets crossing
+  the north-west engine to the west column (`runs/top_route_3.rst`).
+  Setup after the top's tree is -809 ps, led by the dispatch's paths into `u_engine1/win_in_data`, which now run from the
   west column over the engines.
 - Clock trees over both levels: 806 to 1,156 ps of insertion and 349 ps of
   skew at SS against 595 ps and 100 ps (`runs/clock_1.rst`); the top's tree
@@ -115,6 +117,7 @@ Open from the first full pass, with the run that shows each:
 - Top grid: VSS 2.22% at 1.25 times against 2.0%, from three SRAM clock
   buffers in the top row at the north-west corner; elsewhere 1.2% or less
   (`runs/ir_2.rst`).
+- CI takes 23 minutes against an aim of 20 (`runs/ci_4.rst`).
 - The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason; it was
   not tried again in this pass, since signoff is still at 1.6d, the version
   it failed with.
