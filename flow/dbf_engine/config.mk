@@ -44,6 +44,12 @@ export TREE_SDC := $(SDC_FILE)
 export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x32/clk
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# the RTL's ICGx1 gates are swapped to ICGx5; the pass gate alone stays on the
+# root net, the rest of its sinks behind one buffer; a BUFx16f tree without
+# dummy loads (runs/engine_cts_4.rst)
+export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
+export CTS_ROOT_BRANCH = u_pass_gate.u_icg/CLK
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 
 # routing
 export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl

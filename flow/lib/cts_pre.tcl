@@ -2,19 +2,6 @@
 # estimate for clock nets
 set_wire_rc -clock -layer M5
 
-# engine settings, to move into flow/dbf_engine/config.mk with its next
-# floorplan run (runs/engine_cts_4.rst)
-if {$::env(DESIGN_NAME) eq "dbf_engine"} {
-  foreach {name value} [list \
-    CTS_GATE_CELL ICGx5_ASAP7_75t_L \
-    CTS_ROOT_BRANCH u_pass_gate.u_icg/CLK \
-    CTS_ARGS "-sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load"] {
-    if {![info exists ::env($name)]} {
-      set ::env($name) $value
-    }
-  }
-}
-
 # the tree builder balances macros on a tree of their own, which clocked them
 # well ahead of the registers; their clock pins leave the net here and join the
 # register tree on a branch of their own once the tree is built
