@@ -118,6 +118,13 @@ views-dbf_engine: $(call STAMPS,dbf_engine)/final.done
 views-grt-dbf_engine: $(call STAMPS,dbf_engine)/grt.done
 	$(call views_recipe,dbf_engine,5_1_grt,$(VIEW_DIR))
 
+# the routed engine's GDS beside the views from its global route, for a top
+# that ran on those views while the engine routed; sign-off then reads views
+# written from the routed engine (make views-dbf_engine after the top's run)
+.PHONY: views-gds-dbf_engine
+views-gds-dbf_engine: $(call STAMPS,dbf_engine)/final.done
+	cp $(call RESULTS,dbf_engine)/6_final.gds $(VIEW_DIR)/dbf_engine.gds
+
 # early views from the global placement, for the top's synthesis in CI
 views-early-dbf_engine: $(call STAMPS,dbf_engine)/gp.done
 	$(call views_recipe,dbf_engine,3_3_place_gp,$(VIEW_DIR))

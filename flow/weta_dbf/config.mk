@@ -51,10 +51,17 @@ export TREE_SDC := $(SDC_FILE)
 export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x256/clk
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+# the engines' gates (ICGx1 in the RTL) swapped to ICGx5 and a BUFx16f tree
+# without dummy loads, as in the engine (runs/engine_cts_4.rst)
+export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 
 # routing; the repair after the tree is the top's last, because the engine's
 # repair at global route took 26 minutes
-export FASTROUTE_TCL = $(FLOW_LIB)/fastroute.tcl
+export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
+# more rounds to clear the last overflow over the engines, which fell slowly
+# from 45 to 30 markers between the fifteenth and twentieth extra rounds
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report and GDS: the engines' layout comes from their own run
