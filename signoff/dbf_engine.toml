@@ -56,6 +56,13 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# the window-descriptor bus is 32 bits wide and no beat format uses its two
+# top bits (doc/engine.rst, Descriptor and configuration, Edge records)
+[[allow]]
+what = "unread_input"
+names = ["edge_in_data[30]", "edge_in_data[31]"]
+reason = "reserved bits of the 32-bit edge_in beat: every beat format of the engine ends at bit 29"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
