@@ -91,3 +91,107 @@ do-5_route do-5_route.sdc``, then ``make final-dbf_engine``).
 
 Placement picture of ``6_final.odb`` (``scripts/placement_map.py``): SRAMs
 red, flops blue, logic green, buffers orange.
+
+Sign-off
+--------
+
+``signoff run signoff/dbf_engine.toml -j 10 --record`` (signoff 1.6d) on the
+routed engine, 33 minutes; its figures are in ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF FAIL dbf_engine (not signed off): 21 passed; failed: gatesim, structure, power, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  figures: bench_window_cycles=592 bench_filter_cycles=1370 synth_cells=65489 die_area_um2=21098 core_area_um2=20569 cell_area_um2=9731.4 wire_length_um=4.8304e+05 period_ns=0.943 setup_slack_ns=-0.02907 hold_slack_ns=0.005072 timed_endpoints=40266 exceptions=1 excepted_endpoints=0
+
+Passed: lock, placement, grid, size, design, macros, crossings, parasitics,
+corners, equiv, bench, coverage, lvs, routing, exceptions, constrained,
+clocks, sdc, drc, mutants. Worst slack by mode and corner (``sta.tsv`` of
+the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold (ps)
+     - TT setup / hold (ps)
+     - FF setup / hold (ps)
+   * - func
+     - -29.1 / +25.9
+     - +85.0 / +13.8
+     - +131.3 / +5.1
+   * - shift
+     - +6,308.8 / +25.9
+     - +6,435.9 / +13.8
+     - +6,505.8 / +5.1
+
+Failed, by class:
+
+- timing: ``setup/func/SS`` -29.1 ps, 18 of 19,929 endpoints, 0.138 ns in
+  all; the worst path runs from ``u_issue.out_lane[0]`` through a net of
+  fanout 69 (238 ps to one sink) to ``u_l_low.u_macro/wd_in[33]``.
+- electrical: ``slew`` over 0.32 ns on 80 pins at SS (worst 0.401 ns; 26 of
+  them scan-enable pins of flops in ``u_unload.u_part`` and ``u_filter``), 57
+  at TT, 60 at FF, the same in shift; ``port_buffers``: ``scan_out[0]`` meets
+  its chain's last flop with no buffer between.
+- netlist simulation: ``gatesim`` passes its 11 runs on the synthesized
+  netlist and fails all 11 on the routed one, and ``power`` and ``ir`` stop
+  because the workload fails on the routed netlist, all at the bench's check
+  ``scan_out is not low in functional operation``. The specification says
+  ``scan_out`` is low in functional operation (``doc/interface.rst``, Scan);
+  the layout's chains end on a flop's output with no gate by ``scan_en``, so
+  the layout, not the bench, misses it.
+- structure: ``unread_input`` on ``edge_in_data[31:30]``, which no beat
+  format uses. They are now listed under ``[[allow]]`` with that reason;
+  ``signoff run --only structure`` then passed (7 of 7).
+
+The flow's own timing of the same database disagrees with sign-off. An ECO
+session (not committed) that loaded ``5_3_fillcell.odb`` with the flow's
+``5_route.sdc``, extracted it with OpenRCX and propagated the clocks read:
+
+::
+
+  [INFO FLW-0971] routed: setup 67.49 ps, hold -20.68 ps, setup TNS 0.0 ps
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 335 endpoints with hold violations.
+
+with the worst hold at a scan input (``u_load.u_top_word.q[7]/SI``, since
+the flow's SDC leaves ``scan_en`` free), and ``repair_design`` worked on
+wire-load estimates (EST-0027) and found no slew violation. The session was
+stopped: a repair that does not see sign-off's misses cannot mend them.
+
+The project's own checks of the routed engine
+---------------------------------------------
+
+- ``make check-floorplan-dbf_engine CHECK_STAGE=routed``: passed; outline
+  102.82 x 205.20 um (1.996:1), routed utilization 57.5% (9,805 um2 of cells
+  in 17,058 um2), SLVT 8.2% of 70,603 cells, 4 scan chains over 9,752 scan
+  flops.
+- ``tests/scan/run.sh .../6_final.v dbf_engine``: passed, 4 chains of 2,438,
+  polarity 0.
+- ``tests/xcheck/run.sh`` with the routed engine netlist: failed, 449 X or Z
+  samples on ``scan_out`` in 24 cycles of reset and 400 after it (the
+  stand-in run passed); the same cause as ``gatesim``.
+- ``scripts/clock_report.sh --design dbf_engine`` (routed netlist and SPEF):
+
+  ::
+
+    slow:    9756 sinks, 236.9 to 305.7 ps, mean 285.9, skew 68.8 ps: PASS
+    typical: 9756 sinks, 180.3 to 234.7 ps, mean 215.4, skew 54.4 ps: PASS
+    fast:    9756 sinks, 148.4 to 196.5 ps, mean 177.0, skew 48.1 ps: PASS
+
+- ``scripts/ir_drop.sh --db .../6_final.odb --spef .../6_final.spef
+  dbf_engine`` (activity of the dense workload's RTL run, scope
+  ``u_engine0``, 24.4 mW): VDD 0.896%, VSS 0.888% at 1.25 times against 1.0%,
+  PASS.
+
+Next
+----
+
+- Gate each chain's end by ``scan_en`` at the stitch, so that ``scan_out``
+  is low in functional operation as specified; this reruns the engine from
+  its global placement.
+- Bring the flow's timing in line with sign-off's before the last repair,
+  then repair slew and setup on the routed database. Not yet compared, and
+  so only candidates: sign-off's port budgets, which it sets against a
+  reference clock pin, its treatment of the SRAMs' typical-only views, and
+  its extraction.

@@ -26,3 +26,5 @@ engine_cts_4,dbf_engine,66dab84 with the clock-tree scripts of this row,clock tr
 engine_route_2,dbf_engine,b68927e (engine_cts_3 global route),detailed route (stopped in iteration 25 by the session's end),102.8 x 205.2,,,,,,,0,114 after iteration 24,engine_route_2.rst
 top_route_3,weta_dbf,80fef91 with engine_cts_3 views (global route),global route (stopped in its overflow iterations by the session's end),315.4 x 474.1,,,,-809.2 (after the tree),,-5.1 (after the tree),30 markers after 20 iterations,not routed,top_route_3.rst
 ci_4,both,65cc263,CI (.ci/run on a clean clone),,,,,,,,,,ci_4.rst
+engine_route_3,dbf_engine,98143c5,routed to GDS (sign-off run; routed and extracted),102.8 x 205.2,70603,9805,57.5,-29.1 (sign-off SS),-0.138,5.1 (sign-off FF),0,0 (detailed route); sign-off drc passes,engine_route_3.rst
+top_route_4,weta_dbf,516e33d with engine_route_3 views (global route),global route,315.4 x 474.1,,,,-785.9 (placement parasitics),-754.2,-74.6 (placement parasitics),0 after 14 extra rounds,not routed,top_route_4.rst

@@ -38,6 +38,11 @@ in run top_route_3 with a 10% reserve on M6 and M7. The final report:
   M7             3590511        527631           14.70%             0 /  0 /  0
   Total         11745662       2651337           22.57%             0 /  0 /  0
 
+.. image:: top_route_4.png
+
+Placement picture of ``5_1_grt.odb`` (``scripts/placement_map.py``, 2 pixels
+a um): engines and SRAMs red, flops blue, logic green, buffers orange.
+
 Timing at global route
 ----------------------
 
@@ -56,8 +61,8 @@ chains of repair buffers (one ``BUFx12f`` stage reads 313.9 ps on its wire);
 the launching flop is clocked at 720.1 ps and the SRAM at 383.8 ps, so the
 SRAM branch chosen by ``cts_post.tcl`` runs 336 ps ahead of the flop. Hold
 fails at the fast corner by up to 74.6 ps at the same SRAMs' data inputs, for
-the same reason in reverse. The top's flops at 720 ps are over the 595 ps
-budget on their own, before the engines' insertion.
+the same reason in reverse. A top flop clocked at 720 ps is over the 595 ps
+budget on its own.
 
 At the top, the SRAM branches' tap choice (FLW-0953) did not settle: after
 three passes six of ten SRAM clock pins hang on the root net ``clk_regs``,
@@ -92,8 +97,12 @@ Open
 - The floorplan sets the top's timing: the dispatch, the line buffers and
   the engines' window pins lie 300 to 400 um apart, and repair buffers can
   stand only in the west column and the south band.
-- The top's tree: 720 ps to its flops, and the SRAM branch choice at the top.
+- The top's tree: up to 720 ps to its flops, and the SRAM branch choice at
+  the top.
 - The IR corner: the SRAM pin buffers in the north-west corner.
 - Detailed routing: the first attempt was stopped after 22 minutes, when it
-  and the engine's detailed routing held 44 of 47 GB; it was started again
-  at four threads, with the kernel told to stop it first if memory runs out.
+  and the engine's detailed routing held 44 of 47 GB. A second one at four
+  threads, marked to be stopped first if memory ran out, was stopped by the
+  run's memory watch at 2.1 GB free, 25 minutes in, at 30% of its first
+  iteration with 12,332 violations. It was not started again: with setup at
+  -786 ps the top's floorplan and tree come first.

@@ -8,16 +8,18 @@ boundary strengths, filters 64x64 windows on four identical engines
 blocks to the loop-filter stage. It is implemented in ASAP7 at 1.06 GHz as the
 top level `weta_dbf` with the engine partition inside it.
 
-![Engine after the clock tree](runs/engine_cts_3.png)
+![Engine routed](runs/engine_route_3.png)
 
-The design is not signed off, and neither level is routed yet. The engine's
-detailed routing of the first full pass stalls in one hot spot of input hold
-cells at its pin edge (`runs/engine_route_2.rst`), whose cause the engine's
-new clock tree removes (`runs/engine_cts_4.rst`, run at the tree stage). The
-top's floorplan now keeps the engines' channels clear and lets the top route
-across the engines on M6, which took its global-route congestion from over
-20,000 markers to 1,915 after five extra iterations (`runs/top_route_3.rst`).
-The closure work is listed under Status.
+The design is not signed off. The engine is routed to GDS with no routing
+violation left, and its whole sign-off run passes drc, lvs, routing,
+equivalence, crossings, the bench, coverage and mutants; it misses setup by
+29.1 ps on 18 endpoints, 80 pins over the slew limit, a port buffer on one
+scan output, and the netlist simulations, because the layout's scan chains
+leave `scan_out` high in functional operation where the specification says
+it is low (`runs/engine_route_3.rst`, its misses in `signoff/pending`). The
+top is globally routed without overflow on the engine's views, with setup
+at -786 ps from its floorplan and its tree; it is not detailed-routed, and
+no sign-off run of the top exists (`runs/top_route_4.rst`).
 
 ## Targets
 
@@ -25,18 +27,19 @@ The closure work is listed under Status.
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 592 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` |
-| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 73,204 after the tree with scan, repair and taps | `signoff run --only size`, `runs/engine_cts_3.rst` |
+| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 70,603 routed, with scan, repair and taps | `signoff run --only size`, layout check in `runs/engine_route_3.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 42,233 synthesized (sign-off `size` passes); 61,933 after the tree, 5,541 of them hold buffers | `signoff run --only size`, `runs/top_cts_1.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +0.1 ps after the tree, placement parasitics | `runs/engine_cts_3.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -809 ps after the tree, placement parasitics (-394 ps with the dispatch in the channel) | `runs/top_route_3.rst`, `runs/top_cts_1.rst` |
-| Hold at FF | slack at least 0 | engine -79 ps (SRAM inputs), top -5.1 ps, after the tree; engine +9.5 ps with the new tree | `runs/engine_cts_3.rst`, `runs/top_route_3.rst`, `runs/engine_cts_4.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -29.1 ps on 18 of 19,929 endpoints (0.138 ns in all), routed and extracted, open; TT +85.0 ps, FF +131.3 ps | sign-off run of `runs/engine_route_3.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -785.9 ps at global route (placement parasitics), open | `runs/top_route_4.rst` |
+| Hold at FF | slack at least 0 | engine +5.1 ps at FF, +13.8 ps at TT, +25.9 ps at SS, routed and extracted; top -74.6 ps at global route (placement parasitics), open | sign-off run of `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 | Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | 806 to 1,156 ps, skew 349 ps at SS over both levels after their trees (placement parasitics), open; the engine's own tree is now 282.7 to 317.6 ps with 35 ps of skew at the tree stage | `runs/clock_1.rst`, `runs/engine_cts_4.rst` |
-| SLVT share | at most 28% of cells | engine 7.9%, top 8.5% | `runs/engine_cts_3.rst`, `runs/top_cts_1.rst` |
-| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um, 58.7% after the tree | `runs/engine_cts_3.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); over both levels not measured since the top is not routed, open (806 to 1,156 ps and 349 ps with the old trees) | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/clock_1.rst` |
+| SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
+| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top 1,915 markers after five extra iterations with the channels kept clear (was over 20,000) | `runs/engine_cts_3.rst`, `runs/top_route_3.rst` |
-| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine 0.63% after the tree; top VDD 1.69%, VSS 2.22% (one corner of the top row) after the tree, open | `runs/ir_1.rst`, `runs/ir_2.rst` |
+| Global route overflow | none | engine 0; top 0 after 14 extra rounds | `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
+| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top not detailed-routed, open | sign-off run of `runs/engine_route_3.rst` |
+| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine routed and extracted 0.896% (VDD), 0.888% (VSS); top 3.23% and 3.75% at global route, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
 
@@ -93,34 +96,42 @@ against 9.
 
 Open from the first full pass, with the run that shows each:
 
-- Engine routing: detailed routing fell to 231 violations by its seventeenth
-  iteration, jumped to 1,615 and fell again to 114 after the twenty-fifth,
-  when the session ended, all of them in a 12 x 30 um strip beside the
-  `lb_in` pins that holds 792 hold buffers, because the old tree clocked the
-  line-buffer input registers about 100 ps after the mean arrival that the
-  port budgets count from (`runs/engine_route_2.rst`). No routed database,
-  GDS or whole sign-off run exists for either level yet.
-- Engine clock tree: the new tree (pass gate at the root, `ICGx5` gates,
-  `BUFx16f` buffers, SRAM clock pins on branches of their own) gives 282.7 to
-  317.6 ps at SS against the plan's 300 ps, hold met at both corners, and
-  setup -39.1 ps on the `win_out_ready` budget into the SRAMs' `ce_in`
-  (`runs/engine_cts_4.rst`). It has not been routed yet, and the top has not
-  run with its SRAM clock branches.
-- Top routing: global route still overflowed when the session ended (30
-  markers after 20 extra iterations), on the `win_out_data` nets crossing
-  the north-west engine to the west column (`runs/top_route_3.rst`).
-  Setup after the top's tree is -809 ps, led by the dispatch's paths into `u_engine1/win_in_data`, which now run from the
-  west column over the engines.
-- Clock trees over both levels: 806 to 1,156 ps of insertion and 349 ps of
-  skew at SS against 595 ps and 100 ps (`runs/clock_1.rst`); the top's tree
-  is still the tree builder's, balanced against the engine view's 583 ps.
-- Top grid: VSS 2.22% at 1.25 times against 2.0%, from three SRAM clock
-  buffers in the top row at the north-west corner; elsewhere 1.2% or less
-  (`runs/ir_2.rst`).
-- CI takes 23 minutes against an aim of 20 (`runs/ci_4.rst`).
-- The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason; it was
-  not tried again in this pass, since signoff is still at 1.6d, the version
-  it failed with.
+- Engine sign-off (run engine_route_3, whole `signoff run` recorded in
+  `runs/signoff.csv`): the engine is routed to GDS with no routing or
+  antenna violation, and `drc`, `lvs`, `routing`, `equiv`, `crossings`,
+  `bench`, `coverage` and `mutants` pass. Misses, each in
+  `signoff/pending`: setup -29.1 ps at SS on 18 endpoints into the luma
+  SRAMs' `wd_in`; 80 pins over the 0.32 ns slew limit; no buffer at
+  `scan_out[0]`; and `gatesim`, `power` and `ir`, whose runs on the routed
+  netlist stop at the bench's check that `scan_out` is low in functional
+  operation (`doc/interface.rst`, Scan): the layout's chains end on a flop
+  with no gate by `scan_en`. The project's four-state reset check fails on
+  the routed netlist for the same reason (449 X samples on `scan_out`).
+  The flow's own timing of the routed database (OpenRCX extraction, the
+  flow's SDC with `scan_en` free) reads +67.5 ps of setup and -20.7 ps of
+  hold on a scan input, where sign-off reads -29.1 ps and +5.1 ps, so the
+  flow's repair does not see sign-off's misses; an ECO stage on the flow's
+  timing was started, found nothing to repair on setup, and was stopped and
+  not committed.
+- Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
+  skew at SS, 196.5 ps and 48.1 ps at FF (`scripts/clock_report.sh --design
+  dbf_engine`).
+- Top: global route without overflow on the engine's new views, but setup
+  -785.9 ps and hold -74.6 ps at global route: the dispatch, the line-buffer
+  SRAMs and the engines' window pins lie 300 to 400 um apart in the
+  floorplan, the top's flops are clocked at up to 720 ps, and the SRAM
+  clock branches at the top did not settle (`runs/top_route_4.rst`). Its
+  detailed routing was stopped, since the machine's memory could not hold
+  it beside the engine's; no top GDS or top sign-off run exists.
+- Clock trees over both levels: not measured on routed data, since the top
+  is not routed (806 to 1,156 ps and 349 ps of skew with the old trees,
+  `runs/clock_1.rst`).
+- Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
+  the three SRAM clock buffers in the north-west corner, about 80 um from
+  the nearest bump; elsewhere 1.86% or less (`runs/top_route_4.rst`).
+- The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason; it
+  was not tried again, since signoff is still at 1.6d, the version it failed
+  with.
 
 RTL freeze is declared at this commit: a later RTL change needs a reason from
 a report, a review finding or a failing test. The reports of this pass give
