@@ -159,6 +159,44 @@ the flow's SDC leaves ``scan_en`` free), and ``repair_design`` worked on
 wire-load estimates (EST-0027) and found no slew violation. The session was
 stopped: a repair that does not see sign-off's misses cannot mend them.
 
+The cause was then found in a session of its own on ``6_final.odb`` (slow
+corner alone, the engine's SDC with ``clock_tree_built`` set, propagated
+clocks), reading the same path three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Delay to ``_099168_/Y``
+   * - OpenRCX in memory, as the flow's ECO session
+     - +78.56
+     - -19.93
+     - 43.7 ps
+   * - OpenRCX in memory, cut layers given the platform's via resistances
+     - +78.56
+     - -19.93
+     - 43.7 ps
+   * - the same, written with ``write_spef`` and read back with ``read_spef``
+     - -29.07
+     - +25.93
+     - 238.4 ps
+   * - sign-off's ``SS.spef``
+     - -29.07
+     - +25.93
+     - 238.4 ps
+
+The technology LEF gives the cut layers no resistance; the platform's
+``setRC.tcl`` gives V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2 and V8
+6.3. With those set on the cut layers, an extraction written to SPEF and
+read back gave sign-off's figures to the 0.01 ps; the in-memory result did
+not change with them. Which of the two, the via resistance or the trip
+through SPEF, makes the difference was not separated: an extraction through
+SPEF without the via resistances was not run. The flow's final report
+extracts without them. A repair on the routed database should set them and
+read its parasitics from SPEF, as sign-off does.
+
 The project's own checks of the routed engine
 ---------------------------------------------
 
@@ -190,8 +228,7 @@ Next
 - Gate each chain's end by ``scan_en`` at the stitch, so that ``scan_out``
   is low in functional operation as specified; this reruns the engine from
   its global placement.
-- Bring the flow's timing in line with sign-off's before the last repair,
-  then repair slew and setup on the routed database. Not yet compared, and
-  so only candidates: sign-off's port budgets, which it sets against a
-  reference clock pin, its treatment of the SRAMs' typical-only views, and
-  its extraction.
+- An ECO stage on the routed database that sets the cut layers' resistance
+  from the platform's values, extracts, writes and reads the SPEF, and only
+  then repairs slew, setup and hold; and the same resistances in the final
+  report's extraction.

@@ -67,8 +67,9 @@ the scan shift check (each with a self-test on damaged inputs),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 engine through global placement with its placement and floorplan checks, and
 `signoff run --early` on both levels, in lanes side by side, and closes with a
-line `ci: N passed, N failed`. A clean-clone run took 23 minutes
-(`runs/ci_4.rst`). Its placement of the engine is neither timing- nor
+line `ci: N passed, N failed`. A clean-clone run took 23 minutes beside two
+routing runs (`runs/ci_4.rst`) and 38.5 minutes beside a whole sign-off run
+(`runs/ci_5.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS, runs
@@ -88,7 +89,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_4.rst`: 19 passed, 0 failed in 23 minutes).
+(`runs/ci_5.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
