@@ -182,20 +182,23 @@ clocks), reading the same path three ways:
      - -29.07
      - +25.93
      - 238.4 ps
+   * - OpenRCX without the via resistances, written and read back as SPEF
+     - -29.07
+     - +25.93
+     - 238.4 ps
    * - sign-off's ``SS.spef``
      - -29.07
      - +25.93
      - 238.4 ps
 
-The technology LEF gives the cut layers no resistance; the platform's
-``setRC.tcl`` gives V1 to V3 17.2 ohm, V4 and V5 11.8, V6 and V7 8.2 and V8
-6.3. With those set on the cut layers, an extraction written to SPEF and
-read back gave sign-off's figures to the 0.01 ps; the in-memory result did
-not change with them. Which of the two, the via resistance or the trip
-through SPEF, makes the difference was not separated: an extraction through
-SPEF without the via resistances was not run. The flow's final report
-extracts without them. A repair on the routed database should set them and
-read its parasitics from SPEF, as sign-off does.
+The via resistances (the platform's ``setRC.tcl`` values set on the cut
+layers, which the technology LEF leaves without resistance) change nothing.
+What changes the result is how the extraction reaches the timer: read back
+from SPEF it gives sign-off's figures to the 0.01 ps, while the session
+that used the extraction in memory, as the ECO session did, read the same
+path 107.6 ps faster. The flow's final report writes and reads its SPEF, as
+sign-off does; a repair on the routed database must do the same before it
+repairs anything.
 
 The project's own checks of the routed engine
 ---------------------------------------------
@@ -228,7 +231,5 @@ Next
 - Gate each chain's end by ``scan_en`` at the stitch, so that ``scan_out``
   is low in functional operation as specified; this reruns the engine from
   its global placement.
-- An ECO stage on the routed database that sets the cut layers' resistance
-  from the platform's values, extracts, writes and reads the SPEF, and only
-  then repairs slew, setup and hold; and the same resistances in the final
-  report's extraction.
+- An ECO stage on the routed database that extracts, writes and reads the
+  SPEF, and only then repairs slew, setup and hold.

@@ -113,9 +113,10 @@ Open from the first full pass, with the run that shows each:
   hold on a scan input, where sign-off reads -29.1 ps and +5.1 ps, so the
   flow's repair does not see sign-off's misses; an ECO stage on the flow's
   timing was started, found nothing to repair on setup, and was stopped and
-  not committed. With the platform's via resistances set on the cut layers
-  and the extraction read back through SPEF, the flow reads sign-off's
-  -29.07 ps and +25.93 ps at SS exactly (`runs/engine_route_3.rst`).
+  not committed. The cause is how the extraction reaches the timer: the
+  same OpenRCX extraction written to SPEF and read back gives sign-off's
+  -29.07 ps and +25.93 ps at SS exactly, where used in memory it read
+  +78.56 ps and -19.93 ps (`runs/engine_route_3.rst`).
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
   skew at SS, 196.5 ps and 48.1 ps at FF (`scripts/clock_report.sh --design
   dbf_engine`).
