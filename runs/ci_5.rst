@@ -31,4 +31,4 @@ exit status 0. The later commits change run records, the README and
 Against run 4 (22 minutes 41 seconds beside two routing runs) every step
 took longer, the engine's placement most (1,560 s against 809 s), since the
 sign-off run held ten of fifteen cores; the time says nothing of the
-checks' own length. The last landing's CI took 1,195 s.
+checks' own length. CI on commit 2d25e83 took 1,195 s.
