@@ -86,8 +86,27 @@ $(call stage_rule,$(1),place,gp,do-3_4_place_resized do-3_5_place_dp do-3_place 
 $(call stage_rule,$(1),cts,place,clean_cts do-cts)
 $(call stage_rule,$(1),grt,cts,clean_route do-5_1_grt)
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-$(call stage_rule,$(1),final,route,do-finish do-gds)
+$(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
+	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO))
+
+$(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
+	  ECO_ROUND=1 ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_1.odb $$($(1)_ECO)
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
+	  ECO_ROUND=2 ECO_IN=5_4_eco_1.odb ECO_OUT=5_route.odb $$($(1)_ECO)
+	cp $$< $$@
+
+.PHONY: eco-$(1)
+eco-$(1): $(call STAMPS,$(1))/eco.done
+
+$(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
+
+# the ECO stage's steps by level (flow/lib/eco.tcl): every step in the engine;
+# no setup repair at the top, whose misses come from its floorplan and tree
+# (runs/top_route_4.rst) and are not an ECO's to mend
+dbf_engine_ECO =
+weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 

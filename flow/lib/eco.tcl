@@ -1,0 +1,256 @@
+# ECO on the routed database, the flow's last edit before the final report.
+#
+# One round reads ECO_IN and writes ECO_OUT (with its .sdc) in the results
+# folder; the Makefile runs two, from the route stage's 5_3_fillcell.odb
+# (which no round rewrites) to 5_route.odb, so that each run of the stage
+# gives the same result. The second round repairs on the wires that the first
+# one routed. Steps, each switched by an environment variable (1 = on):
+#   ECO_SCAN_GATE  chain ends that a flop drives reach scan_out through an AND
+#                  with the buffered scan_en and a port buffer, so that
+#                  scan_out is low in functional operation (doc/interface.rst,
+#                  Scan); a chain that ends on a block's pin is left alone
+#   ECO_DESIGN     slew and capacitance repair (repair_design)
+#   ECO_SETUP      setup repair (repair_timing -setup)
+#   ECO_HOLD       hold repair (repair_timing -hold)
+# Timing is read from an OpenRCX extraction written to SPEF and read back:
+# read that way it equals sign-off's, while the extraction left in memory read
+# the engine's worst setup slack 108 ps better (runs/engine_route_3.rst).
+# Only new and resized cells move; the wires of every net at a new, resized or
+# moved cell are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_route.sdc
+set ::clock_tree_built 1
+source $::env(TREE_SDC)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+foreach {name value} {
+  ECO_SCAN_GATE 1 ECO_DESIGN 1 ECO_SETUP 1 ECO_HOLD 1
+  ECO_SLEW_MARGIN 15 ECO_CAP_MARGIN 10 ECO_SETUP_MARGIN 10
+  ECO_GATE_CELL AND2x2_ASAP7_75t_L ECO_PORT_BUFFER BUFx4f_ASAP7_75t_L
+} {
+  if {![env_var_exists_and_non_empty $name]} {
+    set ::env($name) $value
+  }
+}
+
+# extraction through SPEF, read for every corner
+define_process_corner -ext_model_index 0 X
+proc extract {label} {
+  set path $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_ROUND)_$label.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $path
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $path
+  }
+}
+
+proc report_state {label} {
+  utl::info FLW 971 [format "round $::env(ECO_ROUND), %s: setup %.2f ps, hold %.2f ps, setup TNS %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  set report $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_$label.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 2 >> $report
+  report_checks -path_delay min -group_path_count 5 -digits 2 >> $report
+  utl::info FLW 975 "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+extract routed
+report_state routed
+
+# where every instance but the fillers stands before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# the instance whose output drives NET through buffers alone, and the nets on
+# the way
+proc source_of {net} {
+  for {set step 0} {$step < 100} {incr step} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "" $net]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [list $inst $net]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  utl::error FLW 976 "no driver within 100 buffers of [$net getName]"
+}
+
+proc new_cell {master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 977 "no cell $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc gate_scan_outputs {block} {
+  set enable [$block findBTerm scan_en]
+  if {$enable eq "NULL"} {
+    utl::error FLW 978 "no scan_en port"
+  }
+  # the enable after its input buffer, if it has one
+  set enable_net [$enable getNet]
+  foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set enable_net [[[$iterm getInst] findITerm Y] getNet]
+      break
+    }
+  }
+  set gated 0
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {![string match scan_out* $name]} {
+      continue
+    }
+    set net [$port getNet]
+    lassign [source_of $net] driver first
+    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} {
+      utl::info FLW 979 "$name: chain ends on [expr {$driver eq "" ? "a port" : [$driver getName]}], left as it is"
+      continue
+    }
+    if {[string match AND* [[$driver getMaster] getName]]} {
+      utl::info FLW 980 "$name: already gated by [$driver getName]"
+      continue
+    }
+    # the gate and the port buffer stand at the port, inside the core
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 300)}]
+    set suffix [string map {[ _ ] ""} $name]
+    set gate [new_cell $::env(ECO_GATE_CELL) eco_gate_$suffix $x $y]
+    set buffer [new_cell $::env(ECO_PORT_BUFFER) eco_port_$suffix $x $y]
+    set inner [odb::dbNet_create $block eco_gated_$suffix]
+    set outer [odb::dbNet_create $block eco_out_$suffix]
+    $port disconnect
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+    $port connect $outer
+    utl::info FLW 981 "$name: chain end [$driver getName] gated by scan_en ([$enable_net getName])"
+    incr gated
+  }
+  return $gated
+}
+
+remove_fillers
+global_route -start_incremental
+
+if {$::env(ECO_SCAN_GATE)} {
+  gate_scan_outputs $block
+  global_connect
+}
+# the nets that the repairs change are estimated from placement (the global
+# router's estimate stopped with RSZ-0074 on nets whose guides it did not
+# hold); the scan gates' own few nets are read without wires
+est::set_parasitics_src placement
+if {$::env(ECO_DESIGN)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+if {$::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+}
+if {$::env(ECO_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]
+      && [lsearch -exact $changed $inst] < 0} {
+    utl::warn FLW 982 "unchanged cell $name moved in legalization"
+    lappend changed $inst
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+utl::info FLW 972 "[llength $changed] instances new, resized or moved; $removed removed"
+
+# the wires of every net at a changed instance are routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 973 "[dict size $nets] nets to route again"
+# the wires left in place already fill some gcells: the detailed router
+# settles what overflow the incremental global route leaves
+global_route -end_incremental -allow_congestion
+
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {![design_is_routed]} {
+  utl::error FLW 974 "nets left unrouted after the ECO's detailed route"
+}
+# rerouted long nets can break the antenna rules again
+set rounds 0
+while {[dict size $nets] > 0 && [check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract eco
+report_state eco
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].sdc
