@@ -91,9 +91,7 @@ $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
 
 $(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
-	  ECO_ROUND=1 ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_1.odb $$($(1)_ECO)
-	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
-	  ECO_ROUND=2 ECO_IN=5_4_eco_1.odb ECO_OUT=5_route.odb $$($(1)_ECO)
+	  ECO_ROUND=1 ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb $$($(1)_ECO)
 	cp $$< $$@
 
 .PHONY: eco-$(1)
@@ -102,10 +100,13 @@ eco-$(1): $(call STAMPS,$(1))/eco.done
 $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
-# the ECO stage's steps by level (flow/lib/eco.tcl): every step in the engine;
-# no setup repair at the top, whose misses come from its floorplan and tree
-# (runs/top_route_4.rst) and are not an ECO's to mend
-dbf_engine_ECO =
+# the ECO stage's steps by level (flow/lib/eco.tcl), one round. In the engine
+# the scan gates and the slew repair: its setup repair, judged on placement
+# estimates of the nets it changed, made the worst slack worse (-29.07 to
+# -33.28 ps by that estimate), and its hold is met at every corner
+# (runs/engine_eco_1.rst). No setup repair at the top, whose misses come from
+# its floorplan and tree (runs/top_route_4.rst) and are not an ECO's to mend
+dbf_engine_ECO = ECO_SETUP=0 ECO_HOLD=0
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

@@ -29,3 +29,5 @@ ci_4,both,65cc263,CI (.ci/run on a clean clone),,,,,,,,,,ci_4.rst
 engine_route_3,dbf_engine,98143c5,routed to GDS (sign-off run; routed and extracted),102.8 x 205.2,70603,9805,57.5,-29.1 (sign-off SS),-0.138,5.1 (sign-off FF),0,0 (detailed route); sign-off drc passes,engine_route_3.rst
 top_route_4,weta_dbf,516e33d with engine_route_3 views (global route),global route,315.4 x 474.1,,,,-785.9 (placement parasitics),-754.2,-74.6 (placement parasitics),0 after 14 extra rounds,not routed,top_route_4.rst
 ci_5,both,f98b8b9,CI (.ci/run on a clean clone),,,,,,,,,,ci_5.rst
+top_route_5,weta_dbf,516e33d with engine_route_3 views (global route),detailed route (stopped after 7 iterations),315.4 x 474.1,,,,,,,,"1,726 after iteration 6, 96% at the mouth of the engines' channel",top_route_5.rst
+ci_6,both,275b95b,CI (.ci/run on a clean clone),,,,,,,,,,ci_6.rst

@@ -1,4 +1,5 @@
 import os
+import re
 import struct
 import sys
 import zlib
@@ -16,6 +17,7 @@ COLOURS = {
 BACKGROUND = (15, 15, 20)
 ROW = (35, 35, 45)
 PIN = (255, 255, 255)
+VIOLATION = (255, 0, 255)
 
 
 def kind(inst):
@@ -47,8 +49,11 @@ def write_png(path, pixels, width, height):
 
 
 def main():
+    # database, picture, pixels a um, and optionally a detailed router's
+    # violation report, whose boxes are drawn 1 um wide at least
     source, target = sys.argv[1], sys.argv[2]
     scale = float(sys.argv[3]) if len(sys.argv) > 3 else 4.0
+    report = sys.argv[4] if len(sys.argv) > 4 else None
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
     block = db.getChip().getBlock()
@@ -80,8 +85,26 @@ def main():
             box = pin.getBBox()
             if bterm.getSigType() not in ("POWER", "GROUND"):
                 fill(box, PIN)
+    marked = 0
+    if report:
+        number = r"(-?[\d.]+)"
+        pattern = re.compile(rf"bbox = \( ?{number}, {number} ?\) - \( ?{number}, {number} ?\)")
+        with open(report) as lines:
+            for line in lines:
+                found = pattern.search(line)
+                if not found:
+                    continue
+                x0, y0, x1, y1 = (float(value) for value in found.groups())
+                cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+                half = max(0.5, (x1 - x0) / 2, (y1 - y0) / 2)
+                box = odb.Rect(int((cx - half) * unit), int((cy - half) * unit),
+                               int((cx + half) * unit), int((cy + half) * unit))
+                fill(box, VIOLATION)
+                marked += 1
+        if marked == 0:
+            sys.exit(f"no violation box read from {report}")
     write_png(target, pixels, width, height)
-    print(f"{target}: {width} x {height} pixels, {scale} per um")
+    print(f"{target}: {width} x {height} pixels, {scale} per um, {marked} violations marked")
 
 
 main()

@@ -1,10 +1,10 @@
 # ECO on the routed database, the flow's last edit before the final report.
 #
 # One round reads ECO_IN and writes ECO_OUT (with its .sdc) in the results
-# folder; the Makefile runs two, from the route stage's 5_3_fillcell.odb
-# (which no round rewrites) to 5_route.odb, so that each run of the stage
-# gives the same result. The second round repairs on the wires that the first
-# one routed. Steps, each switched by an environment variable (1 = on):
+# folder; the Makefile runs one, from the route stage's 5_3_fillcell.odb
+# (which it never rewrites) to 5_route.odb, so that each run of the stage
+# gives the same result. Steps, each switched by an environment variable
+# (1 = on):
 #   ECO_SCAN_GATE  chain ends that a flop drives reach scan_out through an AND
 #                  with the buffered scan_en and a port buffer, so that
 #                  scan_out is low in functional operation (doc/interface.rst,
@@ -38,12 +38,18 @@ foreach {name value} {
   }
 }
 
-# extraction through SPEF, read for every corner
-define_process_corner -ext_model_index 0 X
-proc extract {label} {
+# extraction of a database on disk, by eco_extract.tcl in a process of its
+# own, through SPEF, read for every corner
+proc extract {label database} {
   set path $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_ROUND)_$label.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $path
+  set ::env(ECO_EXTRACT_DB) $database
+  set ::env(ECO_SPEF) $path
+  file delete $path
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) \
+    $::env(FLOW_LIB)/eco_extract.tcl >@ stdout 2>@ stderr
+  if {![file exists $path]} {
+    utl::error FLW 983 "no SPEF from the extraction of $database"
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $path
   }
@@ -60,7 +66,7 @@ proc report_state {label} {
   utl::info FLW 975 "$label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-extract routed
+extract routed $::env(RESULTS_DIR)/$::env(ECO_IN)
 report_state routed
 
 # where every instance but the fillers stands before the edits
@@ -183,7 +189,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# a site of padding keeps each new cell off its neighbours, whose pin access
+# the detailed router would otherwise judge anew (DRT-1231)
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
     $inst setPlacementStatus PLACED
@@ -231,8 +241,40 @@ utl::info FLW 973 "[dict size $nets] nets to route again"
 # settles what overflow the incremental global route leaves
 global_route -end_incremental -allow_congestion
 
-if {[dict size $nets] > 0} {
+# a pin without an access point (DRT-1231) stops the router, on nets that
+# the ECO did not touch: then the wires of every net at a cell within 3 um of
+# a changed one are routed again too, once
+proc route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {[dict size $nets] > 0 && [catch route message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set boxes [lmap inst $changed {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+  }]
+  set near 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr near
+          }
+        }
+        break
+      }
+    }
+  }
+  utl::warn FLW 984 "DRT-1231: wires of $near more nets near the changed cells removed, routing again"
+  route
 }
 if {![design_is_routed]} {
   utl::error FLW 974 "nets left unrouted after the ECO's detailed route"
@@ -249,8 +291,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract eco
-report_state eco
-
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
 orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].sdc
+
+extract eco $::env(RESULTS_DIR)/$::env(ECO_OUT)
+report_state eco

@@ -18,8 +18,11 @@ scan output, and the netlist simulations, because the layout's scan chains
 leave `scan_out` high in functional operation where the specification says
 it is low (`runs/engine_route_3.rst`, its misses in `signoff/pending`). The
 top is globally routed without overflow on the engine's views, with setup
-at -786 ps from its floorplan and its tree; it is not detailed-routed, and
-no sign-off run of the top exists (`runs/top_route_4.rst`).
+at -786 ps from its floorplan and its tree (`runs/top_route_4.rst`); its
+detailed route was stopped after seven iterations with 1,726 violations,
+96% of them at the south mouth of the channel between the engine columns,
+where the dispatch logic meets the engines' window buses
+(`runs/top_route_5.rst`). No top GDS or top sign-off run exists.
 
 ## Targets
 
@@ -38,7 +41,7 @@ no sign-off run of the top exists (`runs/top_route_4.rst`).
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
 | Global route overflow | none | engine 0; top 0 after 14 extra rounds | `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
-| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top not detailed-routed, open | sign-off run of `runs/engine_route_3.rst` |
+| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: 1,726 violations after 7 detailed-routing iterations, stopped, open | sign-off run of `runs/engine_route_3.rst`, `runs/top_route_5.rst` |
 | Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine routed and extracted 0.896% (VDD), 0.888% (VSS); top 3.23% and 3.75% at global route, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
@@ -68,11 +71,13 @@ the scan shift check (each with a self-test on damaged inputs),
 engine through global placement with its placement and floorplan checks, and
 `signoff run --early` on both levels, in lanes side by side, and closes with a
 line `ci: N passed, N failed`. A clean-clone run took 23 minutes beside two
-routing runs (`runs/ci_4.rst`) and 38.5 minutes beside a whole sign-off run
-(`runs/ci_5.rst`). Its placement of the engine is neither timing- nor
+routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
+(`runs/ci_5.rst`) and 27.9 minutes at the lowest priority beside the top's
+detailed route (`runs/ci_6.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
-`make signoff` builds both levels from the sources to GDS, runs
+`make signoff` builds both levels from the sources to GDS (with the ECO
+stage between detailed route and final, `flow/lib/eco.tcl`), runs
 `signoff run` on each level, and then the layout checks
 (`scripts/layout_checks.sh`): the floorplan targets of the routed databases,
 the reset check on the routed engine and the scan shift check through every
@@ -89,7 +94,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_5.rst`: 19 passed, 0 failed).
+(`runs/ci_6.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
@@ -111,12 +116,21 @@ Open from the first full pass, with the run that shows each:
   The flow's own timing of the routed database (OpenRCX extraction, the
   flow's SDC with `scan_en` free) reads +67.5 ps of setup and -20.7 ps of
   hold on a scan input, where sign-off reads -29.1 ps and +5.1 ps, so the
-  flow's repair does not see sign-off's misses; an ECO stage on the flow's
-  timing was started, found nothing to repair on setup, and was stopped and
-  not committed. The cause is how the extraction reaches the timer: the
-  same OpenRCX extraction written to SPEF and read back gives sign-off's
-  -29.07 ps and +25.93 ps at SS exactly, where used in memory it read
-  +78.56 ps and -19.93 ps (`runs/engine_route_3.rst`).
+  flow's repair does not see sign-off's misses. The cause is how the
+  extraction reaches the timer: the same OpenRCX extraction written to SPEF
+  and read back gives sign-off's -29.07 ps and +25.93 ps at SS exactly,
+  where used in memory it read +78.56 ps and -19.93 ps
+  (`runs/engine_route_3.rst`).
+- Engine ECO stage (`flow/lib/eco.tcl`, between route and final): it gates
+  each chain's end by `scan_en` with a port buffer, repairs slew, and reads
+  timing through SPEF, with the extraction in a process of its own; its
+  first lines equal sign-off's (setup -29.07 ps, hold +5.07 ps, 84 slew
+  pins). Eight attempts are recorded in `runs/engine_eco_1.rst`; none has
+  reached the engine's GDS yet. The last one stopped on a pin without an
+  access point (DRT-1231) and was routing again around it when the session
+  ended. Setup repair stays off in the engine, since on placement estimates
+  it made the worst slack worse. The engine's recorded figures come from
+  the flow before this stage (route straight to final, commit 98143c5).
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
   skew at SS, 196.5 ps and 48.1 ps at FF (`scripts/clock_report.sh --design
   dbf_engine`).
@@ -125,8 +139,15 @@ Open from the first full pass, with the run that shows each:
   SRAMs and the engines' window pins lie 300 to 400 um apart in the
   floorplan, the top's flops are clocked at up to 720 ps, and the SRAM
   clock branches at the top did not settle (`runs/top_route_4.rst`). Its
-  detailed routing was stopped, since the machine's memory could not hold
-  it beside the engine's; no top GDS or top sign-off run exists.
+  detailed route on that global route (ten threads, 29.5 GB) fell from
+  29,558 violations after the first iteration to 1,726 after the seventh,
+  by about a tenth an iteration on one or two cores, and was stopped after
+  3 h 22 min: 96% of the violations lie in one 40 x 20 um area at the south
+  mouth of the 12 um channel between the engine columns, where the dispatch
+  logic sits and all four engines' window buses leave the channel
+  (`runs/top_route_5.rst`, with the map). The floorplan redesign takes the
+  dispatch out of the mouth and the buses onto the upper layers. No top GDS
+  or top sign-off run exists.
 - Clock trees over both levels: not measured on routed data, since the top
   is not routed (806 to 1,156 ps and 349 ps of skew with the old trees,
   `runs/clock_1.rst`).
