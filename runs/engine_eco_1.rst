@@ -112,9 +112,9 @@ router stopped there on the scan-enable pin of a flop in ``u_filter``
 
 The stage then removed the wires of every net at a cell within 3 um of a
 changed one (6,314 nets, the scan enable's and clock nets among them, too
-many for a patch) and routed again; that second route read 4,889
-violations at 30% and 40% of its first iteration when the session ended
-it. No ECO result exists yet.
+many for a patch) and routed again; that second route ended its first
+iteration with 15,637 violations (31 minutes, 24.7 GB peak) and read 12,178
+at 30% of its second when the session ended it. No ECO result exists yet.
 
 Open
 ----

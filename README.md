@@ -127,8 +127,9 @@ Open from the first full pass, with the run that shows each:
   first lines equal sign-off's (setup -29.07 ps, hold +5.07 ps, 84 slew
   pins). Eight attempts are recorded in `runs/engine_eco_1.rst`; none has
   reached the engine's GDS yet. The last one stopped on a pin without an
-  access point (DRT-1231) and was routing again around it when the session
-  ended. Setup repair stays off in the engine, since on placement estimates
+  access point (DRT-1231), and its second route around it, with the wires
+  of 6,314 nets removed, had 15,637 violations after its first iteration
+  when the session ended. Setup repair stays off in the engine, since on placement estimates
   it made the worst slack worse. The engine's recorded figures come from
   the flow before this stage (route straight to final, commit 98143c5).
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
