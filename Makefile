@@ -101,12 +101,15 @@ $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
 # the ECO stage's steps by level (flow/lib/eco.tcl), one round. In the engine
-# the scan gates and the slew repair: its setup repair, judged on placement
-# estimates of the nets it changed, made the worst slack worse (-29.07 to
-# -33.28 ps by that estimate), and its hold is met at every corner
-# (runs/engine_eco_1.rst). No setup repair at the top, whose misses come from
-# its floorplan and tree (runs/top_route_4.rst) and are not an ECO's to mend
-dbf_engine_ECO = ECO_SETUP=0 ECO_HOLD=0
+# the scan gates, the slew repair and a setup repair by threshold swaps and
+# sizing alone (buffering, judged on placement estimates of the nets it made,
+# made the worst slack worse: -29.07 to -33.28 ps by that estimate); its hold
+# is met at every corner. Every signal net of the engine is routed again: in
+# place, the router stopped on a pin without access point (DRT-1231) beside
+# the kept wires (runs/engine_eco_1.rst). No setup repair at the top, whose
+# misses come from its floorplan and tree (runs/top_route_4.rst) and are not
+# an ECO's to mend
+dbf_engine_ECO = ECO_SETUP=1 ECO_HOLD=0 ECO_REROUTE=all
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

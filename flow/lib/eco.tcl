@@ -10,8 +10,17 @@
 #                  scan_out is low in functional operation (doc/interface.rst,
 #                  Scan); a chain that ends on a block's pin is left alone
 #   ECO_DESIGN     slew and capacitance repair (repair_design)
-#   ECO_SETUP      setup repair (repair_timing -setup)
+#   ECO_SETUP      setup repair (repair_timing -setup) by the moves of
+#                  ECO_SETUP_MOVES: by default threshold swaps, sizing and
+#                  pin swaps, which leave every net's wires as they are, so
+#                  that the extracted parasitics stay true for the nets that
+#                  they judge (buffering judged nets on placement estimates
+#                  and made the worst slack worse, runs/engine_eco_1.rst)
 #   ECO_HOLD       hold repair (repair_timing -hold)
+#   ECO_REROUTE    which wires are routed again after the edits: "changed"
+#                  (the nets at new, resized or moved cells; on a pin without
+#                  access point, DRT-1231, every signal net follows) or "all"
+#                  (every signal net, from the global route's guides)
 # Timing is read from an OpenRCX extraction written to SPEF and read back:
 # read that way it equals sign-off's, while the extraction left in memory read
 # the engine's worst setup slack 108 ps better (runs/engine_route_3.rst).
@@ -32,6 +41,7 @@ foreach {name value} {
   ECO_SCAN_GATE 1 ECO_DESIGN 1 ECO_SETUP 1 ECO_HOLD 1
   ECO_SLEW_MARGIN 15 ECO_CAP_MARGIN 10 ECO_SETUP_MARGIN 10
   ECO_GATE_CELL AND2x2_ASAP7_75t_L ECO_PORT_BUFFER BUFx4f_ASAP7_75t_L
+  ECO_SETUP_MOVES vt_swap,sizeup,swap ECO_REROUTE changed
 } {
   if {![env_var_exists_and_non_empty $name]} {
     set ::env($name) $value
@@ -173,7 +183,8 @@ if {$::env(ECO_DESIGN)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 if {$::env(ECO_SETUP)} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -sequence $::env(ECO_SETUP_MOVES)
 }
 if {$::env(ECO_HOLD)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -215,7 +226,17 @@ dict for {name entry} $before {
 }
 utl::info FLW 972 "[llength $changed] instances new, resized or moved; $removed removed"
 
-# the wires of every net at a changed instance are routed again
+# the wires of every net at a changed instance are routed again, or of
+# every signal net
+proc signal_nets {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
 set nets [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -225,55 +246,41 @@ foreach inst $changed {
     }
   }
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set nets [$net getName] $net
+dict for {name net} [signal_nets $block] {
+  if {[$net getWire] eq "NULL" || $::env(ECO_REROUTE) eq "all"} {
+    dict set nets $name $net
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {$::env(ECO_REROUTE) ni {changed all}} {
+  utl::error FLW 985 "ECO_REROUTE is $::env(ECO_REROUTE), not changed or all"
+}
+proc unroute {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+unroute $nets
 utl::info FLW 973 "[dict size $nets] nets to route again"
 # the wires left in place already fill some gcells: the detailed router
 # settles what overflow the incremental global route leaves
 global_route -end_incremental -allow_congestion
 
 # a pin without an access point (DRT-1231) stops the router, on nets that
-# the ECO did not touch: then the wires of every net at a cell within 3 um of
-# a changed one are routed again too, once
+# the ECO did not touch, when wires left in place hem it in: then every
+# signal net is routed again, once
 proc route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
 }
 if {[dict size $nets] > 0 && [catch route message]} {
-  if {![string match *DRT-1231* $message]} {
+  if {![string match *DRT-1231* $message] || $::env(ECO_REROUTE) eq "all"} {
     error $message
   }
-  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
-  set boxes [lmap inst $changed {
-    set box [$inst getBBox]
-    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
-  }]
-  set near 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr near
-          }
-        }
-        break
-      }
-    }
-  }
-  utl::warn FLW 984 "DRT-1231: wires of $near more nets near the changed cells removed, routing again"
+  set all [signal_nets $block]
+  unroute $all
+  utl::warn FLW 984 "DRT-1231: the wires of all [dict size $all] signal nets removed, routing again"
   route
 }
 if {![design_is_routed]} {
