@@ -161,6 +161,19 @@ pins and 300 ps inside an engine, which leaves 45 ps for the top's clock
 gates. The top's own sinks are balanced to the engines' sinks. SRAM clock pins
 hang on the register tree, not on a separate macro tree.
 
+At the top, the tree builder grows one tree a region of the top's flops: the
+south band, and the west column below and above 240 um. Each region's flops
+hang on a buffer at their centre, and the ``clk`` port reaches those buffers
+and the four engine gates through short trunks of buffers placed by the flow
+(``CTS_TRUNKS`` in ``flow/weta_dbf/config.mk``), whose lengths set each
+region's delay against the engines. Each engine gate stands in the row nearest
+to its engine's clock pin, at the west column's east edge, from which it drives
+the pin across the engine (107 to 120 um). A single tree over the L-shaped
+region of the top's flops and the four gates, left to the tree builder, put its
+branch points over the engines and SRAMs, where they were legalized up to
+119 um away, and reached the engines' pins 263 to 547 ps and the top's flops
+605 to 828 ps after the port (``runs/top_cts_2.rst``).
+
 Scan
 ----
 
@@ -247,8 +260,14 @@ central vertical channel. A 3:2 outline of 315.4 by 474.1 um leaves a west
 column of about 95 um for the ten top SRAMs (four of 33.25 by 84 um and six of
 16.72 by 84 um), the intake, edge derivation and dispatch beside the input
 pins, and a south band of about 50 um for the register block, scan access and
-the output collector. The register and scan pins are on the south edge, the
-inputs on the west edge and the outputs on the east edge at the south end.
+the output collector. In the west column the six metadata SRAMs stand in two
+rows at the north end, beside the metadata pins and the edge derivation, and
+the four line-pixel SRAMs in two rows at the south end, on the south band where
+the dispatch writes and reads them (at the north end they stood 300 to 400 um
+from the dispatch, ``runs/top_route_4.rst``). The register and scan pins are
+on the south edge, the inputs on the west edge, ``clk`` on the west edge level
+with the channel between the engine rows, and the outputs on the east edge at
+the south end.
 
 Both channels between the engines keep no cells: the vertical one has no
 rows, and the rows of the one between the engine rows end at the engines'

@@ -13,6 +13,33 @@ module dbf_line_buf (
   output logic [239:0]  read_data
 );
 
+  // Bottom context beats enter through a register: the dispatch that drives
+  // them stands up to 200 um away, and its path into the SRAMs' write ports
+  // missed setup by up to 786 ps (runs/top_route_4.rst). A beat is written a
+  // cycle later than it is offered, which no read can overtake: window w - C
+  // ends, and its above context is read, at least two cycles after its last
+  // bottom beat (dbf_dispatch, above context).
+  logic         beat_valid;
+  logic [159:0] beat_data;
+  logic         beat_last;
+  logic [8:0]   beat_pair;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= bottom_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bottom_valid) begin
+      beat_data <= bottom_data;
+      beat_last <= bottom_last;
+      beat_pair <= bottom_pair;
+    end
+  end
+
   // bottom context beats: luma of slice s, luma of slice s + 1, then the
   // chroma of both, with which the pair is written in one cycle
   logic [1:0]   phase;
@@ -22,15 +49,15 @@ module dbf_line_buf (
   logic [159:0] luma_odd;
   logic         write;
 
-  assign write = bottom_valid && phase == 2'd2;
+  assign write = beat_valid && phase == 2'd2;
 
-  // each luma register follows bottom_data until its beat is taken
+  // each luma register follows beat_data until its beat is taken
   always_ff @(posedge clk) begin
     if (phase == 2'd0) begin
-      luma_even <= bottom_data;
+      luma_even <= beat_data;
     end
     if (phase == 2'd1) begin
-      luma_odd <= bottom_data;
+      luma_odd <= beat_data;
     end
   end
 
@@ -39,8 +66,8 @@ module dbf_line_buf (
       phase <= 2'd0;
       window_first <= 1'b1;
       pair <= 9'd0;
-    end else if (bottom_valid) begin
-      window_first <= bottom_last;
+    end else if (beat_valid) begin
+      window_first <= beat_last;
       if (phase == 2'd2) begin
         phase <= 2'd0;
         pair <= pair + 9'd1;
@@ -48,7 +75,7 @@ module dbf_line_buf (
         phase <= phase + 2'd1;
       end
       if (window_first) begin
-        pair <= bottom_pair;
+        pair <= beat_pair;
       end
     end
   end
@@ -72,9 +99,9 @@ module dbf_line_buf (
       bank_select[b] = bank_write[b] || (read_valid && !write && read_slice[1:0] == 2'(b));
       bank_address[b] = write ? pair[8:1] : read_slice[9:2];
       if (b[0]) begin
-        bank_wdata[b] = {16'd0, bottom_data[159:80], luma_odd};
+        bank_wdata[b] = {16'd0, beat_data[159:80], luma_odd};
       end else begin
-        bank_wdata[b] = {16'd0, bottom_data[79:0], luma_even};
+        bank_wdata[b] = {16'd0, beat_data[79:0], luma_even};
       end
     end
   end

@@ -13,8 +13,6 @@ engine_cts_1,dbf_engine,5ff97d3 + working edits,clock tree (stopped in hold repa
 engine_cts_2,dbf_engine,34ef2cd + working edits,clock tree and global route (stopped on overflow),102.8 x 205.2,,,,-8.8,,-173.0,708 (M2 467 and M4 234),not routed,engine_cts_2.rst
 engine_cts_3,dbf_engine,b68927e,clock tree and global route,102.8 x 205.2,73204,10015,58.7,0.1 (after the tree),,-79.1 (after the tree),0,28505 after the first routing iteration,engine_cts_3.rst
 top_cts_1,weta_dbf,55f4b1b with engine_cts_3 views (global route),clock tree,315.4 x 474.1,61933,,,-394.3 (after the tree),,1.2 (after the tree),not measured,not routed,top_cts_1.rst
-engine_cts_3,dbf_engine,b68927e,clock tree and global route,102.8 x 205.2,73204,10015,58.7,0.1 (after the tree),,-79.1 (after the tree),0,28505 after the first routing iteration,engine_cts_3.rst
-top_cts_1,weta_dbf,55f4b1b with engine_cts_3 views (global route),clock tree,315.4 x 474.1,61933,,,-394.3 (after the tree),,1.2 (after the tree),not measured,not routed,top_cts_1.rst
 ir_1,both,c74cac7,static IR drop (own check),,,,,,,,,,ir_1.rst
 top_route_1,weta_dbf,55f4b1b,global route (stopped in its overflow iterations),315.4 x 474.1,,,,,,,20000 markers after 5 iterations (report limit),not routed,top_route_1.rst
 clock_1,both,c74cac7 (top_cts_1 with engine_cts_3),clock report (placement parasitics),,46334 sinks,,,,,,,,clock_1.rst

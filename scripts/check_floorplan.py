@@ -25,6 +25,7 @@ TARGETS = {
         "pin_sides": [
             ("pix_in_*", "west", None),
             ("meta_in_*", "west", None),
+            ("clk", "west", None),
             ("reg_*", "south", None),
             ("scan_*", "south", None),
             ("pix_out_*", "east", 50.0),

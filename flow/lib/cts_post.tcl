@@ -71,18 +71,38 @@ proc slowest {arrivals} {
 }
 
 # the tap whose arrival plus the estimated branch delay comes closest to the
-# target without passing it
+# target without passing it. With CTS_TAP_REACH (um) only taps within that
+# distance of the pin count, and when none of them is early enough the
+# earliest of them serves, with a warning: at the top, taps 328 to 510 um away
+# were the only ones early enough for four SRAMs at the column's north end and
+# clocked them 118 to 312 ps late, since a branch that long runs far slower
+# than its estimate (runs/top_cts_2.rst)
 proc choose_tap {taps x y target offset} {
+  set reach [expr {[env_var_exists_and_non_empty CTS_TAP_REACH] ? $::env(CTS_TAP_REACH) : ""}]
   set best ""
   set best_gap 0
+  set earliest ""
+  set earliest_gap 0
   foreach tap $taps {
     lassign $tap net position arrival
     set distance [um [expr {abs([lindex $position 0] - $x) + abs([lindex $position 1] - $y)}]]
+    if {$reach ne "" && $distance > $reach} {
+      continue
+    }
     set gap [expr {$target - $arrival - $offset - $::branch_ps_per_um * $distance}]
     if {$gap >= 0 && ($best eq "" || $gap < $best_gap)} {
       set best $tap
       set best_gap $gap
     }
+    if {$earliest eq "" || $gap > $earliest_gap} {
+      set earliest $tap
+      set earliest_gap $gap
+    }
+  }
+  if {$best eq "" && $reach ne "" && $earliest ne ""} {
+    utl::warn FLW 970 [format "no tap within %s um is early enough: %s, %.1f ps late by the estimate" \
+      $reach [[lindex $earliest 0] getName] [expr {-$earliest_gap}]]
+    return $earliest
   }
   return $best
 }

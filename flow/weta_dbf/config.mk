@@ -42,9 +42,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 
-# clock tree: SRAM clock pins on the register leaves; the engines stay in the
-# tree, which reads their insertion delay from their views
-export PRE_CTS_TCL = $(FLOW_LIB)/cts_pre.tcl
+# clock tree: the tree builder grows one tree a region of the top's flops (the
+# south band and the west column's lower and upper parts), each from a buffer
+# at its centre; the clock port on the west edge reaches those buffers and the
+# engines' gates through trunks of buffers at the points given here, which set
+# each region's delay, and each engine gate stands at the row nearest to its
+# engine's clock pin (runs/top_cts_2.rst). SRAM clock pins on the register
+# leaves; the engines' insertion comes from their views
+export PRE_CTS_TCL = $(BLOCK_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC := $(SDC_FILE)
@@ -55,6 +60,14 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # without dummy loads, as in the engine (runs/engine_cts_4.rst)
 export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load
+export CTS_BLOCK_GATES = 1
+export CTS_REGIONS = south 0 0 315.36 50.5 low 0 50.5 96.6 240 high 0 240 96.6 474.12
+export CTS_TRUNKS = south {5 190 5 120 5 50 90 27} \
+  low {5 250 5 230 5 210 5 190 5 170 5 150} \
+  high {12 262 24 262 36 262 48 262 60 262} \
+  gates {50 262}
+# SRAM clock branches reach no farther than this, in um (flow/lib/cts_post.tcl)
+export CTS_TAP_REACH = 120
 
 # routing; the repair after the tree is the top's last, because the engine's
 # repair at global route took 26 minutes

@@ -86,30 +86,57 @@ foreach row [[ord::get_db_block] getRows] {
 }
 utl::info FLW 923 "$cut rows cut at the engines' west edge"
 
-# west column, north to south in rows of one line-pixel SRAM with one or two
-# metadata SRAMs east of it, pins east; the top routes over them on M5 to M7
+# west column: the metadata SRAMs in the north, by the metadata pins and the
+# edge derivation that reads them, and the line-pixel SRAMs in the south, next
+# to the south band where the dispatch writes and reads them; pins east. In
+# the first layout the line-pixel SRAMs stood at the column's north end, 300
+# to 400 um from the dispatch, and its paths into them missed setup by up to
+# 786 ps (runs/top_route_4.rst). The top routes over the SRAMs on M5 to M7
 set pixel [insts_of_master fakeram7_256x256]
 set metadata [insts_of_master fakeram_256x128]
 require_count $pixel 4 "fakeram7_256x256 macros"
 require_count $metadata 6 "fakeram_256x128 macros"
+set by_name [dict create]
+foreach inst [concat $pixel $metadata] {
+  dict set by_name [string map {\\ ""} [$inst getName]] $inst
+}
+proc sram_row {by_name names} {
+  lmap name $names {
+    if {![dict exists $by_name $name]} {
+      utl::error FLW 924 "no SRAM $name"
+    }
+    dict get $by_name $name
+  }
+}
+set north_rows [list \
+  [sram_row $by_name [list u_meta_in/g_bank\[0\].u_sram/u_macro u_meta_in/g_bank\[1\].u_sram/u_macro \
+    u_edge/g_above\[0\].u_sram/u_macro u_edge/g_above\[1\].u_sram/u_macro]] \
+  [sram_row $by_name [list u_edge/g_above\[2\].u_sram/u_macro u_edge/g_above\[3\].u_sram/u_macro]]]
+set south_rows [list \
+  [sram_row $by_name [list u_line_buf/g_bank\[2\].u_sram/u_macro u_line_buf/g_bank\[3\].u_sram/u_macro]] \
+  [sram_row $by_name [list u_line_buf/g_bank\[0\].u_sram/u_macro u_line_buf/g_bank\[1\].u_sram/u_macro]]]
 
 # rows of logic along the west edge take the input pins' buffers
 set intake 12.0
 set gap 4.0
 set row_gap 8.0
-set y $core_top
-for {set row 0} {$row < 4} {incr row} {
-  set members [list [lindex $pixel $row] [lindex $metadata $row]]
-  if {$row < 2} {
-    lappend members [lindex $metadata [expr {4 + $row}]]
-  }
-  set x [expr {$core_x + $intake}]
-  set y [expr {$y - [lindex [master_size [lindex $members 0]] 1]}]
+proc place_row {members x y gap} {
   foreach inst $members {
     place_box $inst $x $y MY
     set x [expr {$x + [lindex [master_size $inst] 0] + $gap}]
   }
+}
+set y $core_top
+foreach members $north_rows {
+  set y [expr {$y - [lindex [master_size [lindex $members 0]] 1]}]
+  place_row $members [expr {$core_x + $intake}] $y $gap
   set y [expr {$y - $row_gap}]
+}
+# the south rows stand on the south band, one row gap above its top
+set y [expr {$south + $row_gap}]
+foreach members $south_rows {
+  place_row $members [expr {$core_x + $intake}] $y $gap
+  set y [expr {$y + [lindex [master_size [lindex $members 0]] 1] + $row_gap}]
 }
 
 # gaps that kept no rows keep no cells either

@@ -7,10 +7,10 @@ pins_along_edge left {
   pix_in_*
 } 0.02 0.98
 
-# register port, clocks, resets and scan on the south edge
+# register port, its clock and the resets, and scan on the south edge
 pins_along_edge bottom {
   {reg_clk reg_rst_n reg_*}
-  {clk rst_n}
+  rst_n
   scan_*
 } 0.05 0.60
 
@@ -22,3 +22,11 @@ set band [expr {$core_top - 2 * $engine_height - 12.0 - 2.0 - $die_y}]
 pins_along_edge right {
   pix_out_*
 } [expr {1.0 - $band / ($die_top - $die_y)}] 0.995
+
+# clk on the west edge level with the channel between the engine rows: the
+# engines' clock gates stand at the channel's west end, from which all four
+# engine clock pins lie within 190 um, and the top's register tree starts
+# there, halfway up the west column (doc/plan.rst, Clocking)
+set crossing [expr {$core_top - $engine_height - 6.0}]
+set_io_pin_constraint -pin_names clk -region left:[format %.3f [expr {$crossing - 1.0}]]-[format %.3f [expr {$crossing + 1.0}]]
+utl::info FLW 913 [format "clk on left at %.1f um" $crossing]

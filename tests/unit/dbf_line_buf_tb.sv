@@ -34,8 +34,24 @@ module dbf_line_buf_tb;
     return {4{window[7:0], slice[9:0], 2'b10}};
   endfunction
 
-  // reads are checked one cycle after the read, against the contents before
-  // any write accepted in the read cycle
+  // a pair is written one cycle after its chroma beat is offered, since the
+  // beats enter through a register (dbf_line_buf); reads are checked one
+  // cycle after the read, against the contents before any write made in the
+  // read cycle
+  logic       write_pending = 1'b0;
+  int         write_slice;
+  int         pending_window;
+
+  always @(posedge clk) begin
+    write_pending <= bottom_valid && bottom_phase == 2;
+    write_slice <= bottom_slice;
+    pending_window <= bottom_window;
+    if (write_pending) begin
+      model[write_slice] <= {chroma_of(pending_window, write_slice), luma_of(pending_window, write_slice)};
+      model[write_slice + 1] <= {chroma_of(pending_window, write_slice + 1), luma_of(pending_window, write_slice + 1)};
+    end
+  end
+
   always @(posedge clk) begin
     if (expect_valid) begin
       checked++;
@@ -47,10 +63,6 @@ module dbf_line_buf_tb;
     expect_valid <= read_valid && read_ready;
     expected <= model[read_slice];
     expect_slice <= read_slice;
-    if (bottom_valid && bottom_phase == 2) begin
-      model[bottom_slice] <= {chroma_of(bottom_window, bottom_slice), luma_of(bottom_window, bottom_slice)};
-      model[bottom_slice + 1] <= {chroma_of(bottom_window, bottom_slice + 1), luma_of(bottom_window, bottom_slice + 1)};
-    end
   end
 
   task automatic write_window(int window, int base, int slices, int gap);
@@ -75,6 +87,36 @@ module dbf_line_buf_tb;
         bottom_last = 1'b0;
       end
     end
+  endtask
+
+  // a pair's chroma beat and a read of its first slice offered in the same
+  // cycle: the read returns the pair's old contents if it is taken in that
+  // cycle and the new ones if it waits, and the model's write cycle decides
+  // which one it expects
+  task automatic write_pair_and_read(int window, int base);
+    bottom_window = window;
+    bottom_pair = 9'(base / 2);
+    for (int p = 0; p < 3; p++) begin
+      bottom_phase = p;
+      bottom_slice = base;
+      bottom_valid = 1'b1;
+      bottom_last = p == 2;
+      if (p == 2) begin
+        bottom_data = {chroma_of(window, base + 1), chroma_of(window, base)};
+        read_valid = 1'b1;
+        read_slice = 10'(base);
+      end else begin
+        bottom_data = luma_of(window, base + p);
+      end
+      @(negedge clk);
+      bottom_valid = 1'b0;
+      bottom_last = 1'b0;
+    end
+    while (!expect_valid) begin
+      @(negedge clk);
+    end
+    read_valid = 1'b0;
+    @(negedge clk);
   endtask
 
   task automatic read_slices(int base, int slices, int gap);
@@ -121,6 +163,11 @@ module dbf_line_buf_tb;
       write_window(103, 0, 14, 60);
       read_slices(0, 14, 60);
     join
+
+    // a read offered with the write of its own slice
+    for (int w = 0; w < 8; w++) begin
+      write_pair_and_read(110 + w, 2 * w);
+    end
 
     repeat (3) @(negedge clk);
     $display("line_buf: %0d reads checked, %0d errors", checked, errors);

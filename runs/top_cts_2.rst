@@ -1,0 +1,134 @@
+Top clock tree 2: regions, trunks and gates at the engines' pins
+================================================================
+
+The top's tree of run top_route_4 clocked its flops 690 to 914 ps after the
+``clk`` port (placement parasitics, slow corner, read on its global-route
+database), against a budget of 595 ps to every sink of both levels. This run
+record follows the tree builder on the top's placement through a series of
+stage-only experiments, each from a placed database through
+``clock_tree_synthesis`` and legalization, without repair, with the clock
+arrival at every flop's and engine's clock pin read by ``get_property
+arrival_max_rise`` (the slow corner's, placement parasitics, clock wires at
+the M5 values). The experiment script is not part of the flow; each setting
+that the flow now uses is in ``flow/weta_dbf/config.mk`` and
+``flow/weta_dbf/cts_pre.tcl``.
+
+Two placements were used: the top's placement of run top_route_4 (the old
+floorplan: line-pixel SRAMs at the north end of the west column, ``clk`` on
+the south edge), and a placement from commit-to-be working files on the new
+floorplan (line-pixel SRAMs at the south end of the west column, metadata SRAMs
+at its north end, ``clk`` on the west edge at the height of the channel between
+the engine rows), synthesis unchanged.
+
+The engine's views give its clock pin 202.6 to 285.7 ps of insertion at the
+slow corner (``min_clock_tree_path`` and ``max_clock_tree_path``, rise), so an
+engine's sinks see the arrival at its pin plus that.
+
+Experiments
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Setting
+     - Engine gates (ps)
+     - Engine clock pins (ps)
+     - Top flops (ps)
+   * - E1
+     - old
+     - the flow's tree (insertion delay balanced)
+     - 95 to 132
+     - 263 to 547
+     - 605 to 828
+   * - E3
+     - old
+     - E1 with ``-no_insertion_delay``
+     - 314 to 365
+     - 481 to 764
+     - 284 to 465
+   * - E4
+     - old
+     - gates moved to the row nearest to their pins
+     - 284 to 287
+     - 430 to 599, one engine unclocked
+     - 755 to 978
+   * - E7
+     - new
+     - the flow's tree
+     - 257 to 368
+     - 433 to 538
+     - 677 to 894
+   * - E8
+     - new
+     - gates at the west end of the channel, two flop regions
+     - 321 to 339
+     - 507 to 533
+     - 762 to 915
+   * - E9
+     - new
+     - E8 with ``-no_insertion_delay``
+     - 307 to 345
+     - 495 to 539
+     - 417 to 727
+   * - E10
+     - new
+     - E9 with trunks: the tree builder on the region nets only
+     - 109
+     - 286 to 298
+     - 321 to 515
+   * - E12
+     - new
+     - E10 with each gate at the row nearest to its pin
+     - 154
+     - 288 to 302
+     - 321 to 515
+   * - E13
+     - new
+     - E12 with three regions
+     - 184
+     - 318 to 332
+     - 297 to 536
+   * - E15
+     - new
+     - E13 with delay trunks for the column's regions
+     - 131
+     - 272 to 286
+     - 351 to 512
+
+Diagnosis
+---------
+
+- The top's flops lie in an L: the west column (95 um wide, 422 um tall,
+  SRAMs in its middle) and the south band (315 by 50 um). One H-tree over that
+  region put its branch points over the engines and SRAMs; they were
+  legalized to the west edge (x = 6 to 13 um), and the band's far end was
+  reached through four long repair hops, 217 ps after the column's nearest
+  flops (E3, E6). Its average sink wire was 465 to 477 um.
+- The tree builder treats the four engine gates as macro sinks and balances
+  the flops against the engines' insertion from their views. With the gates
+  where the global placer left them, 100 to 300 um from the engines' pins in
+  the channel, the gate-to-pin nets were single-sink nets that it skips, with
+  repair buffers legalized up to 200 um off their line (one at the west edge):
+  the pins were reached 263 to 547 ps after the port, and the flops were then
+  delayed by three to eight delay buffers to 605 to 828 ps (E1).
+- Two gates placed on the same spot made the builder drop one of them: its
+  clock pin was left unconnected (E4, E5, E6).
+- Left to the tree builder, the tree over the region buffers and the gates
+  ran from the port on the west edge down to the south band and back up,
+  360 ps to the west region's buffer 70 um from the port (E9).
+- A gate drives its engine's 19.4 fF pin across 107 to 120 um of the engine
+  in about 135 ps; the channel has no rows for a buffer on the way.
+
+What the flow does now (E15): the top's flops are split into three regions
+(south band, west column below and above 240 um), each behind a buffer at its
+centre on which the tree builder grows its own tree (``-clk_nets``); the port
+reaches those buffers and the four gates through trunks of buffers at given
+points, whose lengths set each region's delay; each gate stands at the row
+nearest to its engine's pin, four rows from any other. In E15 the top's
+flops see 351 to 512 ps and the engines' pins 272 to 286 ps, so the engines'
+sinks about 475 to 572 ps: under 595 ps everywhere, against 605 to 914 ps,
+but with about 220 ps between the earliest and the latest sink of both
+levels, against 100 ps. The column's lower region (351 ps) and the band's
+far end (512 ps) set that spread.
