@@ -30,7 +30,8 @@ TARGETS = {
             ("scan_*", "south", None),
             ("pix_out_*", "east", 50.0),
         ],
-        "macro_pin_side": [("fakeram*", "east")],
+        # the west SRAM of each line-pixel pair turns its pins to the west edge
+        "macro_pin_side": [("u_line_buf/g_bank?[02]?.u_sram/u_macro", "west"), ("fakeram*", "east")],
         "orientations": {"u_engine0": "R0", "u_engine1": "MY", "u_engine3": "MX", "u_engine2": "R180"},
         "engine_region": (217.632, 422.4),
         "channel_max": 12.0,
@@ -224,13 +225,17 @@ def main():
                 fail(f"{inst.getName()} is {orient}, wanted {wanted}")
             else:
                 passed(f"{inst.getName()} {orient}")
-        for pattern, side in target["macro_pin_side"]:
-            if fnmatch.fnmatch(master, pattern):
-                pin_side = macro_pin_side(inst, unit)
-                if pin_side != side:
-                    fail(f"{inst.getName()} ({master}, {orient}) has its pins {pin_side}, wanted {side}")
-                else:
-                    passed(f"{inst.getName()} {orient}, pins {pin_side}")
+        # the first rule whose pattern matches the instance or its master
+        name = inst.getName().replace("\\", "")
+        rule = next((r for r in target["macro_pin_side"]
+                     if fnmatch.fnmatch(name, r[0]) or fnmatch.fnmatch(master, r[0])), None)
+        if rule is not None:
+            side = rule[1]
+            pin_side = macro_pin_side(inst, unit)
+            if pin_side != side:
+                fail(f"{inst.getName()} ({master}, {orient}) has its pins {pin_side}, wanted {side}")
+            else:
+                passed(f"{inst.getName()} {orient}, pins {pin_side}")
     if target["orientations"]:
         names = {inst.getName() for inst in macros}
         for missing in sorted(set(target["orientations"]) - names):

@@ -88,7 +88,8 @@ utl::info FLW 923 "$cut rows cut at the engines' west edge"
 
 # west column: the metadata SRAMs in the north, by the metadata pins and the
 # edge derivation that reads them, and the line-pixel SRAMs in the south, next
-# to the south band where the dispatch writes and reads them; pins east. In
+# to the south band where the dispatch writes and reads them; pins east but
+# for the west SRAM of each line-pixel pair. In
 # the first layout the line-pixel SRAMs stood at the column's north end, 300
 # to 400 um from the dispatch, and its paths into them missed setup by up to
 # 786 ps (runs/top_route_4.rst). The top routes over the SRAMs on M5 to M7
@@ -120,10 +121,12 @@ set south_rows [list \
 set intake 12.0
 set gap 4.0
 set row_gap 8.0
-proc place_row {members x y gap} {
+proc place_row {members x y gap {first MY}} {
+  set orient $first
   foreach inst $members {
-    place_box $inst $x $y MY
+    place_box $inst $x $y $orient
     set x [expr {$x + [lindex [master_size $inst] 0] + $gap}]
+    set orient MY
   }
 }
 set y $core_top
@@ -134,8 +137,12 @@ foreach members $north_rows {
 }
 # the south rows stand on the south band, one row gap above its top
 set y [expr {$south + $row_gap}]
+# the west SRAM of each line-pixel pair turns its pins west, to the intake
+# rows: with both pins east, the four SRAMs' 2,100 pins met in the 13 um between
+# the pairs and the engines, and global routing kept 2,050 congestion markers
+# there after five extra rounds (runs/top_cts_2.rst)
 foreach members $south_rows {
-  place_row $members [expr {$core_x + $intake}] $y $gap
+  place_row $members [expr {$core_x + $intake}] $y $gap R0
   set y [expr {$y + [lindex [master_size [lindex $members 0]] 1] + $row_gap}]
 }
 
