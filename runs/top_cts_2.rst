@@ -132,3 +132,89 @@ sinks about 475 to 572 ps: under 595 ps everywhere, against 605 to 914 ps,
 but with about 220 ps between the earliest and the latest sink of both
 levels, against 100 ps. The column's lower region (351 ps) and the band's
 far end (512 ps) set that spread.
+
+The tree in the flow
+--------------------
+
+``make grt-weta_dbf NUM_CORES=6`` then ran from synthesis on commit 2ff9504
+(these settings, and the line buffer's input register), with the engine's
+views of run engine_route_3's global route. The clock-tree stage (10 min 24 s)
+ended its repair with hold met and 3,038 hold buffers (4,585 in run
+top_route_4):
+
+::
+
+  [INFO FLW-0965] block gates on clk_trunk_gates_0 behind 1 trunk buffers
+  [INFO FLW-0969] the tree builder grows clk_region_south clk_region_low clk_region_high reg_clk
+  [INFO RSZ-0032] Inserted 3038 hold buffers.
+  worst slack max -388.06
+  worst slack min 10.01
+
+Three of the ten SRAM clock pins found no tap within 120 um early enough
+(``FLW-0970``) and are clocked 106 to 142 ps after their earliest feeding flop
+(``u_edge/g_above[0]``, ``[1]`` and ``u_meta_in/g_bank[1]``, the north row).
+
+Timing of the tree stage's database (``4_cts.odb``, separate session,
+placement parasitics, propagated clocks, slow corner): setup -398.0 ps, TNS
+-247.4 ns on 2,641 endpoints, against -785.9 ps and -754.2 ns on 3,721
+endpoints at run top_route_4's global route. Clock arrival: the engine gates
+at 120 ps, the top's flops 396 to 526 ps (``u_regs``' ``reg_clk`` flops at 79
+ps). The failing endpoints by class (start, end; worst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ps)
+   * - dispatch to engine gate enable (``window_open[2]``)
+     - 1
+     - -398.0
+   * - reset synchronizer to the engines' ``rst_n``
+     - 4
+     - -378.8
+   * - dispatch to ``u_engine1`` and ``u_engine0`` (north) inputs
+     - 773
+     - -342.1
+   * - dispatch to the line buffer's input register
+     - 129
+     - -241.8
+   * - ``u_engine1`` outputs to the dispatch
+     - 790
+     - -238.7
+   * - dispatch to ``u_engine2`` and ``u_engine3`` (south) inputs
+     - 62
+     - -227.0
+   * - dispatch to the output collector
+     - 74
+     - -126.2
+   * - inputs to the register block (``meta_in_valid``)
+     - 716
+     - -72.6
+
+Global routing of that run did not converge: 2,050 congestion markers after
+five extra rounds (312 in run top_route_4), and it was stopped in its seventh
+extra round after 35 minutes. The markers lie over the south-west engine
+(x 96 to 140 um, y 154 to 229 um) and name the engines' buses
+(``win_out_data``, ``ctl_filter_last``, ``ctl_filter_max``): on this placement
+the logic that talks to the engines sits in the west column's middle, and its
+buses cross the engine horizontally, where the top has only M6 between the
+engine's straps.
+
+.. image:: top_cts_2.png
+
+The tree stage's database with the 2,050 markers of the fifth extra round in
+magenta (``openroad -python scripts/placement_map.py 4_cts.odb top_cts_2.png 2
+congestion-5.rpt``): engines and SRAMs red, flops blue, logic green, buffers
+orange.
+
+Open
+----
+
+- The spread of 396 to 526 ps over the top's flops and about 475 to 572 ps
+  over the engines' sinks is still wider than 100 ps; the trunks' lengths are
+  the knob.
+- The engines' buses need routing room between the west column and the
+  channel: the dispatch at the west end of the channel between the engine
+  rows, or wider channels, are the candidates for the next floorplan; the
+  reset to the engines and the gate enables need their own short paths.
