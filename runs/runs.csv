@@ -29,3 +29,5 @@ top_route_4,weta_dbf,516e33d with engine_route_3 views (global route),global rou
 ci_5,both,f98b8b9,CI (.ci/run on a clean clone),,,,,,,,,,ci_5.rst
 top_route_5,weta_dbf,516e33d with engine_route_3 views (global route),detailed route (stopped after 7 iterations),315.4 x 474.1,,,,,,,,"1,726 after iteration 6, 96% at the mouth of the engines' channel",top_route_5.rst
 ci_6,both,275b95b,CI (.ci/run on a clean clone),,,,,,,,,,ci_6.rst
+top_cts_2,weta_dbf,2ff9504 with engine_route_3 views (global route),clock tree (placement parasitics; global route stopped),315.4 x 474.1,,,,-398.0 (after the tree),-247.4,10.0 (after the tree),"2,050 markers after 5 extra rounds, stopped",not routed,top_cts_2.rst
+top_route_6,weta_dbf,18e0481 with engine_route_3 views (global route),global route,315.4 x 474.1,,,,-332.9 (after the tree),-291.2,10.0 (after the tree),0 after 14 extra rounds,not routed,top_route_6.rst
