@@ -87,11 +87,14 @@ $(call stage_rule,$(1),cts,place,clean_cts do-cts)
 $(call stage_rule,$(1),grt,cts,clean_route do-5_1_grt)
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
-	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO))
+	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
 
+# one round, or two when the level sets a second round's steps in $(1)_ECO2
 $(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
-	  ECO_ROUND=1 ECO_IN=5_3_fillcell.odb ECO_OUT=5_route.odb $$($(1)_ECO)
+	  ECO_ROUND=1 ECO_IN=5_3_fillcell.odb ECO_OUT=$$(if $$($(1)_ECO2),5_4_eco_1.odb,5_route.odb) $$($(1)_ECO)
+	$$(if $$($(1)_ECO2),$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
+	  ECO_ROUND=2 ECO_IN=5_4_eco_1.odb ECO_OUT=5_route.odb $$($(1)_ECO2))
 	cp $$< $$@
 
 .PHONY: eco-$(1)
@@ -110,6 +113,10 @@ endef
 # misses come from its floorplan and tree (runs/top_route_4.rst) and are not
 # an ECO's to mend
 dbf_engine_ECO = ECO_SETUP=1 ECO_HOLD=0 ECO_REROUTE=all
+# A second round (dbf_engine_ECO2 = ECO_SETUP=1 ECO_HOLD=0 ECO_SLEW_MARGIN=30
+# ECO_REROUTE=changed) for the first round's last 27 slew pins and -7.33 ps was
+# stopped in its in-place route's second iteration at 2,022 violations
+# (runs/engine_eco_2.rst), so the engine runs one round
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

@@ -116,6 +116,22 @@ proc new_cell {master_name name x y} {
   return $inst
 }
 
+# a net left inside with the name of the port that it no longer reaches is
+# renamed: in the written netlist the two would be one, so that the chain's
+# end and the port buffer drove it together and the chain end's other loads
+# read the gated port (sign-off's structure and equivalence checks found
+# three such loops and two registers whose next state changed, run
+# engine_eco_2)
+proc rename_inner {block port} {
+  set name [$port getName]
+  set inner [$block findNet $name]
+  if {$inner ne "NULL" && $inner ne [$port getNet]} {
+    set suffix [string map {[ _ ] ""} $name]
+    $inner rename "eco_chain_$suffix"
+    utl::info FLW 986 "$name: the inner net of that name renamed eco_chain_$suffix"
+  }
+}
+
 proc gate_scan_outputs {block} {
   set enable [$block findBTerm scan_en]
   if {$enable eq "NULL"} {
@@ -143,6 +159,7 @@ proc gate_scan_outputs {block} {
     }
     if {[string match AND* [[$driver getMaster] getName]]} {
       utl::info FLW 980 "$name: already gated by [$driver getName]"
+      rename_inner $block $port
       continue
     }
     # the gate and the port buffer stand at the port, inside the core
@@ -156,6 +173,7 @@ proc gate_scan_outputs {block} {
     set inner [odb::dbNet_create $block eco_gated_$suffix]
     set outer [odb::dbNet_create $block eco_out_$suffix]
     $port disconnect
+    rename_inner $block $port
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $enable_net
     [$gate findITerm Y] connect $inner

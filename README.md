@@ -17,12 +17,13 @@ equivalence, crossings, the bench, coverage and mutants; it misses setup by
 scan output, and the netlist simulations, because the layout's scan chains
 leave `scan_out` high in functional operation where the specification says
 it is low (`runs/engine_route_3.rst`, its misses in `signoff/pending`). The
-top is globally routed without overflow on the engine's views, with setup
-at -786 ps from its floorplan and its tree (`runs/top_route_4.rst`); its
-detailed route was stopped after seven iterations with 1,726 violations,
-96% of them at the south mouth of the channel between the engine columns,
-where the dispatch logic meets the engines' window buses
-(`runs/top_route_5.rst`). No top GDS or top sign-off run exists.
+ECO stage has since gated the chains' ends and routed the engine again with
+no violation, reading setup -7.33 ps and 27 slew pins
+(`runs/engine_eco_2.rst`). The top's floorplan and clock tree were reworked:
+at its clock-tree stage setup reads -398 ps (from -786 ps) and its flops see
+396 to 526 ps of insertion (from 690 to 914 ps), but its global route no
+longer converges, since the engines' buses now cross the south-west engine on
+M6 alone (`runs/top_cts_2.rst`). No top GDS or top sign-off run exists.
 
 ## Targets
 
@@ -33,14 +34,14 @@ where the dispatch logic meets the engines' window buses
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 70,603 routed, with scan, repair and taps | `signoff run --only size`, layout check in `runs/engine_route_3.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 42,233 synthesized (sign-off `size` passes); 61,933 after the tree, 5,541 of them hold buffers | `signoff run --only size`, `runs/top_cts_1.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -29.1 ps on 18 of 19,929 endpoints (0.138 ns in all), routed and extracted, open; TT +85.0 ps, FF +131.3 ps | sign-off run of `runs/engine_route_3.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -785.9 ps at global route (placement parasitics), open | `runs/top_route_4.rst` |
-| Hold at FF | slack at least 0 | engine +5.1 ps at FF, +13.8 ps at TT, +25.9 ps at SS, routed and extracted; top -74.6 ps at global route (placement parasitics), open | sign-off run of `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -398.0 ps (TNS -247.4 ns, 2,641 endpoints) after the clock tree, placement parasitics, open; -785.9 ps at global route before the rework | `runs/top_cts_2.rst`, `runs/top_route_4.rst` |
+| Hold at FF | slack at least 0 | engine +5.1 ps at FF, +13.8 ps at TT, +25.9 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,038 hold buffers), not routed | sign-off run of `runs/engine_route_3.rst`, `runs/top_cts_2.rst` |
 | Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); over both levels not measured since the top is not routed, open (806 to 1,156 ps and 349 ps with the old trees) | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/clock_1.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); top's flops 396 to 526 ps and the engine gates 120 ps after the reworked tree (placement parasitics); over both levels not measured on routed data, open | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/top_cts_2.rst` |
 | SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top 0 after 14 extra rounds | `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
+| Global route overflow | none | engine 0; top 0 after 14 extra rounds on the old floorplan, 2,050 congestion markers after 5 extra rounds on the new one (stopped), open | `runs/engine_route_3.rst`, `runs/top_route_4.rst`, `runs/top_cts_2.rst` |
 | Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: 1,726 violations after 7 detailed-routing iterations, stopped, open | sign-off run of `runs/engine_route_3.rst`, `runs/top_route_5.rst` |
 | Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine routed and extracted 0.896% (VDD), 0.888% (VSS); top 3.23% and 3.75% at global route, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
