@@ -193,8 +193,12 @@ ps). The failing endpoints by class (start, end; worst):
      - -72.6
 
 Global routing of that run did not converge: 2,050 congestion markers after
-five extra rounds (312 in run top_route_4), and it was stopped in its seventh
-extra round after 35 minutes. The markers lie over the south-west engine
+five extra rounds (312 in run top_route_4). Its ``make`` was stopped in the
+seventh extra round, but the router's own process outlived the stop and ran on
+beside the next run (top_route_6) until it was found and ended at 01:08, with
+332, 486 and 245 markers after 15, 20 and 25 extra rounds: it would not have
+converged in 25. It wrote no database; its reports after 15 to 25 rounds lay
+beside run top_route_6's, which ended after 14 rounds. The markers lie over the south-west engine
 (x 96 to 140 um, y 154 to 229 um) and name the engines' buses
 (``win_out_data``, ``ctl_filter_last``, ``ctl_filter_max``): on this placement
 the logic that talks to the engines sits in the west column's middle, and its

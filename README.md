@@ -103,59 +103,49 @@ against 9.
 
 Open from the first full pass, with the run that shows each:
 
-- Engine sign-off (run engine_route_3, whole `signoff run` recorded in
-  `runs/signoff.csv`): the engine is routed to GDS with no routing or
-  antenna violation, and `drc`, `lvs`, `routing`, `equiv`, `crossings`,
-  `bench`, `coverage` and `mutants` pass. Misses, each in
-  `signoff/pending`: setup -29.1 ps at SS on 18 endpoints into the luma
-  SRAMs' `wd_in`; 80 pins over the 0.32 ns slew limit; no buffer at
-  `scan_out[0]`; and `gatesim`, `power` and `ir`, whose runs on the routed
-  netlist stop at the bench's check that `scan_out` is low in functional
-  operation (`doc/interface.rst`, Scan): the layout's chains end on a flop
-  with no gate by `scan_en`. The project's four-state reset check fails on
-  the routed netlist for the same reason (449 X samples on `scan_out`).
-  The flow's own timing of the routed database (OpenRCX extraction, the
-  flow's SDC with `scan_en` free) reads +67.5 ps of setup and -20.7 ps of
-  hold on a scan input, where sign-off reads -29.1 ps and +5.1 ps, so the
-  flow's repair does not see sign-off's misses. The cause is how the
-  extraction reaches the timer: the same OpenRCX extraction written to SPEF
-  and read back gives sign-off's -29.07 ps and +25.93 ps at SS exactly,
-  where used in memory it read +78.56 ps and -19.93 ps
-  (`runs/engine_route_3.rst`).
-- Engine ECO stage (`flow/lib/eco.tcl`, between route and final): it gates
-  each chain's end by `scan_en` with a port buffer, repairs slew, and reads
-  timing through SPEF, with the extraction in a process of its own; its
-  first lines equal sign-off's (setup -29.07 ps, hold +5.07 ps, 84 slew
-  pins). Eight attempts are recorded in `runs/engine_eco_1.rst`; none has
-  reached the engine's GDS yet. The last one stopped on a pin without an
-  access point (DRT-1231), and its second route around it, with the wires
-  of 6,314 nets removed, had 15,637 violations after its first iteration
-  when the session ended. Setup repair stays off in the engine, since on placement estimates
-  it made the worst slack worse. The engine's recorded figures come from
-  the flow before this stage (route straight to final, commit 98143c5).
+- Engine sign-off after the ECO stage (run engine_eco_2, whole `signoff run`
+  recorded in `runs/signoff.csv`): routed to GDS with no routing or antenna
+  violation; `drc`, `lvs`, `routing`, `structure`, `equiv`, `crossings`,
+  `bench`, `gatesim`, `power`, `ir`, `coverage`, `mutants`, `clocks`, `sdc`
+  and `corners` pass. Misses, each in `signoff/pending`: setup -7.3 ps at SS
+  on 7 endpoints into the luma SRAM `u_l_low`'s `wd_in` (-29.1 ps before the
+  stage), and 27 pins over the 0.32 ns slew limit at FF and 13 at TT (80 at
+  SS before the stage), all on nets that the stage buffered and judged on
+  placement estimates.
+- Engine ECO stage (`flow/lib/eco.tcl`, between route and final, one round in
+  the engine): it gates each chain's end by `scan_en` with a port buffer,
+  repairs slew and repairs setup by threshold swaps and sizing on timing read
+  through SPEF, and routes every signal net again (2 h 30 min at eight
+  threads, 24.5 GB, no violation after nine iterations). A second round with
+  a wider slew margin and an in-place route was stopped at 2,022 violations
+  in its second iteration; sign-off found the gates of three scan outputs
+  joined to a net that kept the port's name, which the stage now renames
+  (`runs/engine_eco_2.rst`). This session's engine database is the first
+  round with that rename applied by the stage with every repair off, and its
+  final stage ran outside `make`, since the clock-tree scripts changed the
+  engine's stamps: `make signoff` rebuilds the engine from its clock tree.
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
-  skew at SS, 196.5 ps and 48.1 ps at FF (`scripts/clock_report.sh --design
-  dbf_engine`).
-- Top: global route without overflow on the engine's new views, but setup
-  -785.9 ps and hold -74.6 ps at global route: the dispatch, the line-buffer
-  SRAMs and the engines' window pins lie 300 to 400 um apart in the
-  floorplan, the top's flops are clocked at up to 720 ps, and the SRAM
-  clock branches at the top did not settle (`runs/top_route_4.rst`). Its
-  detailed route on that global route (ten threads, 29.5 GB) fell from
-  29,558 violations after the first iteration to 1,726 after the seventh,
-  by about a tenth an iteration on one or two cores, and was stopped after
-  3 h 22 min: 96% of the violations lie in one 40 x 20 um area at the south
-  mouth of the 12 um channel between the engine columns, where the dispatch
-  logic sits and all four engines' window buses leave the channel
-  (`runs/top_route_5.rst`, with the map). The floorplan redesign takes the
-  dispatch out of the mouth and the buses onto the upper layers. No top GDS
-  or top sign-off run exists.
+  skew at SS, 196.5 ps and 48.1 ps at FF before the ECO stage
+  (`scripts/clock_report.sh --design dbf_engine`, run engine_route_3); the
+  stage leaves the tree as it is.
+- Top: floorplan and tree reworked (line-pixel SRAMs by the dispatch, `clk`
+  on the west edge, three flop regions behind placed trunks, engine gates at
+  the rows nearest their pins; the line buffer takes its bottom beats through
+  a register). The top's flops see 396 to 526 ps after the tree and the
+  engine gates 120 ps (690 to 914 ps before), hold is met, setup reads
+  -332.9 ps (TNS -291.2 ns) after the tree, and global routing converges
+  after 14 extra rounds (`runs/top_cts_2.rst`, `runs/top_route_6.rst`). What
+  is left is the dispatch's engine ports: its outputs to the engines pass its
+  selection logic and 200 to 400 um of wire, and its inputs from them feed
+  its queue logic, against the engines' 500 ps budgets; a register stage at
+  each port is the next change. The detailed route was not started, since
+  the top is not near closure; no top GDS or top sign-off run exists.
 - Clock trees over both levels: not measured on routed data, since the top
-  is not routed (806 to 1,156 ps and 349 ps of skew with the old trees,
-  `runs/clock_1.rst`).
+  is not routed.
 - Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
   the three SRAM clock buffers in the north-west corner, about 80 um from
-  the nearest bump; elsewhere 1.86% or less (`runs/top_route_4.rst`).
+  the nearest bump; elsewhere 1.86% or less (`runs/top_route_4.rst`, the
+  floorplan before the rework; not run on the new one).
 - The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason; it
   was not tried again, since signoff is still at 1.6d, the version it failed
   with.
@@ -164,4 +154,8 @@ RTL freeze is declared at this commit: a later RTL change needs a reason from
 a report, a review finding or a failing test. The reports of this pass give
 two such reasons, both listed in the run records: the pass clock gate's
 enable is clocked near the root of the engine's tree (`runs/engine_cts_1.rst`),
-and the engine's two levels of clock gating set its insertion delay.
+and the engine's two levels of clock gating set its insertion delay. Since the
+freeze, one RTL change: the line buffer takes the dispatch's bottom beats
+through a register, for the dispatch-to-SRAM paths that missed setup by up to
+786 ps (`runs/top_route_4.rst`); its unit bench gained a case that tells the
+write cycle apart, and the top's bench, coverage and mutants pass on it.
