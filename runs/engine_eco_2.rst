@@ -99,3 +99,53 @@ settings), since the engine's stamps had changed with the clock-tree scripts
 (commit 2ff9504) and ``make final-dbf_engine`` would have rebuilt from the
 clock tree. A rebuild from the committed files runs one round, which now
 renames as it gates.
+
+Sign-off and the project's checks
+---------------------------------
+
+The whole sign-off run on this database (``signoff run
+signoff/dbf_engine.toml -j 10``, 35 min beside CI run 7) read:
+
+::
+
+  SIGNOFF FAIL dbf_engine (not signed off): 22 passed; failed: gatesim, power, ir, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``gatesim``, ``power`` and ``ir`` failed only because their pending rows no
+longer had anything to cover: their runs on the routed netlist now pass, with
+``scan_out`` low in functional operation; so did the port-buffer row of
+``electrical``. Those four rows were removed and the setup and slew rows
+rewritten with this run's figures (``signoff/pending``), and the run was
+repeated (``-j 12 --record``, 31 min; its figures are in
+``runs/signoff.csv``):
+
+::
+
+  SIGNOFF OPEN dbf_engine (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``structure`` and ``equiv`` pass. Open:
+
+- ``slack``: setup -7.3 ps at SS on 7 of 19,929 endpoints (0.021 ns in all);
+  TT +83.7 ps, FF +129.6 ps; hold +26.2 ps at SS, +13.1 ps at TT, +4.0 ps at
+  FF.
+- ``electrical``: slew over 0.32 ns on 13 pins at TT (worst 0.326 ns) and 27
+  at FF (worst 0.346 ns), none at SS.
+
+Other figures of the run: 68,096 placed cells, 9,738 um2 of cells, routed
+utilization 57.5% (the floorplan check), 483,051 um of wire, power 34.7 mW at
+the workload (21.0 mW of it in the SRAMs), static drop 0.505% at 1.0 times
+(limit 0.8%), DRC 0 on the 47 windows the deck ran.
+
+The project's checks of the routed engine (``scripts/layout_checks.sh``, its
+engine steps run one by one):
+
+::
+
+  FLOORPLAN CHECK PASSED (routed utilization 57.5% (9812 um2 of cells in 17058 um2), target 54.0%)
+  pass    chain lengths add up to 9752, the netlist has 9752 SDFH cells
+  5 passed, 0 failed
+  pass    gate_engines: 0 X or Z samples on control outputs in 24 clk cycles of reset and 400 after it, read of 0x0000 gave 57444246 after 5 reg_clk cycles
+  pass    idle_engines: 0 X or Z samples on control outputs in 24 clk cycles of reset and 400 after it, read of 0x0000 gave 57444246 after 5 reg_clk cycles
+  2 passed, 0 failed
+
+The four-state reset check, which read 449 X samples on ``scan_out`` on the
+engine of run engine_route_3, passes on this one.

@@ -11,19 +11,17 @@ top level `weta_dbf` with the engine partition inside it.
 ![Engine routed](runs/engine_route_3.png)
 
 The design is not signed off. The engine is routed to GDS with no routing
-violation left, and its whole sign-off run passes drc, lvs, routing,
-equivalence, crossings, the bench, coverage and mutants; it misses setup by
-29.1 ps on 18 endpoints, 80 pins over the slew limit, a port buffer on one
-scan output, and the netlist simulations, because the layout's scan chains
-leave `scan_out` high in functional operation where the specification says
-it is low (`runs/engine_route_3.rst`, its misses in `signoff/pending`). The
-ECO stage has since gated the chains' ends and routed the engine again with
-no violation, reading setup -7.33 ps and 27 slew pins
-(`runs/engine_eco_2.rst`). The top's floorplan and clock tree were reworked:
-at its clock-tree stage setup reads -398 ps (from -786 ps) and its flops see
-396 to 526 ps of insertion (from 690 to 914 ps), but its global route no
-longer converges, since the engines' buses now cross the south-west engine on
-M6 alone (`runs/top_cts_2.rst`). No top GDS or top sign-off run exists.
+violation left, after an ECO stage that gates its scan chains' ends, repairs
+slew and setup and routes it again; its whole sign-off run reads SIGNOFF OPEN
+with 25 groups passed, drc, lvs, routing, equivalence, the netlist
+simulations, power and IR among them, and two open: setup -7.3 ps at SS on 7
+endpoints and 27 pins over the slew limit at FF (`runs/engine_eco_2.rst`, the
+open items in `signoff/pending`). The top's floorplan and clock tree were
+reworked: after its clock tree setup reads -332.9 ps (from -785.9 ps at the
+old floorplan's global route), its flops see 396 to 526 ps of insertion (from
+690 to 914 ps), and its global route converges (`runs/top_cts_2.rst`,
+`runs/top_route_6.rst`). It is not near closure, so it was not detailed-routed;
+no top GDS or top sign-off run exists.
 
 ## Targets
 
@@ -73,8 +71,9 @@ engine through global placement with its placement and floorplan checks, and
 `signoff run --early` on both levels, in lanes side by side, and closes with a
 line `ci: N passed, N failed`. A clean-clone run took 23 minutes beside two
 routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
-(`runs/ci_5.rst`) and 27.9 minutes at the lowest priority beside the top's
-detailed route (`runs/ci_6.rst`). Its placement of the engine is neither timing- nor
+(`runs/ci_5.rst`), 27.9 minutes at the lowest priority beside the top's
+detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
+beside the engine's whole sign-off run (`runs/ci_7.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -95,7 +94,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_6.rst`: 19 passed, 0 failed).
+(`runs/ci_7.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
@@ -104,8 +103,8 @@ against 9.
 Open from the first full pass, with the run that shows each:
 
 - Engine sign-off after the ECO stage (run engine_eco_2, whole `signoff run`
-  recorded in `runs/signoff.csv`): routed to GDS with no routing or antenna
-  violation; `drc`, `lvs`, `routing`, `structure`, `equiv`, `crossings`,
+  recorded in `runs/signoff.csv`, SIGNOFF OPEN: 25 passed, open `slack` and
+  `electrical`): routed to GDS with no routing or antenna violation; `drc`, `lvs`, `routing`, `structure`, `equiv`, `crossings`,
   `bench`, `gatesim`, `power`, `ir`, `coverage`, `mutants`, `clocks`, `sdc`
   and `corners` pass. Misses, each in `signoff/pending`: setup -7.3 ps at SS
   on 7 endpoints into the luma SRAM `u_l_low`'s `wd_in` (-29.1 ps before the
