@@ -103,7 +103,7 @@ eco-$(1): $(call STAMPS,$(1))/eco.done
 $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
-# the ECO stage's steps by level (flow/lib/eco.tcl), one round. In the engine
+# the ECO stage's steps by level (flow/lib/eco.tcl). In the engine's first round
 # the scan gates, the slew repair and a setup repair by threshold swaps and
 # sizing alone (buffering, judged on placement estimates of the nets it made,
 # made the worst slack worse: -29.07 to -33.28 ps by that estimate); its hold
@@ -113,10 +113,10 @@ endef
 # misses come from its floorplan and tree (runs/top_route_4.rst) and are not
 # an ECO's to mend
 dbf_engine_ECO = ECO_SETUP=1 ECO_HOLD=0 ECO_REROUTE=all
-# A second round (dbf_engine_ECO2 = ECO_SETUP=1 ECO_HOLD=0 ECO_SLEW_MARGIN=30
-# ECO_REROUTE=changed) for the first round's last 27 slew pins and -7.33 ps was
-# stopped in its in-place route's second iteration at 2,022 violations
-# (runs/engine_eco_2.rst), so the engine runs one round
+# The second round splits the one net whose far loads broke the slew limit
+# at TT and FF after the first (69 loads behind one buffer), repairs setup by
+# the same moves and routes every signal net again (runs/engine_eco_3.rst)
+dbf_engine_ECO2 = ECO_DESIGN=0 ECO_SPLIT=1 ECO_SETUP=1 ECO_HOLD=0 ECO_REROUTE=all
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

@@ -9,6 +9,13 @@
 #                  with the buffered scan_en and a port buffer, so that
 #                  scan_out is low in functional operation (doc/interface.rst,
 #                  Scan); a chain that ends on a block's pin is left alone
+#   ECO_SPLIT      each net with loads past the slew limit in the extracted
+#                  timing, at any corner, and more than ECO_SPLIT_LOADS loads
+#                  has its loads split by location into groups of at most that
+#                  many, each behind an ECO_SPLIT_CELL at the group's centre
+#                  (repair_design judges nets on placement estimates, which
+#                  held one 69-load net within its limit while its far loads
+#                  read 346 ps at the fast corner, run engine_eco_2)
 #   ECO_DESIGN     slew and capacitance repair (repair_design)
 #   ECO_SETUP      setup repair (repair_timing -setup) by the moves of
 #                  ECO_SETUP_MOVES: by default threshold swaps, sizing and
@@ -42,6 +49,7 @@ foreach {name value} {
   ECO_SLEW_MARGIN 15 ECO_CAP_MARGIN 10 ECO_SETUP_MARGIN 10
   ECO_GATE_CELL AND2x2_ASAP7_75t_L ECO_PORT_BUFFER BUFx4f_ASAP7_75t_L
   ECO_SETUP_MOVES vt_swap,sizeup,swap ECO_REROUTE changed
+  ECO_SPLIT 0 ECO_SPLIT_LOADS 24 ECO_SPLIT_CELL BUFx12f_ASAP7_75t_SL ECO_ACCESS_RETRIES 3
 } {
   if {![env_var_exists_and_non_empty $name]} {
     set ::env($name) $value
@@ -78,6 +86,33 @@ proc report_state {label} {
 
 extract routed $::env(RESULTS_DIR)/$::env(ECO_IN)
 report_state routed
+
+# pins past the slew limit before any edit, by net
+proc slew_violators {} {
+  set path $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_slew.rpt
+  report_check_types -max_slew -violators > $path
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set by_net [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      utl::error FLW 987 "unparsed line in $path: $line"
+    }
+    set pin [get_pins $name]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend by_net $net $pin
+  }
+  return $by_net
+}
+set slew_nets [dict create]
+if {$::env(ECO_SPLIT)} {
+  set slew_nets [slew_violators]
+  utl::info FLW 988 "[dict size $slew_nets] nets with loads past the slew limit"
+}
 
 # where every instance but the fillers stands before the edits
 set before [dict create]
@@ -197,6 +232,51 @@ if {$::env(ECO_SCAN_GATE)} {
 # router's estimate stopped with RSZ-0074 on nets whose guides it did not
 # hold); the scan gates' own few nets are read without wires
 est::set_parasitics_src placement
+
+# load groups by halving along the wider spread
+proc load_groups {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [load_groups [lrange $sorted $half end] $limit]]
+}
+set split 0
+dict for {name pins} $slew_nets {
+  set net [get_nets $name]
+  set points {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend points [list $pin $x $y]
+  }
+  if {[llength $points] <= $::env(ECO_SPLIT_LOADS)} {
+    utl::warn FLW 989 "$name: [llength $points] loads, not split"
+    continue
+  }
+  set groups [load_groups $points $::env(ECO_SPLIT_LOADS)]
+  foreach group $groups {
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double([$block getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -net $net -load_pins [lmap point $group {lindex $point 0}] \
+      -location [list $x $y] -buffer_name eco_split_$split -net_name eco_split_net_$split
+    incr split
+  }
+  utl::info FLW 990 "$name: [llength $points] loads split into [llength $groups] groups"
+}
+
 if {$::env(ECO_DESIGN)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
@@ -287,19 +367,57 @@ utl::info FLW 973 "[dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion
 
 # a pin without an access point (DRT-1231) stops the router, on nets that
-# the ECO did not touch, when wires left in place hem it in: then every
-# signal net is routed again, once
+# the ECO did not touch, when wires left in place hem it in: the nets of each
+# such pin's cell are routed again too, up to ECO_ACCESS_RETRIES times, and
+# then every signal net
 proc route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt \
+    -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    return -code error [list $message $output]
+  }
 }
-if {[dict size $nets] > 0 && [catch route message]} {
+proc blocked_nets {block output} {
+  set nets [dict create]
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 991 "DRT-1231 names $pin, whose cell is not in the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+set retries 0
+while {[dict size $nets] > 0 && [catch route failure]} {
+  lassign $failure message output
   if {![string match *DRT-1231* $message] || $::env(ECO_REROUTE) eq "all"} {
     error $message
   }
-  set all [signal_nets $block]
-  unroute $all
-  utl::warn FLW 984 "DRT-1231: the wires of all [dict size $all] signal nets removed, routing again"
-  route
+  set blocked [blocked_nets $block $output]
+  if {[dict size $blocked] == 0} {
+    utl::error FLW 992 "DRT-1231 without a pin name in the router's output"
+  }
+  if {$retries < $::env(ECO_ACCESS_RETRIES)} {
+    unroute $blocked
+    incr retries
+    utl::warn FLW 993 "DRT-1231: the wires of [dict size $blocked] more nets removed, routing again (retry $retries)"
+  } else {
+    set all [signal_nets $block]
+    unroute $all
+    utl::warn FLW 984 "DRT-1231: the wires of all [dict size $all] signal nets removed, routing again"
+    if {[catch route failure]} {
+      error [lindex $failure 0]
+    }
+    break
+  }
 }
 if {![design_is_routed]} {
   utl::error FLW 974 "nets left unrouted after the ECO's detailed route"
