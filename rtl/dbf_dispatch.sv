@@ -284,14 +284,14 @@ module dbf_dispatch (
 
   // win_out of each engine lands in a two-entry buffer, so that
   // win_out_ready comes from flops and no path runs from one engine's pins to
-  // another's through this unit. The free entry follows win_out until a push,
-  // and a pop only moves the read pointer.
-  logic [3:0][1:0][162:0] out_entry;
-  logic [3:0]             out_write;
-  logic [3:0]             out_read;
-  logic [3:0][1:0]        out_count;
+  // another's through this unit. The head is a fixed register, so that
+  // nothing selects between the entries on the way to the outputs. The spare
+  // entry follows win_out until it holds a beat, and the head loads whenever
+  // it is empty or popped.
   logic [3:0][162:0]      head;
+  logic [3:0][162:0]      spare;
   logic [3:0]             head_valid;
+  logic [3:0]             spare_valid;
   logic [3:0][159:0]      head_data;
   logic [3:0][1:0]        head_tag;
   logic [3:0]             head_last;
@@ -299,32 +299,29 @@ module dbf_dispatch (
   logic [3:0]             pop;
 
   for (genvar e = 0; e < 4; e++) begin : g_out
-    assign win_out_ready[e] = out_count[e] != 2'd2;
+    assign win_out_ready[e] = !spare_valid[e];
     assign push[e] = win_out_valid[e] & win_out_ready[e];
-    assign head[e] = out_entry[e][out_read[e]];
-    assign head_valid[e] = out_count[e] != 2'd0;
     assign head_data[e] = head[e][159:0];
     assign head_tag[e] = head[e][161:160];
     assign head_last[e] = head[e][162];
 
     always_ff @(posedge clk) begin
-      if (win_out_ready[e]) begin
-        out_entry[e][out_write[e]] <= {win_out_last[e], win_out_tag[e], win_out_data[e]};
+      if (!head_valid[e] || pop[e]) begin
+        head[e] <= spare_valid[e] ? spare[e] : {win_out_last[e], win_out_tag[e], win_out_data[e]};
+      end
+      if (!spare_valid[e]) begin
+        spare[e] <= {win_out_last[e], win_out_tag[e], win_out_data[e]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_write <= 4'b0000;
-      out_read <= 4'b0000;
-      out_count <= '0;
+      head_valid <= 4'b0000;
+      spare_valid <= 4'b0000;
     end else begin
-      out_write <= out_write ^ push;
-      out_read <= out_read ^ pop;
-      for (int e = 0; e < 4; e++) begin
-        out_count[e] <= out_count[e] + {1'b0, push[e]} - {1'b0, pop[e]};
-      end
+      head_valid <= spare_valid | push | (head_valid & ~pop);
+      spare_valid <= (spare_valid & ~pop) | (push & head_valid & ~pop);
     end
   end
 
