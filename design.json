@@ -26,6 +26,7 @@
     "rtl/dbf_meta_in.sv",
     "rtl/dbf_mv_close.sv",
     "rtl/dbf_out.sv",
+    "rtl/dbf_port_slice.sv",
     "rtl/dbf_reg_bridge.sv",
     "rtl/dbf_regs.sv",
     "rtl/dbf_reset_sync.sv",

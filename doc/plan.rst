@@ -39,6 +39,9 @@ Structure
      - Gives window ``w`` to engine ``w % 4``: its 307 edge beats, its 384
        blocks, the right context of the engine to its left, and the above
        context from the line buffer.
+   * - ``dbf_port_slice``
+     - A two-entry register slice in front of each engine's ``edge_in`` and
+       ``win_in``, so that the engine's input pins are driven from flops.
    * - ``dbf_line_buf``
      - The above-line pixels: luma rows 60 to 63 and chroma rows 30 and 31 of
        every 4-column slice of the picture width, 240 bits a slice.

@@ -280,19 +280,28 @@ module weta_dbf (
   assign busy = window_valid | edge_valid | dispatch_busy | out_busy;
 
   // engines
-  // An engine's clock runs while it holds a window, while dispatch offers it
-  // an edge beat, for a filter clear and during reset. The window slot keeps
-  // it running between the start and the end of a window whatever ctl_idle
-  // does, because a beat handed to a stopped engine would be lost.
-  logic [3:0]       ctl_idle;
-  logic [3:0][15:0] ctl_filter_last;
-  logic [3:0][15:0] ctl_filter_max;
-  logic [3:0]       engine_enable;
-  logic [3:0]       engine_clk;
-  logic [3:0][3:0]  engine_scan_in;
-  logic [3:0][3:0]  engine_scan_out;
+  // An engine's clock runs while it holds a window, while one of its input
+  // slices offers it a beat, for a filter clear and during reset. The window
+  // slot keeps it running between the start and the end of a window whatever
+  // ctl_idle does, because a beat handed to a stopped engine would be lost.
+  logic [3:0]        ctl_idle;
+  logic [3:0][15:0]  ctl_filter_last;
+  logic [3:0][15:0]  ctl_filter_max;
+  logic [3:0]        engine_enable;
+  logic [3:0]        engine_clk;
+  logic [3:0][3:0]   engine_scan_in;
+  logic [3:0][3:0]   engine_scan_out;
+  logic [3:0]        engine_edge_valid;
+  logic [3:0]        engine_edge_ready;
+  logic [3:0][31:0]  engine_edge_data;
+  logic [3:0]        engine_win_valid;
+  logic [3:0]        engine_win_ready;
+  logic [3:0][159:0] engine_win_data;
+  logic [3:0]        engine_win_tag;
 
-  assign engine_enable = ~ctl_idle | window_open | edge_in_valid | filter_clear | {4{!clk_rst_n}};
+  assign engine_enable = ~ctl_idle | window_open | engine_edge_valid | engine_win_valid | filter_clear
+                         | {4{!clk_rst_n}};
+
   assign filter_last = ctl_filter_last;
   assign filter_max = ctl_filter_max;
 
@@ -303,7 +312,30 @@ module weta_dbf (
   assign engine_scan_in[3] = engine_scan_out[2];
   assign scan_out = {engine_scan_out[3], engine_scan_out[1]};
 
+  // engine input slices
   for (genvar e = 0; e < 4; e++) begin : g_engine
+    dbf_port_slice #(.WIDTH(32)) u_edge_slice (
+      .clk      (clk),
+      .rst_n    (clk_rst_n),
+      .in_valid (edge_in_valid[e]),
+      .in_ready (edge_in_ready[e]),
+      .in_data  (edge_in_data),
+      .out_valid(engine_edge_valid[e]),
+      .out_ready(engine_edge_ready[e]),
+      .out_data (engine_edge_data[e])
+    );
+
+    dbf_port_slice #(.WIDTH(161)) u_win_slice (
+      .clk      (clk),
+      .rst_n    (clk_rst_n),
+      .in_valid (win_in_valid[e]),
+      .in_ready (win_in_ready[e]),
+      .in_data  ({win_in_tag[e], win_in_data[e]}),
+      .out_valid(engine_win_valid[e]),
+      .out_ready(engine_win_ready[e]),
+      .out_data ({engine_win_tag[e], engine_win_data[e]})
+    );
+
     dbf_clock_gate u_clock_gate (
       .clk        (clk),
       .enable     (engine_enable[e]),
@@ -318,13 +350,13 @@ module weta_dbf (
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[0]),
     .scan_out        (engine_scan_out[0]),
-    .edge_in_valid   (edge_in_valid[0]),
-    .edge_in_ready   (edge_in_ready[0]),
-    .edge_in_data    (edge_in_data),
-    .win_in_valid    (win_in_valid[0]),
-    .win_in_ready    (win_in_ready[0]),
-    .win_in_data     (win_in_data[0]),
-    .win_in_tag      (win_in_tag[0]),
+    .edge_in_valid   (engine_edge_valid[0]),
+    .edge_in_ready   (engine_edge_ready[0]),
+    .edge_in_data    (engine_edge_data[0]),
+    .win_in_valid    (engine_win_valid[0]),
+    .win_in_ready    (engine_win_ready[0]),
+    .win_in_data     (engine_win_data[0]),
+    .win_in_tag      (engine_win_tag[0]),
     .lb_in_valid     (lb_in_valid[0]),
     .lb_in_ready     (lb_in_ready[0]),
     .lb_in_data      (lb_in_data),
@@ -345,13 +377,13 @@ module weta_dbf (
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[1]),
     .scan_out        (engine_scan_out[1]),
-    .edge_in_valid   (edge_in_valid[1]),
-    .edge_in_ready   (edge_in_ready[1]),
-    .edge_in_data    (edge_in_data),
-    .win_in_valid    (win_in_valid[1]),
-    .win_in_ready    (win_in_ready[1]),
-    .win_in_data     (win_in_data[1]),
-    .win_in_tag      (win_in_tag[1]),
+    .edge_in_valid   (engine_edge_valid[1]),
+    .edge_in_ready   (engine_edge_ready[1]),
+    .edge_in_data    (engine_edge_data[1]),
+    .win_in_valid    (engine_win_valid[1]),
+    .win_in_ready    (engine_win_ready[1]),
+    .win_in_data     (engine_win_data[1]),
+    .win_in_tag      (engine_win_tag[1]),
     .lb_in_valid     (lb_in_valid[1]),
     .lb_in_ready     (lb_in_ready[1]),
     .lb_in_data      (lb_in_data),
@@ -372,13 +404,13 @@ module weta_dbf (
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[2]),
     .scan_out        (engine_scan_out[2]),
-    .edge_in_valid   (edge_in_valid[2]),
-    .edge_in_ready   (edge_in_ready[2]),
-    .edge_in_data    (edge_in_data),
-    .win_in_valid    (win_in_valid[2]),
-    .win_in_ready    (win_in_ready[2]),
-    .win_in_data     (win_in_data[2]),
-    .win_in_tag      (win_in_tag[2]),
+    .edge_in_valid   (engine_edge_valid[2]),
+    .edge_in_ready   (engine_edge_ready[2]),
+    .edge_in_data    (engine_edge_data[2]),
+    .win_in_valid    (engine_win_valid[2]),
+    .win_in_ready    (engine_win_ready[2]),
+    .win_in_data     (engine_win_data[2]),
+    .win_in_tag      (engine_win_tag[2]),
     .lb_in_valid     (lb_in_valid[2]),
     .lb_in_ready     (lb_in_ready[2]),
     .lb_in_data      (lb_in_data),
@@ -399,13 +431,13 @@ module weta_dbf (
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[3]),
     .scan_out        (engine_scan_out[3]),
-    .edge_in_valid   (edge_in_valid[3]),
-    .edge_in_ready   (edge_in_ready[3]),
-    .edge_in_data    (edge_in_data),
-    .win_in_valid    (win_in_valid[3]),
-    .win_in_ready    (win_in_ready[3]),
-    .win_in_data     (win_in_data[3]),
-    .win_in_tag      (win_in_tag[3]),
+    .edge_in_valid   (engine_edge_valid[3]),
+    .edge_in_ready   (engine_edge_ready[3]),
+    .edge_in_data    (engine_edge_data[3]),
+    .win_in_valid    (engine_win_valid[3]),
+    .win_in_ready    (engine_win_ready[3]),
+    .win_in_data     (engine_win_data[3]),
+    .win_in_tag      (engine_win_tag[3]),
     .lb_in_valid     (lb_in_valid[3]),
     .lb_in_ready     (lb_in_ready[3]),
     .lb_in_data      (lb_in_data),
