@@ -341,6 +341,9 @@ are open, ``meta_in_ready`` is low at the first beat of a third.
 
 A read of a counter returns a value that the counter held in one ``clk``
 cycle between the request and the acknowledgement, never a mix of two values.
+A read of ``ENG_FILTER_LAST`` or ``ENG_FILTER_MAX`` returns the engine's
+value of one ``clk`` cycle earlier than a read of the other counters, because
+the engine counters are registered at the top.
 A read of ``ENG_FILTER_MAX`` and a window that ends in the same cycle give
 either the old or the new maximum. A write to ``ENG_FILTER_MAX`` in the cycle
 in which a window ends clears the register, and that window is not counted.

@@ -302,8 +302,17 @@ module weta_dbf (
   assign engine_enable = ~ctl_idle | window_open | engine_edge_valid | engine_win_valid | filter_clear
                          | {4{!clk_rst_n}};
 
-  assign filter_last = ctl_filter_last;
-  assign filter_max = ctl_filter_max;
+  // The engine counters are registered before the read mux, so that no path
+  // runs from an engine pin to the bridge.
+  always_ff @(posedge clk) begin
+    if (!clk_rst_n) begin
+      filter_last <= '0;
+      filter_max <= '0;
+    end else begin
+      filter_last <= ctl_filter_last;
+      filter_max <= ctl_filter_max;
+    end
+  end
 
   // scan chains 0 to 3 through engines 0 and 1, 4 to 7 through engines 2 and 3
   assign engine_scan_in[0] = scan_in[3:0];
