@@ -174,6 +174,7 @@ module weta_dbf_tb;
   int windows_since_reset = 0;
   longint phase_bound = 0;
   longint interior_phase_bound = 0;
+  int interior_ended [4] = '{0, 0, 0, 0};
   bit interior_since_reset = 1'b0;
   int pictures_since_reset = 0;
   longint beats_checked = 0;
@@ -682,6 +683,7 @@ module weta_dbf_tb;
       phase_bound <= 0;
       interior_phase_bound <= 0;
       interior_since_reset <= 1'b0;
+      interior_ended <= '{0, 0, 0, 0};
     end else if (!stream_hold && pix_out_valid && pix_out_ready && out_accepted < out_total
                  && out_accepted + 1 == window_end[out_window]) begin
       windows_since_reset <= windows_since_reset + 1;
@@ -689,6 +691,7 @@ module weta_dbf_tb;
       if (cycle - window_in_cycle[out_window] > phase_bound) phase_bound <= cycle - window_in_cycle[out_window];
       if (window_interior[out_window]) begin
         interior_since_reset <= 1'b1;
+        interior_ended[windows_since_reset % 4] <= interior_ended[windows_since_reset % 4] + 1;
         if (cycle - window_in_cycle[out_window] > interior_phase_bound) begin
           interior_phase_bound <= cycle - window_in_cycle[out_window];
         end
@@ -964,16 +967,55 @@ module weta_dbf_tb;
     endcase
   endtask
 
+  // ENG_FILTER_LAST is read after each interior window, so that ENG_FILTER_MAX
+  // can be checked exactly. The read ends long before the engine's next window
+  // ends its filtering phase, because that window must first load its blocks.
+  int interior_read [4] = '{0, 0, 0, 0};
+  int interior_largest [4] = '{0, 0, 0, 0};
+  logic [3:0] interior_missed = 4'b0000;
+
+  function automatic int phase_due();
+    for (int engine = 0; engine < 4; engine++) begin
+      if (interior_ended[engine] > interior_read[engine]) return engine;
+    end
+    return -1;
+  endfunction
+
+  task automatic clear_phase_tracking();
+    interior_read = interior_ended;
+    interior_largest = '{0, 0, 0, 0};
+    interior_missed = 4'b0000;
+  endtask
+
+  task automatic read_interior_phase(input int engine);
+    logic [31:0] data;
+    if (interior_ended[engine] > interior_read[engine] + 1) interior_missed[engine] = 1'b1;
+    interior_read[engine] = interior_ended[engine];
+    reg_read(ADDR_FILTER_LAST + 16'(4 * engine), data);
+    if (int'(data[15:0]) > interior_largest[engine]) interior_largest[engine] = int'(data[15:0]);
+  endtask
+
+  task automatic expect_filter_max(input int engine, input logic [31:0] data);
+    if (interior_missed[engine] || interior_read[engine] != interior_ended[engine]) return;
+    if (data != 32'(interior_largest[engine])) begin
+      register_errors++;
+      $display("ERROR ENG_FILTER_MAX[%0d] read %0d, while ENG_FILTER_LAST read after its interior windows reached %0d",
+               engine, data, interior_largest[engine]);
+    end
+  endtask
+
   // writes go out in order, each once the metadata stream has reached its beat
   task automatic drive_registers(input bit side_traffic);
     logic [31:0] draw;
     draw = seed ^ 32'h3C6E_F372;
-    while (!sequence_abort && (write_done < write_total || out_accepted < out_total)) begin
+    while (!sequence_abort && (write_done < write_total || out_accepted < out_total || phase_due() >= 0)) begin
       draw = xorshift(draw);
       if (write_done < write_total && meta_accepted >= write_beat[write_done]) begin
         reg_write(write_addr[write_done], write_data[write_done]);
         if (sequence_abort) break;
         write_done++;
+      end else if (phase_due() >= 0) begin
+        read_interior_phase(phase_due());
       end else if (side_traffic && draw[15:13] == 3'd0) begin
         side_access(xorshift(draw));
       end else begin
@@ -1172,6 +1214,7 @@ module weta_dbf_tb;
     longint stay;
     longint interior_stay;
     load_cases('{"dense"});
+    clear_phase_tracking();
     run_sequence(1'b0);
     largest = 0;
     for (int engine = 0; engine < 4; engine++) begin
@@ -1190,6 +1233,7 @@ module weta_dbf_tb;
       end
       reg_read(ADDR_FILTER_MAX + 16'(4 * engine), data);
       $display("engine %0d: ENG_FILTER_MAX %0d", engine, data);
+      expect_filter_max(engine, data);
       if ((interior_stay == 0 && data != 0) || (interior_stay != 0 && (data == 0 || longint'(data) > interior_stay))) begin
         register_errors++;
         $display("ERROR ENG_FILTER_MAX[%0d] read %0d, while its longest interior window stayed %0d cycles", engine, data,
@@ -1395,6 +1439,7 @@ module weta_dbf_tb;
     names = '{"random_136x200"};
     for (int round = 0; round < 2; round++) begin
       load_cases(names);
+      clear_phase_tracking();
       run_sequence(1'b1);
       interior = 0;
       for (int window = 0; window < window_total; window++) interior += window_interior[window];
@@ -1402,6 +1447,7 @@ module weta_dbf_tb;
       for (int engine = 0; engine < 4; engine++) begin
         reg_read(ADDR_FILTER_MAX + 16'(4 * engine), data);
         if (data[31:16] != 16'h0) test_error($sformatf("ENG_FILTER_MAX[%0d] read 0x%08h", engine, data));
+        expect_filter_max(engine, data);
         if (int'(data[15:0]) > largest) largest = int'(data[15:0]);
         reg_write(ADDR_FILTER_MAX + 16'(4 * engine), 32'hFFFF_FFFF);
         reg_expect(ADDR_FILTER_MAX + 16'(4 * engine), 32'h0, "ENG_FILTER_MAX after its clear");
