@@ -46,9 +46,7 @@ export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 
 # clock tree: the tree builder grows one tree a region of the top's flops (the
-# south band and three bands of the west column, each reaching east across the
-# channels; a single upper band of 4,025 sinks took 311 ps from its buffer
-# against 206 to 225 ps for the others), each from a buffer
+# south band and the west column's lower and upper parts), each from a buffer
 # at its centre; the clock port on the west edge reaches those buffers and the
 # engines' gates through trunks of buffers at the points given here, which set
 # each region's delay, and each engine gate stands at the row nearest to its
@@ -66,12 +64,10 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 export CTS_BLOCK_GATES = 1
-export CTS_REGIONS = south 0 0 315.36 50.5 low 0 50.5 315.36 240 mid 0 240 315.36 360 \
-  north 0 360 315.36 474.12
+export CTS_REGIONS = south 0 0 315.36 50.5 low 0 50.5 315.36 240 high 0 240 315.36 474.12
 export CTS_TRUNKS = south {5 190 5 120 5 50 90 27} \
   low {5 250 5 230 5 210 5 190 5 170 5 150} \
-  mid {12 262 24 262 36 262 48 262 60 275 60 290} \
-  north {5 280 5 300 5 320 5 340 5 360 5 380} \
+  high {12 262 24 262 36 262 48 262 60 262} \
   gates {50 262}
 # SRAM clock branches reach no farther than this, in um (flow/lib/cts_post.tcl)
 export CTS_TAP_REACH = 120
