@@ -242,7 +242,7 @@ alone, synthesized on its own, has these sizes:
    * - 2
      - 32,838
      - 4,650
-     - 1,370 cycles (``+test=workload``)
+     - 1,372 cycles (``+test=workload``)
    * - 4
      - 55,141
      - 7,930

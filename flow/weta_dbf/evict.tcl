@@ -1,12 +1,14 @@
 source $::env(FLOW_LIB)/floorplan.tcl
 
-# cells that the placer or the repair left over an engine move just past the
-# nearest edge of that engine that is not on the core boundary: into a
-# channel, the west column or the south band
+# cells over an engine or in the channels between them move just west of the
+# engine block or just south of it, whichever is nearer
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set margin [dbu 1.0]
 set engines [insts_of_master dbf_engine]
+set west [lindex [lsort -integer [lmap inst $engines {[$inst getBBox] xMin}]] 0]
+set south [lindex [lsort -integer [lmap inst $engines {[$inst getBBox] yMin}]] 0]
+set north [lindex [lsort -integer [lmap inst $engines {[$inst getBBox] yMax}]] end]
+set east [lindex [lsort -integer [lmap inst $engines {[$inst getBBox] xMax}]] end]
 
 set evicted 0
 foreach inst [$block getInsts] {
@@ -16,28 +18,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach engine $engines {
-    set outline [$engine getBBox]
-    if {$x <= [$outline xMin] || $x >= [$outline xMax] || $y <= [$outline yMin] || $y >= [$outline yMax]} {
-      continue
-    }
-    set moves {}
-    if {[$outline xMin] > [$core xMin]} {
-      lappend moves [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $margin - [$box getDX]}] [$box yMin]]
-    }
-    if {[$outline xMax] < [$core xMax]} {
-      lappend moves [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $margin}] [$box yMin]]
-    }
-    if {[$outline yMin] > [$core yMin]} {
-      lappend moves [list [expr {$y - [$outline yMin]}] [$box xMin] [expr {[$outline yMin] - $margin - [$box getDY]}]]
-    }
-    if {[$outline yMax] < [$core yMax]} {
-      lappend moves [list [expr {[$outline yMax] - $y}] [$box xMin] [expr {[$outline yMax] + $margin}]]
-    }
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
-    $inst setLocation $new_x $new_y
-    incr evicted
-    break
+  if {$x <= $west || $x >= $east || $y <= $south || $y >= $north} {
+    continue
   }
+  if {$x - $west <= $y - $south} {
+    $inst setLocation [expr {$west - $margin - [$box getDX]}] [$box yMin]
+  } else {
+    $inst setLocation [$box xMin] [expr {$south - $margin - [$box getDY]}]
+  }
+  incr evicted
 }
-utl::info FLW 932 "$evicted cells moved off the engines"
+utl::info FLW 932 "$evicted cells moved off the engine block"

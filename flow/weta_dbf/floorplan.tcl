@@ -50,23 +50,41 @@ foreach {outer inner axis} {u_engine0 u_engine3 y u_engine1 u_engine2 y u_engine
   }
 }
 
-# both channels between the engines are blocked for the global placer, which
-# packed the dispatch logic into them next to the engines' window pins and
-# overflowed global routing at their crossing (runs/top_route_2.rst). Their
-# rows stay, and the blockages go after global placement
-# (flow/weta_dbf/global_place.tcl), so that the repair buffers of the wires
-# to the engines' pins stand in the channels; without them each such wire
-# ran 200 to 400 um unbuffered (runs/top_route_6.rst)
+# the channel between the engine rows keeps no cells: the placer packed the
+# dispatch logic into it, next to the engines' window pins, and global routing
+# overflowed at the crossing of the channels
 set north_west [[[ord::get_db_block] findInst u_engine0] getBBox]
 set north_east [[[ord::get_db_block] findInst u_engine1] getBBox]
 set south_west [[[ord::get_db_block] findInst u_engine3] getBBox]
-foreach {name box} [list \
-  "between the engine rows" [list [um [$north_west xMin]] [um [$south_west yMax]] [um [$north_east xMax]] [um [$north_west yMin]]] \
-  "between the engine columns" [list [um [$north_west xMax]] [um [$south_west yMin]] [um [$north_east xMin]] [um [$north_east yMax]]]] {
-  create_blockage -region $box
-  utl::info FLW 922 [format "channel %s blocked for global placement, %.2f by %.2f um" $name \
-    [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+set channel_box [list [um [$north_west xMin]] [um [$south_west yMax]] \
+  [um [$north_east xMax]] [um [$north_west yMin]]]
+create_blockage -region $channel_box
+utl::info FLW 922 [format "channel between the engine rows blocked, %.2f um tall" \
+  [expr {[lindex $channel_box 3] - [lindex $channel_box 1]}]]
+
+# its rows end at the engines' west edge, so that no tap or end cap is put
+# into the blocked channel
+set channel_west [$north_west xMin]
+set cut 0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= [$south_west yMax] || [$box yMin] >= [$north_west yMin] || [$box xMax] <= $channel_west} {
+    continue
+  }
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set sites [expr {($channel_west - $x) / [$row getSpacing]}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create [ord::get_db_block] $name $site $x $y $orient $direction $sites $spacing
+  }
+  incr cut
 }
+utl::info FLW 923 "$cut rows cut at the engines' west edge"
 
 # west column: the metadata SRAMs in the north, by the metadata pins and the
 # edge derivation that reads them, and the line-pixel SRAMs in the south, next
@@ -128,5 +146,5 @@ foreach members $south_rows {
   set y [expr {$y + [lindex [master_size [lindex $members 0]] 1] + $row_gap}]
 }
 
-# gaps that keep no rows keep no cells either; the engine channels have rows
+# gaps that kept no rows keep no cells either
 block_channels [expr {$::env(TAP_ROW_MIN_WIDTH) + 2 * $::env(MACRO_ROWS_HALO_X)}]
