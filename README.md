@@ -27,8 +27,8 @@ no top GDS or top sign-off run exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Window rate, dense workload | at most 600 cycles | 592 cycles | `+test=workload` |
-| Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` |
+| Window rate, dense workload | at most 600 cycles | 593 cycles | `+test=workload` |
+| Filtering phase, interior window | at most 1344 cycles | 1372 cycles, open | `+test=workload` |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 70,603 routed, with scan, repair and taps | `signoff run --only size`, layout check in `runs/engine_route_3.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 42,233 synthesized (sign-off `size` passes); 61,933 after the tree, 5,541 of them hold buffers | `signoff run --only size`, `runs/top_cts_1.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -7.3 ps on 7 of 19,929 endpoints (0.021 ns in all) after the ECO stage, routed and extracted, open (-29.1 ps before it); TT +83.7 ps, FF +129.6 ps | sign-off run of `runs/engine_eco_2.rst` |
@@ -97,7 +97,7 @@ synthesized netlist, the early sign-off of both levels, and CI
 (`runs/ci_7.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
-(1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
+(1372 cycles against 1344) and the chroma write-back at issue plus 10 cycles
 against 9.
 
 Open from the first full pass, with the run that shows each:
