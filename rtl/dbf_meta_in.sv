@@ -133,13 +133,13 @@ module dbf_meta_in (
     end
   end
 
+  // These load every cycle and are read only while pending, one cycle after
+  // an accept, so that meta_in_valid reaches no enable of the 96-bit word.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      pending_bank <= write_bank;
-      pending_last <= window_end;
-      pending_addr <= {unit[3:0], unit[7:4]};
-      pending_data <= meta_in_data[95:0];
-    end
+    pending_bank <= write_bank;
+    pending_last <= window_end;
+    pending_addr <= {unit[3:0], unit[7:4]};
+    pending_data <= meta_in_data[95:0];
   end
 
   // bank state
