@@ -9,7 +9,9 @@ export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(REPO_DIR)/flow/lib/tapcell.tcl
-export TAP_ROW_MIN_WIDTH = 8
+# 12 um between the engine columns less two 2 um halos leaves rows of 148
+# sites (7.99 um), which a minimum of 8 um would drop
+export TAP_ROW_MIN_WIDTH = 7
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export FLOW_LIB = $(REPO_DIR)/flow/lib
@@ -33,16 +35,13 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
-# repair buffers that the global placer leaves over the engines go to the
-# west or south of the engine block, since the channels between the engines
-# keep no cells; legalization then searches up to 60 um, past the SRAM rows.
-# With rows in the channels, open to the repair after global placement, the
-# evicted buffers that went to the nearest engine edge zigzagged between the
-# column and the channel, and global routing kept 10,063 congestion markers
-# over the south engines after ten extra rounds (runs/top_cts_4.rst)
+# the channel between the engine columns is blocked for the global placer
+# and opened after it; repair buffers left over an engine move sideways into
+# it, other cells west or south of the engine block (flow/weta_dbf/evict.tcl);
+# legalization searches up to 60 um, past the SRAM rows
 export PRE_DETAIL_PLACE_TCL = $(BLOCK_DIR)/evict.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_LIB)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 
@@ -65,7 +64,7 @@ export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 export CTS_BLOCK_GATES = 1
-export CTS_REGIONS = south 0 0 315.36 50.5 low 0 50.5 96.6 240 high 0 240 96.6 474.12
+export CTS_REGIONS = south 0 0 315.36 50.5 low 0 50.5 315.36 240 high 0 240 315.36 474.12
 export CTS_TRUNKS = south {5 190 5 120 5 50 90 27} \
   low {5 250 5 230 5 210 5 190 5 170 5 150} \
   high {12 262 24 262 36 262 48 262 60 262} \

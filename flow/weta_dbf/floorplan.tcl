@@ -62,6 +62,15 @@ create_blockage -region $channel_box
 utl::info FLW 922 [format "channel between the engine rows blocked, %.2f um tall" \
   [expr {[lindex $channel_box 3] - [lindex $channel_box 1]}]]
 
+# the channel between the engine columns, where the engines' pins are, keeps
+# rows for the repair buffers at those pins and is blocked for the global
+# placer alone (flow/weta_dbf/global_place.tcl opens it)
+set column_box [list [um [$north_west xMax]] [um [$south_west yMin]] \
+  [um [$north_east xMin]] [um [$north_east yMax]]]
+create_blockage -region $column_box
+utl::info FLW 925 [format "channel between the engine columns blocked for global placement, %.2f um wide" \
+  [expr {[lindex $column_box 2] - [lindex $column_box 0]}]]
+
 # its rows end at the engines' west edge, so that no tap or end cap is put
 # into the blocked channel
 set channel_west [$north_west xMin]
