@@ -34,3 +34,4 @@ top_route_6,weta_dbf,18e0481 with engine_route_3 views (global route),global rou
 engine_eco_2,dbf_engine,5d501e5 (ECO round 1 on engine_route_3's route; final by hand),routed to GDS (sign-off run),102.8 x 205.2,,9738,,-7.3 (sign-off SS),-0.021,4.0 (sign-off),0,0 (detailed route); sign-off drc passes,engine_eco_2.rst
 ci_7,both,5d501e5,CI (.ci/run on a clean clone),,,,,,,,,,ci_7.rst
 top_cts_4,weta_dbf,41a3f65 RTL with flow of 3983dd9 and engine_eco_2 views,clock tree (placement parasitics); global route stopped after 10 extra rounds,315.4 x 474.1,,,,-246.5 (after the tree),-75.9,,"10,063 markers after 10 extra rounds, stopped",not routed,top_cts_4.rst
+top_cts_5,weta_dbf,a31fca3 with engine_eco_2 views,clock tree (placement parasitics),315.4 x 474.1,,,,-280.5 (after the tree),-310.4,10.0 (after the tree),not run,not routed,top_cts_5.rst
