@@ -5,8 +5,9 @@ source $::env(FLOW_LIB)/floorplan.tcl
 # columns, where the engines' pins are, so that every route's buffers stand on
 # the same side; moved to whichever engine edge was nearest, they zigzagged
 # between the west column and the channel, and global routing overflowed over
-# the south engines (runs/top_cts_4.rst). Other cells go just west of the
-# engine block or just south of it, whichever is nearer.
+# the south engines (runs/top_cts_4.rst). Other cells, in that channel too,
+# go just west of the engine block or just south of it, whichever is nearer:
+# flops left there put the column's clock regions across the engines.
 set block [ord::get_db_block]
 set margin [dbu 1.0]
 set engines [insts_of_master dbf_engine]
@@ -29,10 +30,11 @@ foreach inst [$block getInsts] {
   if {$x <= $west || $x >= $east || $y <= $south || $y >= $north} {
     continue
   }
-  if {$x > $channel_west && $x < $channel_east} {
+  set buffer [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  if {$x > $channel_west && $x < $channel_east && $buffer} {
     continue
   }
-  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+  if {$buffer} {
     if {$x <= $channel_west} {
       $inst setLocation [expr {$channel_west + $margin}] [$box yMin]
     } else {
