@@ -16,12 +16,12 @@ slew and setup and routes it again; its whole sign-off run reads SIGNOFF OPEN
 with 25 groups passed, drc, lvs, routing, equivalence, the netlist
 simulations, power and IR among them, and two open: setup -7.3 ps at SS on 7
 endpoints and 27 pins over the slew limit at FF (`runs/engine_eco_2.rst`, the
-open items in `signoff/pending`). The top's floorplan and clock tree were
-reworked: after its clock tree setup reads -332.9 ps (from -785.9 ps at the
-old floorplan's global route), its flops see 396 to 526 ps of insertion (from
-690 to 914 ps), and its global route converges (`runs/top_cts_2.rst`,
-`runs/top_route_6.rst`). It is not near closure, so it was not detailed-routed;
-no top GDS or top sign-off run exists.
+open items in `signoff/pending`). The top's engine ports are registered in
+the RTL and buffered at the engines' pins: after its clock tree setup reads
+-121.2 ps (from -332.9 ps, `runs/top_cts_6.rst`), but its global route has
+not converged with the buffers in the channel between the engine columns
+(GRT_SHORT), so it was not detailed-routed; no top GDS or top sign-off run
+exists.
 
 ## Targets
 
@@ -127,18 +127,19 @@ Open from the first full pass, with the run that shows each:
   skew at SS, 196.5 ps and 48.1 ps at FF before the ECO stage
   (`scripts/clock_report.sh --design dbf_engine`, run engine_route_3); the
   stage leaves the tree as it is.
-- Top: floorplan and tree reworked (line-pixel SRAMs by the dispatch, `clk`
-  on the west edge, three flop regions behind placed trunks, engine gates at
-  the rows nearest their pins; the line buffer takes its bottom beats through
-  a register). The top's flops see 396 to 526 ps after the tree and the
-  engine gates 120 ps (690 to 914 ps before), hold is met, setup reads
-  -332.9 ps (TNS -291.2 ns) after the tree, and global routing converges
-  after 14 extra rounds (`runs/top_cts_2.rst`, `runs/top_route_6.rst`). What
-  is left is the dispatch's engine ports: its outputs to the engines pass its
-  selection logic and 200 to 400 um of wire, and its inputs from them feed
-  its queue logic, against the engines' 500 ps budgets; a register stage at
-  each port is the next change. The detailed route was not started, since
-  the top is not near closure; no top GDS or top sign-off run exists.
+- Top: the dispatch's engine ports were the misses after run top_route_6's
+  tree (-332.9 ps). The RTL now registers them (a two-entry slice on each
+  engine's `edge_in` and `win_in`, the dispatch's window-output heads in
+  fixed registers, the engines' counters registered before the read mux,
+  the metadata word loaded without an enable), and the channel between the
+  engine columns holds rows for the repair buffers at the engines' pins,
+  blocked for the global placer and opened after it. After the tree, setup
+  reads -121.2 ps with TNS -20.7 ns on 966 endpoints (`runs/top_cts_6.rst`;
+  -280.5 ps with the registers alone, `runs/top_cts_5.rst`; -246.5 ps with
+  the rows alone, `runs/top_cts_4.rst`). Left: the dispatch's head registers
+  serve consumers 300 um apart, and the synchronized reset reaches the
+  engines from one flop. Global routing of that run: GRT_STATUS. The detailed
+  route was not started; no top GDS or top sign-off run exists.
 - Clock trees over both levels: not measured on routed data, since the top
   is not routed.
 - Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
@@ -158,3 +159,12 @@ freeze, one RTL change: the line buffer takes the dispatch's bottom beats
 through a register, for the dispatch-to-SRAM paths that missed setup by up to
 786 ps (`runs/top_route_4.rst`); its unit bench gained a case that tells the
 write cycle apart, and the top's bench, coverage and mutants pass on it.
+Four more followed for the top's timing after its tree (`runs/top_route_6.rst`,
+`runs/top_cts_4.rst`): the engines' input slices, the dispatch's head
+registers, the registered engine counters and the metadata intake's free
+loads. With them the window takes 593 cycles (592 before) and the filtering
+phase 1372 (1370), and the top's bench, coverage and mutants pass (CI run 8, before the
+metadata change, on which the front unit benches and the top's bench ran);
+the dispatch unit bench catches a mutant of the own-window close that the
+top's bench no longer reaches, since the slices absorb the engines' short
+stalls.
