@@ -29,6 +29,7 @@
     "rtl/dbf_port_slice.sv",
     "rtl/dbf_reg_bridge.sv",
     "rtl/dbf_regs.sv",
+    "rtl/dbf_reset_stage.sv",
     "rtl/dbf_reset_sync.sv",
     "rtl/dbf_sram_256x128.sv",
     "rtl/dbf_sram_256x256.sv",

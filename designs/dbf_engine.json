@@ -47,6 +47,7 @@
       "rtl/dbf_out.sv",
       "rtl/dbf_reg_bridge.sv",
       "rtl/dbf_regs.sv",
+      "rtl/dbf_reset_stage.sv",
       "rtl/dbf_reset_sync.sv",
       "rtl/dbf_sram_256x256.sv",
       "rtl/dbf_sync.sv",

@@ -4,7 +4,8 @@ Filter engine
 ``dbf_engine`` filters one window at a time. It is hardened once and placed
 four times (``u_engine0`` to ``u_engine3``). Window ``w`` goes to engine ``w %
 4``. Every port is on ``clk`` and registered inside the engine. ``rst_n`` is
-the synchronized reset from the top, active low, and acts synchronously.
+the top's synchronized reset one cycle later, active low, and acts
+synchronously.
 
 Ports
 -----

@@ -360,6 +360,13 @@ again at the first window of a new picture. From the fall of ``rst_n`` until
 the release, ``pix_in_ready``, ``meta_in_ready`` and ``pix_out_valid`` are low,
 so no beat is transferred.
 
+The engines enter and leave reset one ``clk`` cycle after the rest of the
+domain, because each takes the synchronized reset through a flop of its own.
+A beat that an engine exchanges with the top in the first cycle of a reset is
+dropped by the engine's own reset in the next cycle. After the release the
+engines take no beat for two cycles, and the beats offered to them meanwhile
+wait in the top's port slices.
+
 ``reg_rst_n`` alone resets only the register bridge. The registers keep their
 values and the streams run on.
 

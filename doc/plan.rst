@@ -149,8 +149,14 @@ into its own clock, so a reset of either domain clears both toggles and no
 stale request can be performed afterwards. Every other flop resets
 synchronously, because the ASAP7 scan flops have no asynchronous reset.
 
+Each engine's ``rst_n`` comes from an ordinary scan flop of its own
+(``g_engine[e].u_reset_stage``) that samples the ``clk`` domain's synchronized
+reset, so the net from the synchronizer no longer reaches across the core to
+all four engines. An engine therefore asserts and releases its reset one cycle
+after the top.
+
 Clock gates sit on each engine at the top (closed while the engine is idle)
-and on the engine's pass logic. The synchronized reset forces every gate open,
+and on the engine's pass logic. An engine's own reset forces its gates open,
 so a gated engine still sees its reset. ``scan_en`` drives the gates' test
 enable.
 

@@ -281,9 +281,11 @@ module weta_dbf (
 
   // engines
   // An engine's clock runs while it holds a window, while one of its input
-  // slices offers it a beat, for a filter clear and during reset. The window
-  // slot keeps it running between the start and the end of a window whatever
-  // ctl_idle does, because a beat handed to a stopped engine would be lost.
+  // slices offers it a beat, for a filter clear and during its own reset. The
+  // window slot keeps it running between the start and the end of a window
+  // whatever ctl_idle does, because a beat handed to a stopped engine would be
+  // lost.
+  logic [3:0]        engine_rst_n;
   logic [3:0]        ctl_idle;
   logic [3:0][15:0]  ctl_filter_last;
   logic [3:0][15:0]  ctl_filter_max;
@@ -300,7 +302,7 @@ module weta_dbf (
   logic [3:0]        engine_win_tag;
 
   assign engine_enable = ~ctl_idle | window_open | engine_edge_valid | engine_win_valid | filter_clear
-                         | {4{!clk_rst_n}};
+                         | ~engine_rst_n;
 
   // The engine counters are registered before the read mux, so that no path
   // runs from an engine pin to the bridge.
@@ -321,8 +323,19 @@ module weta_dbf (
   assign engine_scan_in[3] = engine_scan_out[2];
   assign scan_out = {engine_scan_out[3], engine_scan_out[1]};
 
-  // engine input slices
+  // engine resets and input slices
   for (genvar e = 0; e < 4; e++) begin : g_engine
+    // Each engine takes the synchronized reset through a flop of its own,
+    // because the one net from the synchronizer to all four missed setup. The
+    // flop is a module instance so that synthesis does not merge the four.
+    // An engine enters and leaves reset a cycle after the top, and its ports
+    // are registered and reset, so it takes no beat between the two releases.
+    dbf_reset_stage u_reset_stage (
+      .clk        (clk),
+      .rst_n      (clk_rst_n),
+      .stage_rst_n(engine_rst_n[e])
+    );
+
     dbf_port_slice #(.WIDTH(32)) u_edge_slice (
       .clk      (clk),
       .rst_n    (clk_rst_n),
@@ -355,7 +368,7 @@ module weta_dbf (
 
   dbf_engine u_engine0 (
     .clk             (engine_clk[0]),
-    .rst_n           (clk_rst_n),
+    .rst_n           (engine_rst_n[0]),
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[0]),
     .scan_out        (engine_scan_out[0]),
@@ -382,7 +395,7 @@ module weta_dbf (
 
   dbf_engine u_engine1 (
     .clk             (engine_clk[1]),
-    .rst_n           (clk_rst_n),
+    .rst_n           (engine_rst_n[1]),
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[1]),
     .scan_out        (engine_scan_out[1]),
@@ -409,7 +422,7 @@ module weta_dbf (
 
   dbf_engine u_engine2 (
     .clk             (engine_clk[2]),
-    .rst_n           (clk_rst_n),
+    .rst_n           (engine_rst_n[2]),
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[2]),
     .scan_out        (engine_scan_out[2]),
@@ -436,7 +449,7 @@ module weta_dbf (
 
   dbf_engine u_engine3 (
     .clk             (engine_clk[3]),
-    .rst_n           (clk_rst_n),
+    .rst_n           (engine_rst_n[3]),
     .scan_en         (scan_en),
     .scan_in         (engine_scan_in[3]),
     .scan_out        (engine_scan_out[3]),

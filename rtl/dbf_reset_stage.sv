@@ -1,0 +1,11 @@
+module dbf_reset_stage (
+  input  logic clk,
+  input  logic rst_n,
+  output logic stage_rst_n
+);
+
+  always_ff @(posedge clk) begin
+    stage_rst_n <= rst_n;
+  end
+
+endmodule
