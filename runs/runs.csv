@@ -36,3 +36,5 @@ ci_7,both,5d501e5,CI (.ci/run on a clean clone),,,,,,,,,,ci_7.rst
 top_cts_4,weta_dbf,41a3f65 RTL with flow of 3983dd9 and engine_eco_2 views,clock tree (placement parasitics); global route stopped after 10 extra rounds,315.4 x 474.1,,,,-246.5 (after the tree),-75.9,,"10,063 markers after 10 extra rounds, stopped",not routed,top_cts_4.rst
 top_cts_5,weta_dbf,a31fca3 with engine_eco_2 views,clock tree (placement parasitics),315.4 x 474.1,,,,-280.5 (after the tree),-310.4,10.0 (after the tree),not run,not routed,top_cts_5.rst
 ci_8,both,a31fca3,CI (.ci/run on a clean clone),,,,,,,,,,ci_8.rst
+top_cts_6,weta_dbf,247ea8c with engine_eco_2 views,clock tree (placement parasitics); global route by hand,315.4 x 474.1,,,,-121.2 (after the tree),-20.7,10.0 (after the tree),"2,694 markers after 15 extra rounds, stopped",not routed,top_cts_6.rst
+top_cts_7,weta_dbf,41c3108 with engine_eco_2 views,clock tree (placement parasitics),315.4 x 474.1,,,,-228.2 (after the tree),-73.0,10.0 (after the tree),not run,not routed,top_cts_7.rst

@@ -89,6 +89,10 @@ Global route
 
 5,944 congestion markers after five extra rounds (overflow 8,135 units, 95%
 of it horizontal over the two south engines), against 10,921 (21,141 units)
-in run top_cts_4 and 940 in run top_route_6. Of the nets that cross the
-south-west engine, 749 join a cell in the west column to a buffer in the
-column channel.
+in run top_cts_4 and 940 in run top_route_6; 3,514 after ten extra rounds
+and 2,694 after fifteen. The rounds slowed from about 2 to 7 minutes beside
+the engine's route and CI, and the route was stopped in the nineteenth, at
+1 h 50 min, with no database written. Of the nets that cross the south-west
+engine, 749 join a cell in the west column to a buffer in the column
+channel: the horizontal capacity over that engine (M6 between the engine's
+straps) is what they share. Detailed routing was not started.

@@ -20,7 +20,7 @@ open items in `signoff/pending`). The top's engine ports are registered in
 the RTL and buffered at the engines' pins: after its clock tree setup reads
 -121.2 ps (from -332.9 ps, `runs/top_cts_6.rst`), but its global route has
 not converged with the buffers in the channel between the engine columns
-(GRT_SHORT), so it was not detailed-routed; no top GDS or top sign-off run
+2,694 congestion markers after 15 extra rounds, stopped, so it was not detailed-routed; no top GDS or top sign-off run
 exists.
 
 ## Targets
@@ -30,16 +30,16 @@ exists.
 | Window rate, dense workload | at most 600 cycles | 593 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1372 cycles, open | `+test=workload` |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 70,603 routed, with scan, repair and taps | `signoff run --only size`, layout check in `runs/engine_route_3.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 42,233 synthesized (sign-off `size` passes); 61,933 after the tree, 5,541 of them hold buffers | `signoff run --only size`, `runs/top_cts_1.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 43,896 synthesized without buffers and ties, 48,011 in all (sign-off `size` passes), with the port registers; 55,192 after the tree, 3,310 of them hold buffers | `signoff run --only size` on commit 247ea8c, `runs/top_cts_6.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -7.3 ps on 7 of 19,929 endpoints (0.021 ns in all) after the ECO stage, routed and extracted, open (-29.1 ps before it); TT +83.7 ps, FF +129.6 ps | sign-off run of `runs/engine_eco_2.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -332.9 ps (TNS -291.2 ns, 2,854 endpoints) after the clock tree, placement parasitics, open; -785.9 ps at global route before the rework | `runs/top_route_6.rst`, `runs/top_route_4.rst` |
-| Hold at FF | slack at least 0 | engine +4.0 ps at FF, +13.1 ps at TT, +26.2 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 2,715 hold buffers), not routed | sign-off run of `runs/engine_eco_2.rst`, `runs/top_route_6.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -121.2 ps (TNS -20.7 ns, 966 endpoints) after the clock tree, placement parasitics, open; -228.2 ps with the engines' reset stage on a new placement; -332.9 ps before the port registers and the channel rows | `runs/top_cts_6.rst`, `runs/top_cts_7.rst`, `runs/top_route_6.rst` |
+| Hold at FF | slack at least 0 | engine +4.0 ps at FF, +13.1 ps at TT, +26.2 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,310 hold buffers), not routed | ENGINE_HOLD_RUN, `runs/top_cts_6.rst` |
 | Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); top's flops 396 to 526 ps and the engine gates 120 ps after the reworked tree (placement parasitics); over both levels not measured on routed data, open | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/top_cts_2.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); top after its tree (placement parasitics): mean 452 to 490 ps by region, latest 548 ps, engine clock pins 238 to 261 ps; over both levels not measured on routed data, open | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/top_cts_6.rst` |
 | SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top 0 after 14 extra rounds (run top_route_6; in run top_cts_2, with both SRAMs of each line-pixel pair turned east, 245 markers were left after 25) | `runs/engine_route_3.rst`, `runs/top_route_6.rst`, `runs/top_cts_2.rst` |
+| Global route overflow | none | engine 0; top: 2,694 markers after 15 extra rounds, stopped, with rows for the repair buffers between the engine columns (run top_cts_6); 0 after 14 extra rounds without them (run top_route_6) | `runs/engine_route_3.rst`, `runs/top_cts_6.rst`, `runs/top_route_6.rst` |
 | Routing and DRC | clean | engine: no detailed-routing violation after the ECO stage's route, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_eco_2.rst`, `runs/top_route_5.rst` |
 | Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.505% at 1.0 times after the ECO stage (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times before it; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_eco_2.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
@@ -137,9 +137,13 @@ Open from the first full pass, with the run that shows each:
   reads -121.2 ps with TNS -20.7 ns on 966 endpoints (`runs/top_cts_6.rst`;
   -280.5 ps with the registers alone, `runs/top_cts_5.rst`; -246.5 ps with
   the rows alone, `runs/top_cts_4.rst`). Left: the dispatch's head registers
-  serve consumers 300 um apart, and the synchronized reset reaches the
-  engines from one flop. Global routing of that run: GRT_STATUS. The detailed
-  route was not started; no top GDS or top sign-off run exists.
+  serve consumers 300 um apart, and their timing follows the placement (with
+  the engines' reset stage added, the next run read -228.2 ps in the same
+  classes, `runs/top_cts_7.rst`). Global routing of run top_cts_6 fell from
+  5,944 congestion markers after five extra rounds to 2,694 after fifteen,
+  almost all of them over the two south engines, and was stopped in the
+  nineteenth (run top_route_6, without the rows, converged after 14).
+  The detailed route was not started; no top GDS or top sign-off run exists.
 - Clock trees over both levels: not measured on routed data, since the top
   is not routed.
 - Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
