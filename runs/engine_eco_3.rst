@@ -72,4 +72,80 @@ views recipes do.
 Sign-off
 --------
 
-SIGNOFF_RUN
+``signoff run signoff/dbf_engine.toml -j 6`` on the final database (commit
+41c3108's tree, with the pending rows of run engine_eco_2):
+
+::
+
+  FAIL  electrical   13 of 14 items passed, 778 s
+          fail pending/slew/*: nothing fails under the pending row dbf_engine:electrical:slew/*: remove the row
+  OPEN  slack        35 of 36 items passed, 780 s
+          fail setup/func/SS: -0.003659 ns (at least 0), win_out_ready to u_l_low.u_macro/ce_in; 4 of 19929 endpoints miss, by 0.0105 ns in all
+  SIGNOFF FAIL dbf_engine (not signed off): 26 passed; failed: electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every slew, capacitance and fanout item passes; the failing item is the
+pending row of the slew misses, which is now removed (``signoff/pending``).
+The other 26 groups pass, ``drc``, ``lvs``, ``routing``, ``equiv``,
+``rtl``, ``gatesim``, ``power`` and ``ir`` among them.
+
+.. list-table:: Worst slack (ps) by mode and corner, sign-off
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - -3.7
+     - +83.1
+     - +129.2
+   * - hold, ``func``
+     - +26.1
+     - +12.9
+     - +4.5
+   * - setup, ``shift``
+     - +6,308.5
+     - +6,437.0
+     - +6,507.8
+   * - hold, ``shift``
+     - +26.1
+     - +12.9
+     - +4.5
+
+.. list-table:: Before and after the second round (sign-off runs)
+   :header-rows: 1
+
+   * - Figure
+     - engine_eco_2
+     - this run
+   * - Setup, ``func`` SS (ps)
+     - -7.3 on 7 endpoints
+     - -3.7 on 4 endpoints
+   * - Slew misses
+     - 27 at FF, 13 at TT
+     - none
+   * - Hold, FF (ps)
+     - +4.0
+     - +4.5
+   * - Power (mW)
+     - 34.69
+     - 34.61
+   * - IR drop (sign-off, 1.0 times)
+     - 0.505%
+     - 0.506%
+   * - Verdict
+     - OPEN (slack, electrical)
+     - FAIL (the stale slew row), OPEN (slack)
+
+What is left is the port path from ``win_out_ready`` through seven cells,
+all SLVT, to the luma SRAMs' ``ce_in``: the port's 500 ps input budget is
+counted from the mean register clock arrival (308.3 ps), and the SRAMs'
+clock arrives at 226.6 ps. Later delay on those two SRAMs' clock taps, or a
+smaller budget on that port, which the top drives from a register, would
+close it; neither was tried, since each needs the route again (about 3 h).
+
+The engine's layout checks on the final netlist pass: floorplan check at
+57.5% routed utilization with 4 chains over 9,752 scan flops, the scan shift
+simulation (5 passed), and the four-state reset check (2 passed). The views
+for the top (``build/weta_dbf/views``) were written from this database; the
+top's runs of this session used those of run engine_eco_2.

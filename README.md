@@ -11,17 +11,19 @@ top level `weta_dbf` with the engine partition inside it.
 ![Engine routed](runs/engine_route_3.png)
 
 The design is not signed off. The engine is routed to GDS with no routing
-violation left, after an ECO stage that gates its scan chains' ends, repairs
-slew and setup and routes it again; its whole sign-off run reads SIGNOFF OPEN
-with 25 groups passed, drc, lvs, routing, equivalence, the netlist
-simulations, power and IR among them, and two open: setup -7.3 ps at SS on 7
-endpoints and 27 pins over the slew limit at FF (`runs/engine_eco_2.rst`, the
-open items in `signoff/pending`). The top's engine ports are registered in
+violation left, after an ECO stage of two rounds that gates its scan chains'
+ends, repairs slew and setup, splits its one long net and routes it again;
+its whole sign-off run passes 26 groups, drc, lvs, routing, equivalence, the
+netlist simulations, power and IR among them, with one miss left: setup
+-3.7 ps at SS on 4 endpoints, from the `win_out_ready` port to the luma
+SRAMs (`runs/engine_eco_3.rst`, the open item in `signoff/pending`; that run
+read FAIL on the slew row of the pending file, which no pin broke any more,
+and the row is now removed). The top's engine ports are registered in
 the RTL and buffered at the engines' pins: after its clock tree setup reads
 -121.2 ps (from -332.9 ps, `runs/top_cts_6.rst`), but its global route has
 not converged with the buffers in the channel between the engine columns
-2,694 congestion markers after 15 extra rounds, stopped, so it was not detailed-routed; no top GDS or top sign-off run
-exists.
+(2,694 congestion markers after 15 extra rounds, stopped), so it was not
+detailed-routed; no top GDS or top sign-off run exists.
 
 ## Targets
 
@@ -31,17 +33,17 @@ exists.
 | Filtering phase, interior window | at most 1344 cycles | 1372 cycles, open | `+test=workload` |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 70,603 routed, with scan, repair and taps | `signoff run --only size`, layout check in `runs/engine_route_3.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 43,896 synthesized without buffers and ties, 48,011 in all (sign-off `size` passes), with the port registers; 55,192 after the tree, 3,310 of them hold buffers | `signoff run --only size` on commit 247ea8c, `runs/top_cts_6.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -7.3 ps on 7 of 19,929 endpoints (0.021 ns in all) after the ECO stage, routed and extracted, open (-29.1 ps before it); TT +83.7 ps, FF +129.6 ps | sign-off run of `runs/engine_eco_2.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -3.7 ps on 4 of 19,929 endpoints (0.0105 ns in all) after the ECO stage's second round, routed and extracted, open (-7.3 ps after the first, -29.1 ps before the stage); TT +83.1 ps, FF +129.2 ps | sign-off run of `runs/engine_eco_3.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -121.2 ps (TNS -20.7 ns, 966 endpoints) after the clock tree, placement parasitics, open; -228.2 ps with the engines' reset stage on a new placement; -332.9 ps before the port registers and the channel rows | `runs/top_cts_6.rst`, `runs/top_cts_7.rst`, `runs/top_route_6.rst` |
-| Hold at FF | slack at least 0 | engine +4.0 ps at FF, +13.1 ps at TT, +26.2 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,310 hold buffers), not routed | ENGINE_HOLD_RUN, `runs/top_cts_6.rst` |
+| Hold at FF | slack at least 0 | engine +4.5 ps at FF, +12.9 ps at TT, +26.1 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,310 hold buffers), not routed | sign-off run of `runs/engine_eco_3.rst`, `runs/top_cts_6.rst` |
 | Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
 | Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); top after its tree (placement parasitics): mean 452 to 490 ps by region, latest 548 ps, engine clock pins 238 to 261 ps; over both levels not measured on routed data, open | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/top_cts_6.rst` |
 | SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
 | Global route overflow | none | engine 0; top: 2,694 markers after 15 extra rounds, stopped, with rows for the repair buffers between the engine columns (run top_cts_6); 0 after 14 extra rounds without them (run top_route_6) | `runs/engine_route_3.rst`, `runs/top_cts_6.rst`, `runs/top_route_6.rst` |
-| Routing and DRC | clean | engine: no detailed-routing violation after the ECO stage's route, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_eco_2.rst`, `runs/top_route_5.rst` |
-| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.505% at 1.0 times after the ECO stage (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times before it; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_eco_2.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
+| Routing and DRC | clean | engine: no detailed-routing violation after the ECO stage's second route, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_eco_3.rst`, `runs/top_route_5.rst` |
+| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.506% at 1.0 times after the ECO stage's second round (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times before it; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_eco_3.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
 
@@ -73,7 +75,8 @@ line `ci: N passed, N failed`. A clean-clone run took 23 minutes beside two
 routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 (`runs/ci_5.rst`), 27.9 minutes at the lowest priority beside the top's
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
-beside the engine's whole sign-off run (`runs/ci_7.rst`). Its placement of the engine is neither timing- nor
+beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
+the lowest priority beside the engine's route (`runs/ci_8.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -94,7 +97,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_7.rst`: 19 passed, 0 failed).
+(`runs/ci_8.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1372 cycles against 1344) and the chroma write-back at issue plus 10 cycles
@@ -102,27 +105,27 @@ against 9.
 
 Open from the first full pass, with the run that shows each:
 
-- Engine sign-off after the ECO stage (run engine_eco_2, whole `signoff run`
-  recorded in `runs/signoff.csv`, SIGNOFF OPEN: 25 passed, open `slack` and
-  `electrical`): routed to GDS with no routing or antenna violation; `drc`, `lvs`, `routing`, `structure`, `equiv`, `crossings`,
-  `bench`, `gatesim`, `power`, `ir`, `coverage`, `mutants`, `clocks`, `sdc`
-  and `corners` pass. Misses, each in `signoff/pending`: setup -7.3 ps at SS
-  on 7 endpoints into the luma SRAM `u_l_low`'s `wd_in` (-29.1 ps before the
-  stage), and 27 pins over the 0.32 ns slew limit at FF and 13 at TT (80 at
-  SS before the stage), all on nets that the stage buffered and judged on
-  placement estimates.
-- Engine ECO stage (`flow/lib/eco.tcl`, between route and final, one round in
-  the engine): it gates each chain's end by `scan_en` with a port buffer,
-  repairs slew and repairs setup by threshold swaps and sizing on timing read
-  through SPEF, and routes every signal net again (2 h 30 min at eight
-  threads, 24.5 GB, no violation after nine iterations). A second round with
-  a wider slew margin and an in-place route was stopped at 2,022 violations
-  in its second iteration; sign-off found the gates of three scan outputs
-  joined to a net that kept the port's name, which the stage now renames
-  (`runs/engine_eco_2.rst`). This session's engine database is the first
-  round with that rename applied by the stage with every repair off, and its
-  final stage ran outside `make`, since the clock-tree scripts changed the
-  engine's stamps: `make signoff` rebuilds the engine from its clock tree.
+- Engine sign-off after the ECO stage's second round (run engine_eco_3,
+  whole `signoff run` recorded in `runs/signoff.csv`): 26 groups pass, among
+  them `drc`, `lvs`, `routing`, `structure`, `equiv`, `rtl`, `crossings`,
+  `bench`, `gatesim`, `power`, `ir`, `coverage`, `mutants`, `clocks`, `sdc`,
+  `corners` and `electrical`'s every limit. Left: setup -3.7 ps at SS on 4
+  endpoints (-7.3 ps on 7 after the first round), the port path from
+  `win_out_ready` to the luma SRAMs' `ce_in`, whose cells are all SLVT; the
+  SRAMs' clock arrives 82 ps before the mean register arrival from which the
+  port's budget counts. The run's verdict read FAIL on the pending row of the
+  slew misses, since none is left; the row is removed.
+- Engine ECO stage (`flow/lib/eco.tcl`, between route and final, two rounds
+  in the engine): the first gates each chain's end by `scan_en` with a port
+  buffer, repairs slew, repairs setup by threshold swaps and sizing on timing
+  read through SPEF, and routes every signal net again (2 h 30 min at eight
+  threads); the second splits each net whose extracted far loads break the
+  slew limit into groups behind buffers (the one 69-load net that held all 27
+  slew misses), repairs setup the same way and routes everything again
+  (2 h 53 min, 24.8 GB). The second round ran by hand on the first round's
+  database, and the final stage and views outside `make`, since the
+  clock-tree scripts changed the engine's stamps: `make signoff` rebuilds the
+  engine from its clock tree.
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
   skew at SS, 196.5 ps and 48.1 ps at FF before the ECO stage
   (`scripts/clock_report.sh --design dbf_engine`, run engine_route_3); the
