@@ -175,9 +175,8 @@ south band, and the west column below and above 240 um. Each region's flops
 hang on a buffer at their centre, and the ``clk`` port reaches those buffers
 and the four engine gates through short trunks of buffers placed by the flow
 (``CTS_TRUNKS`` in ``flow/weta_dbf/config.mk``), whose lengths set each
-region's delay against the engines. Each engine gate stands in the row nearest
-to its engine's clock pin, at the west column's east edge, from which it drives
-the pin across the engine (107 to 120 um). A single tree over the L-shaped
+region's delay against the engines. Each engine gate stands in the channel row
+nearest to its engine's clock pin, 2 to 4 um away (``runs/top_cts_6.rst``). A single tree over the L-shaped
 region of the top's flops and the four gates, left to the tree builder, put its
 branch points over the engines and SRAMs, where they were legalized up to
 119 um away, and reached the engines' pins 263 to 547 ps and the top's flops
@@ -278,13 +277,20 @@ on the south edge, the inputs on the west edge, ``clk`` on the west edge level
 with the channel between the engine rows, and the outputs on the east edge at
 the south end.
 
-Both channels between the engines keep no cells: the vertical one has no
-rows, and the rows of the one between the engine rows end at the engines'
-west edge, under a placement blockage. Left open, that channel drew the
-dispatch logic to the engines' window pins at its crossing with the vertical
-channel, and global routing overflowed there (``runs/top_route_2.rst``).
-Repair buffers that the global placer leaves over the engines are moved just
-west or south of the engine block before legalization.
+The channel between the engine rows keeps no cells: its rows end at the
+engines' west edge, under a placement blockage. Left open, it drew the
+dispatch logic to the engines' window pins at its crossing with the other
+channel, and global routing overflowed there (``runs/top_route_2.rst``). The
+channel between the engine columns, where every engine's pins are, keeps rows
+of 148 sites (12 um less two 2 um halos) for the repair buffers on the wires
+to those pins. It is blocked while the global placer runs and opened after
+it. Buffers and inverters that the repair leaves over an engine move sideways
+into it, and every other cell over an engine or in that channel moves just
+west or south of the engine block. Without those rows each wire to a pin ran
+200 to 400 um unbuffered (``runs/top_route_6.rst``); with them, setup after
+the tree reads -121.2 ps against -280.5 ps (``runs/top_cts_6.rst``,
+``runs/top_cts_5.rst``), but global routing has not yet converged over the
+south engines, which the west column's routes to the channel cross.
 
 Routing and power
 -----------------

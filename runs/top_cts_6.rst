@@ -19,6 +19,8 @@ copy of the tree stage's database at five threads.
 
 ::
 
+  [INFO FLW-0961] g_engine\[0\].u_clock_gate/u_icg to (201.5, 332.1) um, 2.2 um from u_engine0/clk
+  [INFO FLW-0961] g_engine\[1\].u_clock_gate/u_icg to (207.4, 332.1) um, 4.2 um from u_engine1/clk
   [INFO FLW-0932] 1746 buffers moved into the engine channel, 718 other cells west or south of the engines
   [INFO RSZ-0032] Inserted 3310 hold buffers.
   worst slack max -104.29
