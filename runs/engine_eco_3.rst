@@ -85,6 +85,11 @@ Sign-off
 
 Every slew, capacitance and fanout item passes; the failing item is the
 pending row of the slew misses, which is now removed (``signoff/pending``).
+With the row gone, ``signoff run signoff/dbf_engine.toml --only
+electrical,slack --out`` of its own on the same database reads
+``PASS electrical 13 of 13 items passed`` and ``OPEN slack 35 of 36 items
+passed`` (setup -0.003659 ns, hold 0.004474 ns), so a whole run would read
+SIGNOFF OPEN on slack alone.
 The other 26 groups pass, ``drc``, ``lvs``, ``routing``, ``equiv``,
 ``rtl``, ``gatesim``, ``power`` and ``ir`` among them.
 
