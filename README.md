@@ -114,7 +114,8 @@ Open from the first full pass, with the run that shows each:
   `win_out_ready` to the luma SRAMs' `ce_in`, whose cells are all SLVT; the
   SRAMs' clock arrives 82 ps before the mean register arrival from which the
   port's budget counts. The run's verdict read FAIL on the pending row of the
-  slew misses, since none is left; the row is removed.
+  slew misses, since none is left; with the row removed, `electrical` passes
+  13 of 13 and `slack` stays open in a run of those groups alone.
 - Engine ECO stage (`flow/lib/eco.tcl`, between route and final, two rounds
   in the engine): the first gates each chain's end by `scan_en` with a port
   buffer, repairs slew, repairs setup by threshold swaps and sizing on timing
