@@ -39,3 +39,4 @@ ci_8,both,a31fca3,CI (.ci/run on a clean clone),,,,,,,,,,ci_8.rst
 top_cts_6,weta_dbf,247ea8c with engine_eco_2 views,clock tree (placement parasitics); global route by hand,315.4 x 474.1,,,,-121.2 (after the tree),-20.7,10.0 (after the tree),"2,694 markers after 15 extra rounds, stopped",not routed,top_cts_6.rst
 top_cts_7,weta_dbf,41c3108 with engine_eco_2 views,clock tree (placement parasitics),315.4 x 474.1,,,,-228.2 (after the tree),-73.0,10.0 (after the tree),not run,not routed,top_cts_7.rst
 engine_eco_3,dbf_engine,41c3108 (ECO round 2 by hand on engine_eco_2's database; final by hand),routed to GDS (sign-off run),102.8 x 205.2,68100,9739,,-3.7 (sign-off SS),-0.0105,4.5 (sign-off FF),0,0 (detailed route); sign-off drc passes,engine_eco_3.rst
+ci_9,both,613c070,CI (.ci/run on a clean clone),,,,,,,,,,ci_9.rst

@@ -76,7 +76,8 @@ routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 (`runs/ci_5.rst`), 27.9 minutes at the lowest priority beside the top's
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
 beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
-the lowest priority beside the engine's route (`runs/ci_8.rst`). Its placement of the engine is neither timing- nor
+the lowest priority beside the engine's route (`runs/ci_8.rst`) and 26.5 minutes
+beside the engine's sign-off run (`runs/ci_9.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -97,7 +98,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_8.rst`: 19 passed, 0 failed).
+(`runs/ci_9.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1372 cycles against 1344) and the chroma write-back at issue plus 10 cycles
