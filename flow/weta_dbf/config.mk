@@ -14,6 +14,8 @@ export TAPCELL_TCL = $(REPO_DIR)/flow/lib/tapcell.tcl
 export TAP_ROW_MIN_WIDTH = 7
 export IO_CONSTRAINTS = $(BLOCK_DIR)/pins.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+# the core grid's M6 straps are cut at the engines' outlines (flow/weta_dbf/pdn_post.tcl)
+export POST_PDN_TCL = $(BLOCK_DIR)/pdn_post.tcl
 export FLOW_LIB = $(REPO_DIR)/flow/lib
 
 # scan: the top's own flops in eight chains, each ahead of two engine chains;
