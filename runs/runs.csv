@@ -40,3 +40,5 @@ top_cts_6,weta_dbf,247ea8c with engine_eco_2 views,clock tree (placement parasit
 top_cts_7,weta_dbf,41c3108 with engine_eco_2 views,clock tree (placement parasitics),315.4 x 474.1,,,,-228.2 (after the tree),-73.0,10.0 (after the tree),not run,not routed,top_cts_7.rst
 engine_eco_3,dbf_engine,41c3108 (ECO round 2 by hand on engine_eco_2's database; final by hand),routed to GDS (sign-off run),102.8 x 205.2,68100,9739,,-3.7 (sign-off SS),-0.0105,4.5 (sign-off FF),0,0 (detailed route); sign-off drc passes,engine_eco_3.rst
 ci_9,both,613c070,CI (.ci/run on a clean clone),,,,,,,,,,ci_9.rst
+top_route_7,weta_dbf,42721e2 with engine_eco_3 views,clock tree and global route (stopped in its overflow iterations),315.4 x 474.1,,,,-104.6 (after the tree; flow estimate),,10.0 (after the tree),"1,631 markers after 20 extra rounds, stopped",not routed,top_route_7.rst
+top_cts_8,weta_dbf,42721e2 with output slices (not kept),clock tree (placement parasitics),315.4 x 474.1,,,,-453.2 (after the tree; flow estimate),,,not run,not routed,top_cts_8.rst
