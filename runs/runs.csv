@@ -42,3 +42,6 @@ engine_eco_3,dbf_engine,41c3108 (ECO round 2 by hand on engine_eco_2's database;
 ci_9,both,613c070,CI (.ci/run on a clean clone),,,,,,,,,,ci_9.rst
 top_route_7,weta_dbf,42721e2 with engine_eco_3 views,clock tree and global route (stopped in its overflow iterations),315.4 x 474.1,,,,-104.6 (after the tree; flow estimate),,10.0 (after the tree),"1,631 markers after 20 extra rounds, stopped",not routed,top_route_7.rst
 top_cts_8,weta_dbf,42721e2 with output slices (not kept),clock tree (placement parasitics),315.4 x 474.1,,,,-453.2 (after the tree; flow estimate),,,not run,not routed,top_cts_8.rst
+top_route_8,weta_dbf,25833d2 with the engine's global-route views,clock tree and global route (15 extra rounds),315.4 x 474.1,,,,-257.2 (after the tree; flow estimate),,10.0 (after the tree),"1,374 markers after 15 extra rounds (GRT-0116)",not routed,top_route_8.rst
+top_cts_9,weta_dbf,25833d2 with the slices beside their pins (not kept),clock tree (stopped in legalization),315.4 x 474.1,,,,,,,not run,not routed,top_route_8.rst
+ci_10,both,25833d2,CI (.ci/run on a clean clone),,,,,,,,,,ci_10.rst

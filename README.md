@@ -41,7 +41,7 @@ detailed-routed; no top GDS or top sign-off run exists.
 | SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top: 2,694 markers after 15 extra rounds, stopped, with rows for the repair buffers between the engine columns (run top_cts_6); 0 after 14 extra rounds without them (run top_route_6) | `runs/engine_route_3.rst`, `runs/top_cts_6.rst`, `runs/top_route_6.rst` |
+| Global route overflow | none | engine 0; top: 1,374 markers after 15 extra rounds with the core M6 straps cut at the engines, all over the south engines and their channel (run top_route_8; 1,631 after 20 in run top_route_7); 2,694 after 15 before the cut (run top_cts_6); 0 after 14 extra rounds without them (run top_route_6) | `runs/engine_route_3.rst`, `runs/top_cts_6.rst`, `runs/top_route_6.rst` |
 | Routing and DRC | clean | engine: no detailed-routing violation after the ECO stage's second route, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_eco_3.rst`, `runs/top_route_5.rst` |
 | Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.506% at 1.0 times after the ECO stage's second round (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times before it; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_eco_3.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
@@ -77,7 +77,7 @@ routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
 beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
 the lowest priority beside the engine's route (`runs/ci_8.rst`) and 26.5 minutes
-beside the engine's sign-off run (`runs/ci_9.rst`). Its placement of the engine is neither timing- nor
+beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -148,6 +148,14 @@ Open from the first full pass, with the run that shows each:
   5,944 congestion markers after five extra rounds to 2,694 after fifteen,
   almost all of them over the two south engines, and was stopped in the
   nineteenth (run top_route_6, without the rows, converged after 14).
+- Top global route with the core M6 straps cut at the engines
+  (`flow/weta_dbf/pdn_post.tcl`): 1,374 markers after 15 extra rounds, all
+  between the south band and the channel between the engine rows
+  (`runs/top_route_8.rst`). The south engines' window slices stand in the
+  south band, 125 to 175 um below their pins, and about 300 of their outputs
+  rise through the channel's south mouth; moving the slices into the
+  channel left no room for the tree's buffers (trial in the same record).
+  Not detailed-routed; no top GDS or top sign-off run exists yet.
   The detailed route was not started; no top GDS or top sign-off run exists.
 - Clock trees over both levels: not measured on routed data, since the top
   is not routed.
