@@ -45,3 +45,5 @@ top_cts_8,weta_dbf,42721e2 with output slices (not kept),clock tree (placement p
 top_route_8,weta_dbf,25833d2 with the engine's global-route views,clock tree and global route (15 extra rounds),315.4 x 474.1,,,,-257.2 (after the tree; flow estimate),,10.0 (after the tree),"1,374 markers after 15 extra rounds (GRT-0116)",not routed,top_route_8.rst
 top_cts_9,weta_dbf,25833d2 with the slices beside their pins (not kept),clock tree (stopped in legalization),315.4 x 474.1,,,,,,,not run,not routed,top_route_8.rst
 ci_10,both,25833d2,CI (.ci/run on a clean clone),,,,,,,,,,ci_10.rst
+engine_route_4,dbf_engine,25833d2 (no ECO stage; final by hand),routed to GDS (sign-off run),102.8 x 205.2,,9731,,-29.1 (sign-off SS),-0.138,5.1 (sign-off),0,0 (detailed route); sign-off drc passes,engine_route_4.rst
+top_cts_10,weta_dbf,25833d2 with the slices west of the engines (not kept),clock tree and global route (stopped after 5 extra rounds),315.4 x 474.1,,,,"-1,036 (after the tree; separate session)","-1,017",,"17,737 markers after 5 extra rounds, stopped",not routed,top_route_8.rst

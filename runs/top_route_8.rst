@@ -58,3 +58,25 @@ channel's rows hold the slices or the tree's buffers, not both. The slices
 need room at their pins that the 12 um channel does not give; the next step
 is a placement region for the south engines' window slices in the west
 column at their pins' height, as the north engines' slices stand.
+
+Second trial: the slices west of the engines at their pins (not kept)
+---------------------------------------------------------------------
+
+On the same global placement, the eight input slices (5,812 cells) moved
+just west of the engine block, each spread over its engine's pins' height.
+The count on that placement shows the south engines' window pins fed from
+the west column at their own height (about 5 nets each left from the south
+band, against about 160). Timing after the tree, read in a separate session
+with the project's SDC sourced again after ``set clock_tree_built 1``
+(placement parasitics, slow corner): setup -1,036 ps, TNS -1,017 ns; the
+worst path runs through each slice's own load-select net, which now spans
+the 50 um of its spread (553 ps and 477 ps on two of its stages). Global
+route after 5 extra rounds: 17,737 markers against 3,649 in the run above,
+7,430 of them over the south-west engine and 7,048 in the west column beside
+it. The global route was stopped there.
+
+Neither move serves: a slice's load-select net binds its bits together, so
+it cannot be spread along its pins, and the west column has no room for the
+slices at the south engines' height, beside the line-pixel SRAMs. What is
+left is in the RTL: slices split into groups with their own load-select
+register, each placed at its pins.
