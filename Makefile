@@ -35,7 +35,7 @@ synth_INPUTS = flow/$(1)/setup.mk $(shell $(call ORFS,$(1)) print-VERILOG_FILES 
                print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*://')
 floorplan_INPUTS = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) \
                    $(addprefix flow/lib/,floorplan.tcl pins.tcl tapcell.tcl scan.tcl scan_swap.tcl fastroute.tcl)
-gp_INPUTS = $(addprefix flow/lib/,scan_stitch.tcl supply.tcl)
+gp_INPUTS = $(addprefix flow/lib/,scan_stitch.tcl scan_gate.tcl supply.tcl)
 place_INPUTS = flow/lib/evict.tcl
 cts_INPUTS = $(addprefix flow/lib/,cts_pre.tcl cts_post.tcl) $(shell $(call ORFS,$(1)) print-SDC_FILE | sed 's/^[A-Z_]*://')
 grt_INPUTS = $(wildcard flow/lib/grt_*.tcl)
@@ -87,7 +87,7 @@ $(call stage_rule,$(1),cts,place,clean_cts do-cts)
 $(call stage_rule,$(1),grt,cts,clean_route do-5_1_grt)
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
-	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
+	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
 
 # one round, or two when the level sets a second round's steps in $(1)_ECO2
 $(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done
@@ -103,20 +103,16 @@ eco-$(1): $(call STAMPS,$(1))/eco.done
 $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
-# the ECO stage's steps by level (flow/lib/eco.tcl). In the engine's first round
-# the scan gates, the slew repair and a setup repair by threshold swaps and
-# sizing alone (buffering, judged on placement estimates of the nets it made,
-# made the worst slack worse: -29.07 to -33.28 ps by that estimate); its hold
-# is met at every corner. Every signal net of the engine is routed again: in
-# place, the router stopped on a pin without access point (DRT-1231) beside
-# the kept wires (runs/engine_eco_1.rst). No setup repair at the top, whose
-# misses come from its floorplan and tree (runs/top_route_4.rst) and are not
-# an ECO's to mend
-dbf_engine_ECO = ECO_SETUP=1 ECO_HOLD=0 ECO_REROUTE=all
-# The second round splits the one net whose far loads broke the slew limit
-# at TT and FF after the first (69 loads behind one buffer), repairs setup by
-# the same moves and routes every signal net again (runs/engine_eco_3.rst)
-dbf_engine_ECO2 = ECO_DESIGN=0 ECO_SPLIT=1 ECO_SETUP=1 ECO_HOLD=0 ECO_REROUTE=all
+# the ECO stage's steps by level (flow/lib/eco.tcl). The engine's round is a
+# setup repair by threshold swaps alone, which keep every cell's footprint,
+# pins and wires, so that no net is routed again (ECO_REROUTE=none): the
+# scan gate and the slew margin that its first round gave before now come in
+# the flow (SCAN_GATE_OUTPUTS, SLEW_MARGIN in flow/dbf_engine/config.mk), and
+# each of the earlier rounds routed every signal net again, 2.5 to 2.9 hours
+# a round (runs/engine_eco_2.rst, runs/engine_eco_3.rst). No setup repair
+# at the top, whose misses come from its floorplan and tree
+# (runs/top_route_4.rst) and are not an ECO's to mend
+dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap ECO_HOLD=0 ECO_REROUTE=none
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

@@ -19,6 +19,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
 export SCAN_CHAINS = 4
 export SCAN_ROW_UM = 2.16
 export SCAN_PORT_SIDE = right
+# the chain ends reach scan_out through a gate with scan_en, put in at the
+# stitching, so that scan_out is low in functional operation from placement
+# on (the ECO stage put it in after routing, at the cost of a detailed route)
+export SCAN_GATE_OUTPUTS = 1
 
 # signals on M2 to M5, grid to M6
 export MIN_ROUTING_LAYER = M2
@@ -28,6 +32,10 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.62
+# slew repair with a 30% margin: on placement estimates, 80 scan-enable
+# loads were judged within the 320 ps limit and read up to 400.7 ps once
+# routed (runs/engine_route_4.rst)
+export SLEW_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/evict.tcl

@@ -27,7 +27,9 @@
 #   ECO_REROUTE    which wires are routed again after the edits: "changed"
 #                  (the nets at new, resized or moved cells; on a pin without
 #                  access point, DRT-1231, every signal net follows) or "all"
-#                  (every signal net, from the global route's guides)
+#                  (every signal net, from the global route's guides) or
+#                  "none" (no net; the round may only swap masters of one
+#                  footprint, and stops with an error on any other change)
 # Timing is read from an OpenRCX extraction written to SPEF and read back:
 # read that way it equals sign-off's, while the extraction left in memory read
 # the engine's worst setup slack 108 ps better (runs/engine_route_3.rst).
@@ -123,109 +125,22 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# the instance whose output drives NET through buffers alone, and the nets on
-# the way
-proc source_of {net} {
-  for {set step 0} {$step < 100} {incr step} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return [list "" $net]
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [list $inst $net]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  utl::error FLW 976 "no driver within 100 buffers of [$net getName]"
-}
+source $::env(FLOW_LIB)/scan_gate.tcl
 
-proc new_cell {master_name name x y} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    utl::error FLW 977 "no cell $master_name"
-  }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
+# ECO_REROUTE none: the round may only swap masters of one footprint
+# (threshold swaps), which leave every pin and wire where it was, so that
+# no cell moves and no net is routed again; the fillers stay
+set wires [expr {$::env(ECO_REROUTE) ne "none"}]
+if {!$wires && ($::env(ECO_SETUP_MOVES) ne "vt_swap" || $::env(ECO_DESIGN) || $::env(ECO_HOLD) || $::env(ECO_SPLIT))} {
+  utl::error FLW 998 "ECO_REROUTE none takes threshold swaps alone (ECO_SETUP_MOVES vt_swap, no design, hold or split repair)"
 }
-
-# a net left inside with the name of the port that it no longer reaches is
-# renamed: in the written netlist the two would be one, so that the chain's
-# end and the port buffer drove it together and the chain end's other loads
-# read the gated port (sign-off's structure and equivalence checks found
-# three such loops and two registers whose next state changed, run
-# engine_eco_2)
-proc rename_inner {block port} {
-  set name [$port getName]
-  set inner [$block findNet $name]
-  if {$inner ne "NULL" && $inner ne [$port getNet]} {
-    set suffix [string map {[ _ ] ""} $name]
-    $inner rename "eco_chain_$suffix"
-    utl::info FLW 986 "$name: the inner net of that name renamed eco_chain_$suffix"
-  }
+if {$wires} {
+  remove_fillers
+  global_route -start_incremental
 }
-
-proc gate_scan_outputs {block} {
-  set enable [$block findBTerm scan_en]
-  if {$enable eq "NULL"} {
-    utl::error FLW 978 "no scan_en port"
-  }
-  # the enable after its input buffer, if it has one
-  set enable_net [$enable getNet]
-  foreach iterm [$enable_net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set enable_net [[[$iterm getInst] findITerm Y] getNet]
-      break
-    }
-  }
-  set gated 0
-  foreach port [$block getBTerms] {
-    set name [$port getName]
-    if {![string match scan_out* $name]} {
-      continue
-    }
-    set net [$port getNet]
-    lassign [source_of $net] driver first
-    if {$driver eq "" || [[$driver getMaster] getType] ne "CORE"} {
-      utl::info FLW 979 "$name: chain ends on [expr {$driver eq "" ? "a port" : [$driver getName]}], left as it is"
-      continue
-    }
-    if {[string match AND* [[$driver getMaster] getName]]} {
-      utl::info FLW 980 "$name: already gated by [$driver getName]"
-      rename_inner $block $port
-      continue
-    }
-    # the gate and the port buffer stand at the port, inside the core
-    set box [$port getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 300)}]
-    set suffix [string map {[ _ ] ""} $name]
-    set gate [new_cell $::env(ECO_GATE_CELL) eco_gate_$suffix $x $y]
-    set buffer [new_cell $::env(ECO_PORT_BUFFER) eco_port_$suffix $x $y]
-    set inner [odb::dbNet_create $block eco_gated_$suffix]
-    set outer [odb::dbNet_create $block eco_out_$suffix]
-    $port disconnect
-    rename_inner $block $port
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $enable_net
-    [$gate findITerm Y] connect $inner
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $outer
-    $port connect $outer
-    utl::info FLW 981 "$name: chain end [$driver getName] gated by scan_en ([$enable_net getName])"
-    incr gated
-  }
-  return $gated
-}
-
-remove_fillers
-global_route -start_incremental
 
 if {$::env(ECO_SCAN_GATE)} {
-  gate_scan_outputs $block
+  gate_scan_outputs $block $::env(ECO_GATE_CELL) $::env(ECO_PORT_BUFFER) eco
   global_connect
 }
 # the nets that the repairs change are estimated from placement (the global
@@ -288,104 +203,84 @@ if {$::env(ECO_HOLD)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
-# only new and resized cells move in legalization
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+if {!$wires} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+      }
+      utl::error FLW 994 "ECO_REROUTE none, but the round added $name"
+    }
+    lassign [dict get $before $name] old_master x y
+    set master [$inst getMaster]
+    if {$old_master eq [$master getName]} {
+      continue
+    }
+    set old [[ord::get_db] findMaster $old_master]
+    set old_pins [lsort [lmap term [$old getMTerms] {$term getName}]]
+    set new_pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+    if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]
+        || $old_pins ne $new_pins || [list $x $y] ne [$inst getLocation]} {
+      utl::error FLW 995 "ECO_REROUTE none, but $name changed from $old_master to [$master getName] of another footprint or place"
+    }
+    incr swapped
   }
-}
-# a site of padding keeps each new cell off its neighbours, whose pin access
-# the detailed router would otherwise judge anew (DRT-1231)
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
-    $inst setPlacementStatus PLACED
+  if {[dict size $before] != [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {[[$inst getMaster] getType]}] {^CORE_SPACER$}]]} {
+    utl::error FLW 996 "ECO_REROUTE none, but the round removed cells"
   }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]
-      && [lsearch -exact $changed $inst] < 0} {
-    utl::warn FLW 982 "unchanged cell $name moved in legalization"
-    lappend changed $inst
+  utl::info FLW 997 "$swapped cells swapped to a master of the same footprint; no net routed again"
+} else {
+  # only new and resized cells move in legalization
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
+  # a site of padding keeps each new cell off its neighbours, whose pin access
+  # the detailed router would otherwise judge anew (DRT-1231)
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] eq "CORE"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-utl::info FLW 972 "[llength $changed] instances new, resized or moved; $removed removed"
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]
+        && [lsearch -exact $changed $inst] < 0} {
+      utl::warn FLW 982 "unchanged cell $name moved in legalization"
+      lappend changed $inst
+    }
+  }
+  set removed 0
+  dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  utl::info FLW 972 "[llength $changed] instances new, resized or moved; $removed removed"
 
-# the wires of every net at a changed instance are routed again, or of
-# every signal net
-proc signal_nets {block} {
+  # the wires of every net at a changed instance are routed again, or of
+  # every signal net
+  proc signal_nets {block} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set nets [$net getName] $net
+      }
+    }
+    return $nets
+  }
   set nets [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      dict set nets [$net getName] $net
-    }
-  }
-  return $nets
-}
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} [signal_nets $block] {
-  if {[$net getWire] eq "NULL" || $::env(ECO_REROUTE) eq "all"} {
-    dict set nets $name $net
-  }
-}
-if {$::env(ECO_REROUTE) ni {changed all}} {
-  utl::error FLW 985 "ECO_REROUTE is $::env(ECO_REROUTE), not changed or all"
-}
-proc unroute {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-unroute $nets
-utl::info FLW 973 "[dict size $nets] nets to route again"
-# the wires left in place already fill some gcells: the detailed router
-# settles what overflow the incremental global route leaves
-global_route -end_incremental -allow_congestion
-
-# a pin without an access point (DRT-1231) stops the router, on nets that
-# the ECO did not touch, when wires left in place hem it in: the nets of each
-# such pin's cell are routed again too, up to ECO_ACCESS_RETRIES times, and
-# then every signal net
-proc route {} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt \
-    -droute_end_iter 64 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    return -code error [list $message $output]
-  }
-}
-proc blocked_nets {block output} {
-  set nets [dict create]
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 991 "DRT-1231 names $pin, whose cell is not in the block"
-    }
+  foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -393,46 +288,96 @@ proc blocked_nets {block output} {
       }
     }
   }
-  return $nets
-}
-set retries 0
-while {[dict size $nets] > 0 && [catch route failure]} {
-  lassign $failure message output
-  if {![string match *DRT-1231* $message] || $::env(ECO_REROUTE) eq "all"} {
-    error $message
-  }
-  set blocked [blocked_nets $block $output]
-  if {[dict size $blocked] == 0} {
-    utl::error FLW 992 "DRT-1231 without a pin name in the router's output"
-  }
-  if {$retries < $::env(ECO_ACCESS_RETRIES)} {
-    unroute $blocked
-    incr retries
-    utl::warn FLW 993 "DRT-1231: the wires of [dict size $blocked] more nets removed, routing again (retry $retries)"
-  } else {
-    set all [signal_nets $block]
-    unroute $all
-    utl::warn FLW 984 "DRT-1231: the wires of all [dict size $all] signal nets removed, routing again"
-    if {[catch route failure]} {
-      error [lindex $failure 0]
+  dict for {name net} [signal_nets $block] {
+    if {[$net getWire] eq "NULL" || $::env(ECO_REROUTE) eq "all"} {
+      dict set nets $name $net
     }
-    break
   }
+  if {$::env(ECO_REROUTE) ni {changed all}} {
+    utl::error FLW 985 "ECO_REROUTE is $::env(ECO_REROUTE), not changed, all or none"
+  }
+  proc unroute {nets} {
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  unroute $nets
+  utl::info FLW 973 "[dict size $nets] nets to route again"
+  # the wires left in place already fill some gcells: the detailed router
+  # settles what overflow the incremental global route leaves
+  global_route -end_incremental -allow_congestion
+
+  # a pin without an access point (DRT-1231) stops the router, on nets that
+  # the ECO did not touch, when wires left in place hem it in: the nets of each
+  # such pin's cell are routed again too, up to ECO_ACCESS_RETRIES times, and
+  # then every signal net
+  proc route {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt \
+      -droute_end_iter 64 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      return -code error [list $message $output]
+    }
+  }
+  proc blocked_nets {block output} {
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 991 "DRT-1231 names $pin, whose cell is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    return $nets
+  }
+  set retries 0
+  while {[dict size $nets] > 0 && [catch route failure]} {
+    lassign $failure message output
+    if {![string match *DRT-1231* $message] || $::env(ECO_REROUTE) eq "all"} {
+      error $message
+    }
+    set blocked [blocked_nets $block $output]
+    if {[dict size $blocked] == 0} {
+      utl::error FLW 992 "DRT-1231 without a pin name in the router's output"
+    }
+    if {$retries < $::env(ECO_ACCESS_RETRIES)} {
+      unroute $blocked
+      incr retries
+      utl::warn FLW 993 "DRT-1231: the wires of [dict size $blocked] more nets removed, routing again (retry $retries)"
+    } else {
+      set all [signal_nets $block]
+      unroute $all
+      utl::warn FLW 984 "DRT-1231: the wires of all [dict size $all] signal nets removed, routing again"
+      if {[catch route failure]} {
+        error [lindex $failure 0]
+      }
+      break
+    }
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 974 "nets left unrouted after the ECO's detailed route"
+  }
+  # rerouted long nets can break the antenna rules again
+  set rounds 0
+  while {[dict size $nets] > 0 && [check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
 }
-if {![design_is_routed]} {
-  utl::error FLW 974 "nets left unrouted after the ECO's detailed route"
-}
-# rerouted long nets can break the antenna rules again
-set rounds 0
-while {[dict size $nets] > 0 && [check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt -droute_end_iter 64 -verbose 1
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
 orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].sdc

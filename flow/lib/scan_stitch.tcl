@@ -97,3 +97,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # stitching adds no cells, but the placer may have
 global_connect
+
+# a level whose chains end on its own flops gates them at scan_out here, so
+# that the placement, the tree and the repairs that follow see the gate and
+# its port buffer (SCAN_GATE_OUTPUTS = 1; flow/lib/scan_gate.tcl)
+if {[env_var_equals SCAN_GATE_OUTPUTS 1]} {
+  source $::env(FLOW_LIB)/scan_gate.tcl
+  if {[gate_scan_outputs $block AND2x2_ASAP7_75t_L BUFx4f_ASAP7_75t_L scan] == 0} {
+    utl::error FLW 946 "SCAN_GATE_OUTPUTS is set, but no chain end was gated"
+  }
+  global_connect
+}
