@@ -228,7 +228,17 @@ M5, and a wide macro's pins behind a narrow one can reach the logic only
 along the 10 um channel between the columns. With pair C's wide macro in the
 outer of two full columns, 708 global-route overflows gathered over the inner
 column (``runs/engine_cts_2.rst``). The engine's pins are on the channel
-(east) edge.
+(east) edge: from north to south the window output and input buses, the
+clock, reset, control and scan pins, and then the edge and line-buffer buses.
+In every orientation of the top the south end of that edge faces the channel
+between the engine rows, so the two buses that the top broadcasts to all four
+engines end at the crossing of the channels, and each engine's own window
+buses at the die's north edge or at the south band. With the line-buffer bus
+at the north end instead, each of its 240 nets ran the whole channel between
+the north and south engines' pins (``runs/top_route_9.rst``). The pins
+stand at least five M4 tracks (0.24 um) apart, so that each bus spreads over
+at least four fifths of its share of the edge; placed for wire length alone,
+each window bus stood in a third of its share.
 
 ``LINES_PER_CYCLE`` sizes the line filters of the datapath. The datapath
 alone, synthesized on its own, has these sizes:

@@ -47,3 +47,7 @@ top_cts_9,weta_dbf,25833d2 with the slices beside their pins (not kept),clock tr
 ci_10,both,25833d2,CI (.ci/run on a clean clone),,,,,,,,,,ci_10.rst
 engine_route_4,dbf_engine,25833d2 (no ECO stage; final by hand),routed to GDS (sign-off run),102.8 x 205.2,,9731,,-29.1 (sign-off SS),-0.138,5.1 (sign-off),0,0 (detailed route); sign-off drc passes,engine_route_4.rst
 top_cts_10,weta_dbf,25833d2 with the slices west of the engines (not kept),clock tree and global route (stopped after 5 extra rounds),315.4 x 474.1,,,,"-1,036 (after the tree; separate session)","-1,017",,"17,737 markers after 5 extra rounds, stopped",not routed,top_route_8.rst
+top_cts_11,weta_dbf,72fb9a7,placement (stopped after the tree's start; net ends counted),315.4 x 474.1,,,,,,,not run,not routed,top_route_9.rst
+engine_grt_5,dbf_engine,e14ecbd (window buses north; broadcast buses south),global route,102.8 x 205.2,,,,-29.9 (clock slack at global route),,,0,not routed,engine_route_5.rst
+top_route_9,weta_dbf,e14ecbd (engine pins: broadcast buses at the crossing),clock tree and global route (15 extra rounds),315.4 x 474.1,,,,-464.7 (after the tree; flow estimate); -424.6 (separate session),-234.6 (separate session),10.0 (after the tree),"1,101 markers after 15 extra rounds (GRT-0116); 1,882 / 1,419 / 1,082 after 5 / 10 / 15",not routed,top_route_9.rst
+engine_grt_6,dbf_engine,e14ecbd with pins five M4 tracks apart,global route,102.8 x 205.2,,,,-13.4 (clock slack at global route),,,0,not routed,top_route_10.rst

@@ -29,6 +29,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# pins at least five M4 tracks (0.24 um) apart, so that each bus spreads
+# over at least four fifths of its share of the edge (0.30 um a pin): placed
+# for wire length alone, the window buses stood in a third of their share,
+# and the top's global route overflowed beside them over the south engines
+# (runs/top_route_9.rst)
+export PLACE_PINS_ARGS = -min_distance 5 -min_distance_in_tracks
 
 # placement
 export PLACE_DENSITY = 0.62
