@@ -136,8 +136,11 @@ if {!$wires && ($::env(ECO_SETUP_MOVES) ne "vt_swap" || $::env(ECO_DESIGN) || $:
 }
 if {$wires} {
   remove_fillers
-  global_route -start_incremental
 }
+# the global router follows every edit, a threshold swap too: without its
+# incremental state the first swap stopped the round (segmentation fault in
+# GRouteDbCbk::instItermsDirty)
+global_route -start_incremental
 
 if {$::env(ECO_SCAN_GATE)} {
   gate_scan_outputs $block $::env(ECO_GATE_CELL) $::env(ECO_PORT_BUFFER) eco
@@ -227,7 +230,7 @@ if {!$wires} {
     }
     incr swapped
   }
-  if {[dict size $before] != [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {[[$inst getMaster] getType]}] {^CORE_SPACER$}]]} {
+  if {[dict size $before] != [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {[$inst getMaster] getType}] {^CORE_SPACER$}]]} {
     utl::error FLW 996 "ECO_REROUTE none, but the round removed cells"
   }
   utl::info FLW 997 "$swapped cells swapped to a master of the same footprint; no net routed again"
