@@ -51,3 +51,5 @@ top_cts_11,weta_dbf,72fb9a7,placement (stopped after the tree's start; net ends 
 engine_grt_5,dbf_engine,e14ecbd (window buses north; broadcast buses south),global route,102.8 x 205.2,,,,-29.9 (clock slack at global route),,,0,not routed,engine_route_5.rst
 top_route_9,weta_dbf,e14ecbd (engine pins: broadcast buses at the crossing),clock tree and global route (15 extra rounds),315.4 x 474.1,,,,-464.7 (after the tree; flow estimate); -424.6 (separate session),-234.6 (separate session),10.0 (after the tree),"1,101 markers after 15 extra rounds (GRT-0116); 1,882 / 1,419 / 1,082 after 5 / 10 / 15",not routed,top_route_9.rst
 engine_grt_6,dbf_engine,e14ecbd with pins five M4 tracks apart,global route,102.8 x 205.2,,,,-13.4 (clock slack at global route),,,0,not routed,top_route_10.rst
+ci_11,both,bbbfd22,CI (.ci/run on a clean clone),,,,,,,,,,ci_11.rst
+top_route_10,weta_dbf,bbbfd22 (engine pins reordered and spread),clock tree and global route (15 extra rounds),315.4 x 474.1,,,,-670.3 (after the tree; flow estimate); -769.8 (separate session),-588.4 (separate session),10.0 (after the tree),"99 markers at the end (GRT-0116); 1,074 / 482 / 141 after 5 / 10 / 15",not routed,top_route_10.rst
