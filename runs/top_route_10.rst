@@ -84,6 +84,13 @@ south-east engines, 1 in the channel); the stage ended with ``GRT-0116`` and
 99 markers in ``congestion.rpt`` (67 over the south-west engine, 30 over the
 south-east engine, 2 in the channel), 41 minutes at eight threads.
 
+.. image:: top_route_10.png
+
+Placement after the tree (``openroad -python scripts/placement_map.py
+4_cts.odb top_route_10.png 2 congestion.rpt``): the 99 markers at the end
+(magenta) stand beside the channel at the south engines' window pins, on both
+sides of it.
+
 Verdict: spreading the pins took the global route from 1,101 to 99 markers
 at the end of the stage, still falling when its 15 rounds ran out (the
 stage's own setting is 50 rounds, ``flow/weta_dbf/config.mk``). Setup after the tree gets worse with each of these
