@@ -21,9 +21,11 @@ read FAIL on the slew row of the pending file, which no pin broke any more,
 and the row is now removed). The top's engine ports are registered in
 the RTL and buffered at the engines' pins: after its clock tree setup reads
 -121.2 ps (from -332.9 ps, `runs/top_cts_6.rst`), but its global route has
-not converged with the buffers in the channel between the engine columns
-(2,694 congestion markers after 15 extra rounds, stopped), so it was not
-detailed-routed; no top GDS or top sign-off run exists.
+not converged: with the engine's pins in a new order and spread along its
+edge, 99 congestion markers are left after 15 extra rounds, all but two
+over the south engines (`runs/top_route_10.rst`, 1,374 before the pin
+changes), so it
+was not detailed-routed; no top GDS or top sign-off run exists.
 
 ## Targets
 
@@ -41,7 +43,7 @@ detailed-routed; no top GDS or top sign-off run exists.
 | SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top: 1,374 markers after 15 extra rounds with the core M6 straps cut at the engines, all over the south engines and their channel (run top_route_8; 1,631 after 20 in run top_route_7); 2,694 after 15 before the cut (run top_cts_6); 0 after 14 extra rounds without them (run top_route_6) | `runs/engine_route_3.rst`, `runs/top_cts_6.rst`, `runs/top_route_6.rst` |
+| Global route overflow | none | engine 0; top: 482 markers after 10 extra rounds with the engine's pins reordered and spread (141 after 15 and 99 at the end of the stage, GRT-0116; run top_route_10), 1,082 after 15 with them reordered alone (run top_route_9), 1,358 after 15 before (run top_route_8); 0 after 14 extra rounds without the channel rows (run top_route_6) | `runs/engine_route_5.rst`, `runs/top_route_8.rst`, `runs/top_route_9.rst`, `runs/top_route_10.rst`, `runs/top_route_6.rst` |
 | Routing and DRC | clean | engine: no detailed-routing violation after the ECO stage's second route, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_eco_3.rst`, `runs/top_route_5.rst` |
 | Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.506% at 1.0 times after the ECO stage's second round (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times before it; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_eco_3.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
@@ -117,17 +119,24 @@ Open from the first full pass, with the run that shows each:
   port's budget counts. The run's verdict read FAIL on the pending row of the
   slew misses, since none is left; with the row removed, `electrical` passes
   13 of 13 and `slack` stays open in a run of those groups alone.
-- Engine ECO stage (`flow/lib/eco.tcl`, between route and final, two rounds
-  in the engine): the first gates each chain's end by `scan_en` with a port
-  buffer, repairs slew, repairs setup by threshold swaps and sizing on timing
-  read through SPEF, and routes every signal net again (2 h 30 min at eight
-  threads); the second splits each net whose extracted far loads break the
-  slew limit into groups behind buffers (the one 69-load net that held all 27
-  slew misses), repairs setup the same way and routes everything again
-  (2 h 53 min, 24.8 GB). The second round ran by hand on the first round's
-  database, and the final stage and views outside `make`, since the
-  clock-tree scripts changed the engine's stamps: `make signoff` rebuilds the
-  engine from its clock tree.
+- Engine ECO stage (`flow/lib/eco.tcl`, between route and final): one
+  round of setup repair by threshold swaps alone, which leaves every cell's
+  footprint, pins and wires, so that no net is routed again
+  (`ECO_REROUTE=none`; the script stops on any other change). The scan
+  chains' end gate now goes in at the stitching (`flow/lib/scan_stitch.tcl`,
+  `flow/lib/scan_gate.tcl`) and the flow's slew repair keeps a 30% margin
+  (`flow/dbf_engine/config.mk`), which the earlier ECO rounds gave at the
+  cost of routing every signal net again (2 h 30 min and 2 h 53 min,
+  `runs/engine_eco_2.rst`, `runs/engine_eco_3.rst`). First run of the new
+  stage, on the engine with its pins in the new order: 213 swaps took its
+  setup from -30.9 to -0.03 ps by the round's own reading in 8 minutes, but
+  sign-off's `routing` finds 607 signal nets open, each of the five it names
+  at a swapped cell, and reads setup -27.1 ps at SS (`electrical` passes,
+  hold +7.1 ps at FF; partial run of `slack`, `electrical` and `routing`,
+  `runs/engine_route_5.rst`). The swapped cells' nets must be routed again
+  (`ECO_REROUTE=changed`, not yet run); the `Makefile` still sets `none`. The engine figures
+  of record in the table above stay those of run engine_eco_3 until a whole
+  sign-off run of the new flow exists.
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
   skew at SS, 196.5 ps and 48.1 ps at FF before the ECO stage
   (`scripts/clock_report.sh --design dbf_engine`, run engine_route_3); the
@@ -148,15 +157,23 @@ Open from the first full pass, with the run that shows each:
   5,944 congestion markers after five extra rounds to 2,694 after fifteen,
   almost all of them over the two south engines, and was stopped in the
   nineteenth (run top_route_6, without the rows, converged after 14).
-- Top global route with the core M6 straps cut at the engines
+- Top global route. With the core M6 straps cut at the engines
   (`flow/weta_dbf/pdn_post.tcl`): 1,374 markers after 15 extra rounds, all
   between the south band and the channel between the engine rows
-  (`runs/top_route_8.rst`). The south engines' window slices stand in the
-  south band, 125 to 175 um below their pins, and about 300 of their outputs
-  rise through the channel's south mouth; moving the slices into the
-  channel left no room for the tree's buffers (trial in the same record).
-  Not detailed-routed; no top GDS or top sign-off run exists yet.
-  The detailed route was not started; no top GDS or top sign-off run exists.
+  (`runs/top_route_8.rst`). The engine's pins now stand in a new order, the
+  window buses at the north end of its edge and the broadcast line-buffer
+  and edge buses at the south end, which faces the crossing of the channels
+  in every orientation (`runs/top_route_9.rst`: 1,082 markers after 15
+  rounds), and at least five M4 tracks apart, so that each bus spreads over
+  its share of the edge (`runs/top_route_10.rst`: 1,074 and 482 markers
+  after 5 and 10 rounds, against 3,649 and 1,818 in top_route_8; 141
+  after 15 and 99 at the end of the stage, still falling). Not detailed-routed; no top GDS or top sign-off run exists.
+- Top setup after the tree reads worse on each of these placements (-257.2,
+  -464.7, -670.3 ps by the flow's estimate in runs top_route_8, 9 and 10),
+  always on the dispatch's output select from its window-output heads to the
+  `block_data` registers (about 1.3 to 1.4 ns of data delay over placement
+  wires, and in top_route_10 a capture clock 227 ps earlier than the
+  launch): the next RTL and tree items.
 - Clock trees over both levels: not measured on routed data, since the top
   is not routed.
 - Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
