@@ -104,12 +104,16 @@ $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
 # the ECO stage's steps by level (flow/lib/eco.tcl). The engine's round is a
-# setup repair by threshold swaps alone, which keep every cell's footprint,
+# setup repair by threshold swaps alone, meant to keep every cell's footprint,
 # pins and wires, so that no net is routed again (ECO_REROUTE=none): the
 # scan gate and the slew margin that its first round gave before now come in
 # the flow (SCAN_GATE_OUTPUTS, SLEW_MARGIN in flow/dbf_engine/config.mk), and
 # each of the earlier rounds routed every signal net again, 2.5 to 2.9 hours
-# a round (runs/engine_eco_2.rst, runs/engine_eco_3.rst). No setup repair
+# a round (runs/engine_eco_2.rst, runs/engine_eco_3.rst). Open: in its
+# first run the swaps left 607 nets open at sign-off's routing check, each
+# named one at a swapped cell (runs/engine_route_5.rst),
+# so the swapped cells' nets must be routed again (ECO_REROUTE=changed, not
+# yet run). No setup repair
 # at the top, whose misses come from its floorplan and tree
 # (runs/top_route_4.rst) and are not an ECO's to mend
 dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap ECO_HOLD=0 ECO_REROUTE=none
