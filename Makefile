@@ -104,19 +104,18 @@ $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
 # the ECO stage's steps by level (flow/lib/eco.tcl). The engine's round is a
-# setup repair by threshold swaps alone, meant to keep every cell's footprint,
-# pins and wires, so that no net is routed again (ECO_REROUTE=none): the
-# scan gate and the slew margin that its first round gave before now come in
-# the flow (SCAN_GATE_OUTPUTS, SLEW_MARGIN in flow/dbf_engine/config.mk), and
-# each of the earlier rounds routed every signal net again, 2.5 to 2.9 hours
-# a round (runs/engine_eco_2.rst, runs/engine_eco_3.rst). Open: in its
-# first run the swaps left 607 nets open at sign-off's routing check, each
-# named one at a swapped cell (runs/engine_route_5.rst),
-# so the swapped cells' nets must be routed again (ECO_REROUTE=changed, not
-# yet run). No setup repair
-# at the top, whose misses come from its floorplan and tree
-# (runs/top_route_4.rst) and are not an ECO's to mend
-dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap ECO_HOLD=0 ECO_REROUTE=none
+# setup repair by threshold swaps alone: the scan gate and the slew margin
+# that its first round gave before now come in the flow (SCAN_GATE_OUTPUTS,
+# SLEW_MARGIN in flow/dbf_engine/config.mk). The nets at the swapped cells
+# are routed again (ECO_REROUTE=changed): a swap that kept every wire left
+# 607 nets open at sign-off's routing check, each named one at a swapped
+# cell (runs/engine_route_5.rst). The round's 40 ps setup margin covers the
+# 27 ps by which its own reading of the port path from win_out_ready was
+# better than sign-off's in that run; each of the earlier rounds that routed
+# every signal net again took 2.5 to 2.9 hours (runs/engine_eco_2.rst,
+# runs/engine_eco_3.rst). No setup repair at the top, whose misses come from
+# its floorplan and tree (runs/top_route_4.rst) and are not an ECO's to mend
+dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap ECO_SETUP_MARGIN=40 ECO_HOLD=0 ECO_REROUTE=changed
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
