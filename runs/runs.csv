@@ -56,3 +56,4 @@ top_route_10,weta_dbf,bbbfd22 (engine pins reordered and spread),clock tree and 
 engine_route_5,dbf_engine,e14ecbd (scan gate at the stitching; slew margin; new pin order; one ECO round of 213 threshold swaps),routed to GDS (partial sign-off: slack electrical routing),102.8 x 205.2,,,,-27.1 (sign-off SS; -0.03 by the ECO round),-0.124,7.1 (sign-off FF),0,"0 (detailed route); sign-off routing: 607 open nets after the swaps",engine_route_5.rst
 top_cts_12,weta_dbf,bb37fd3 with a window output credit stage (work tree; not kept),clock tree (three trials),315.4 x 474.1,63160,9283,,"-805.25 (after the tree; flow estimate); -876.9 (separate session, north win_in slices); -78.2 on the output select",-214.6 (separate session),10.0 (after the tree),not run,not routed,top_cts_12.rst
 ci_12,both,bb37fd3,CI (.ci/run on a clean clone),,,,,,,,,,ci_12.rst
+top_route_11,weta_dbf,bb37fd3 (the top of top_route_10),global route (50 extra rounds set; stopped in round 41),315.4 x 474.1,,,,,,,"24 markers after 40 extra rounds (14 after 35, 26 after 30, 61 after 20)",not routed,top_route_11.rst
