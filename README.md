@@ -8,24 +8,20 @@ boundary strengths, filters 64x64 windows on four identical engines
 blocks to the loop-filter stage. It is implemented in ASAP7 at 1.06 GHz as the
 top level `weta_dbf` with the engine partition inside it.
 
-![Engine routed](runs/engine_route_3.png)
+![Engine routed](runs/engine_route_6.png)
 
-The design is not signed off. The engine is routed to GDS with no routing
-violation left, after an ECO stage of two rounds that gates its scan chains'
-ends, repairs slew and setup, splits its one long net and routes it again;
-its whole sign-off run passes 26 groups, drc, lvs, routing, equivalence, the
-netlist simulations, power and IR among them, with one miss left: setup
--3.7 ps at SS on 4 endpoints, from the `win_out_ready` port to the luma
-SRAMs (`runs/engine_eco_3.rst`, the open item in `signoff/pending`; that run
-read FAIL on the slew row of the pending file, which no pin broke any more,
-and the row is now removed). The top's engine ports are registered in
-the RTL and buffered at the engines' pins: after its clock tree setup reads
--121.2 ps (from -332.9 ps, `runs/top_cts_6.rst`), but its global route has
-not converged: with the engine's pins in a new order and spread along its
-edge, 99 congestion markers are left after 15 extra rounds, all but two
-over the south engines (`runs/top_route_10.rst`, 1,374 before the pin
-changes), so it
-was not detailed-routed; no top GDS or top sign-off run exists.
+The design is not signed off. The engine of the current flow is routed to
+GDS with no routing violation, and its whole sign-off run passes 27 groups,
+drc, lvs, routing, equivalence, the netlist simulations, power and IR among
+them, with one miss left: setup -20.0 ps at SS on 42 endpoints of the
+filter lines' adders (`runs/engine_route_6.rst`, the open item in
+`signoff/pending`). That run had no ECO round; the ECO setting of the
+`Makefile` has not completed a run. The top is placed and its tree built,
+but its global route ends with a few tracks over capacity beside the
+channel over the south engines (24 markers after 40 extra rounds,
+`runs/top_route_11.rst`), and its setup after the tree reads -670.3 ps on
+the dispatch's output select (`runs/top_route_10.rst`), so it was not
+detailed-routed; no top GDS or top sign-off run exists.
 
 ## Targets
 
@@ -33,19 +29,19 @@ was not detailed-routed; no top GDS or top sign-off run exists.
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 593 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1372 cycles, open | `+test=workload` |
-| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 70,603 routed, with scan, repair and taps | `signoff run --only size`, layout check in `runs/engine_route_3.rst` |
+| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 69,183 placed in the routed engine, with scan, repair and taps | sign-off run of `runs/engine_route_6.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 43,896 synthesized without buffers and ties, 48,011 in all (sign-off `size` passes), with the port registers; 55,192 after the tree, 3,310 of them hold buffers | `signoff run --only size` on commit 247ea8c, `runs/top_cts_6.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -3.7 ps on 4 of 19,929 endpoints (0.0105 ns in all) after the ECO stage's second round, routed and extracted, open (-7.3 ps after the first, -29.1 ps before the stage); TT +83.1 ps, FF +129.2 ps | sign-off run of `runs/engine_eco_3.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -20.0 ps on 42 of 19,929 endpoints (0.276 ns in all), routed and extracted, no ECO round, open; TT +101.9 ps, FF +149.1 ps; -3.7 ps after two ECO rounds with the old pin order | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_3.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -121.2 ps (TNS -20.7 ns, 966 endpoints) after the clock tree, placement parasitics, open; -228.2 ps with the engines' reset stage on a new placement; -332.9 ps before the port registers and the channel rows | `runs/top_cts_6.rst`, `runs/top_cts_7.rst`, `runs/top_route_6.rst` |
-| Hold at FF | slack at least 0 | engine +4.5 ps at FF, +12.9 ps at TT, +26.1 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,310 hold buffers), not routed | sign-off run of `runs/engine_eco_3.rst`, `runs/top_cts_6.rst` |
+| Hold at FF | slack at least 0 | engine +2.1 ps at FF, +13.8 ps at TT, +26.1 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,310 hold buffers), not routed | sign-off run of `runs/engine_route_6.rst`, `runs/top_cts_6.rst` |
 | Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
 | Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); top after its tree (placement parasitics): mean 452 to 490 ps by region, latest 548 ps, engine clock pins 238 to 261 ps; over both levels not measured on routed data, open | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/top_cts_6.rst` |
-| SLVT share | at most 28% of cells | engine 8.2% routed; top 8.5% after its first tree | `runs/engine_route_3.rst`, `runs/top_cts_1.rst` |
-| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 57.5% routed | `runs/engine_route_3.rst` |
+| SLVT share | at most 28% of cells | engine 8.1% routed; top 8.5% after its first tree | `runs/engine_route_6.rst`, `runs/top_cts_1.rst` |
+| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 58.3% routed | `runs/engine_route_6.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top: 482 markers after 10 extra rounds with the engine's pins reordered and spread (141 after 15 and 99 at the end of the stage, GRT-0116; run top_route_10), 1,082 after 15 with them reordered alone (run top_route_9), 1,358 after 15 before (run top_route_8); 0 after 14 extra rounds without the channel rows (run top_route_6) | `runs/engine_route_5.rst`, `runs/top_route_8.rst`, `runs/top_route_9.rst`, `runs/top_route_10.rst`, `runs/top_route_6.rst` |
-| Routing and DRC | clean | engine: no detailed-routing violation after the ECO stage's second route, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_eco_3.rst`, `runs/top_route_5.rst` |
-| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.506% at 1.0 times after the ECO stage's second round (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times before it; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_eco_3.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
+| Global route overflow | none | engine 0; top: 24 markers after 40 extra rounds with the engine's pins reordered and spread (14 after 35, 26 after 30, 141 after 15; stopped in round 41), 1,082 after 15 with them reordered alone (run top_route_9), 1,358 after 15 before (run top_route_8), open | `runs/engine_route_6.rst`, `runs/top_route_11.rst`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/top_route_8.rst` |
+| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_route_6.rst`, `runs/top_route_5.rst` |
+| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.416% at 1.0 times (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times on the engine of run engine_route_3; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_route_6.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
 
@@ -79,7 +75,7 @@ routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
 beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
 the lowest priority beside the engine's route (`runs/ci_8.rst`) and 26.5 minutes
-beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`). Its placement of the engine is neither timing- nor
+beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -108,35 +104,25 @@ against 9.
 
 Open from the first full pass, with the run that shows each:
 
-- Engine sign-off after the ECO stage's second round (run engine_eco_3,
-  whole `signoff run` recorded in `runs/signoff.csv`): 26 groups pass, among
-  them `drc`, `lvs`, `routing`, `structure`, `equiv`, `rtl`, `crossings`,
-  `bench`, `gatesim`, `power`, `ir`, `coverage`, `mutants`, `clocks`, `sdc`,
-  `corners` and `electrical`'s every limit. Left: setup -3.7 ps at SS on 4
-  endpoints (-7.3 ps on 7 after the first round), the port path from
-  `win_out_ready` to the luma SRAMs' `ce_in`, whose cells are all SLVT; the
-  SRAMs' clock arrives 82 ps before the mean register arrival from which the
-  port's budget counts. The run's verdict read FAIL on the pending row of the
-  slew misses, since none is left; with the row removed, `electrical` passes
-  13 of 13 and `slack` stays open in a run of those groups alone.
-- Engine ECO stage (`flow/lib/eco.tcl`, between route and final): one
-  round of setup repair by threshold swaps alone, which leaves every cell's
-  footprint, pins and wires, so that no net is routed again
-  (`ECO_REROUTE=none`; the script stops on any other change). The scan
-  chains' end gate now goes in at the stitching (`flow/lib/scan_stitch.tcl`,
-  `flow/lib/scan_gate.tcl`) and the flow's slew repair keeps a 30% margin
-  (`flow/dbf_engine/config.mk`), which the earlier ECO rounds gave at the
-  cost of routing every signal net again (2 h 30 min and 2 h 53 min,
-  `runs/engine_eco_2.rst`, `runs/engine_eco_3.rst`). First run of the new
-  stage, on the engine with its pins in the new order: 213 swaps took its
-  setup from -30.9 to -0.03 ps by the round's own reading in 8 minutes, but
-  sign-off's `routing` finds 607 signal nets open, each of the five it names
-  at a swapped cell, and reads setup -27.1 ps at SS (`electrical` passes,
-  hold +7.1 ps at FF; partial run of `slack`, `electrical` and `routing`,
-  `runs/engine_route_5.rst`). The swapped cells' nets must be routed again
-  (`ECO_REROUTE=changed`, not yet run); the `Makefile` still sets `none`. The engine figures
-  of record in the table above stay those of run engine_eco_3 until a whole
-  sign-off run of the new flow exists.
+- Engine sign-off of the current flow (spread pins, scan gate at the
+  stitching, 30% slew margin), whole `signoff run` on the routed engine
+  without an ECO round (`runs/engine_route_6.rst`): SIGNOFF OPEN, 27 groups
+  pass, `drc`, `lvs`, `routing`, `electrical`, `equiv`, `gatesim`, `power`,
+  `ir` (0.416%) and `mutants` among them. Left: setup -20.0 ps at SS on 42
+  endpoints, the filter lines' adders behind the 52-load fan-out of
+  `line_mode` (TT +101.9 ps, FF +149.1 ps); hold +2.1 ps at FF. The engine
+  of the old pin order read -3.7 ps after two ECO rounds that each routed
+  every signal net again (run engine_eco_3, whose figures stay in
+  `runs/signoff.csv`, within 2% of these).
+- Engine ECO stage (`flow/lib/eco.tcl`, between route and final): one round
+  of setup repair by threshold swaps to a 40 ps margin, with the nets of the
+  swapped cells routed again (`ECO_REROUTE=changed` in the `Makefile`),
+  since swaps that kept every wire left 607 nets open at sign-off
+  (`runs/engine_route_5.rst`). Its first run made 2,476 swaps (setup -20.0
+  to +0.9 ps by its own reading) and had 5,954 nets to route again; the route
+  stopped once on a pin without access point (DRT-1231), and its retry had
+  not ended when the session closed (`runs/engine_route_6.rst`). No ECO
+  result of this setting exists.
 - Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
   skew at SS, 196.5 ps and 48.1 ps at FF before the ECO stage
   (`scripts/clock_report.sh --design dbf_engine`, run engine_route_3); the
@@ -157,32 +143,32 @@ Open from the first full pass, with the run that shows each:
   5,944 congestion markers after five extra rounds to 2,694 after fifteen,
   almost all of them over the two south engines, and was stopped in the
   nineteenth (run top_route_6, without the rows, converged after 14).
-- Top global route. With the core M6 straps cut at the engines
-  (`flow/weta_dbf/pdn_post.tcl`): 1,374 markers after 15 extra rounds, all
-  between the south band and the channel between the engine rows
-  (`runs/top_route_8.rst`). The engine's pins now stand in a new order, the
-  window buses at the north end of its edge and the broadcast line-buffer
-  and edge buses at the south end, which faces the crossing of the channels
-  in every orientation (`runs/top_route_9.rst`: 1,082 markers after 15
-  rounds), and at least five M4 tracks apart, so that each bus spreads over
-  its share of the edge (`runs/top_route_10.rst`: 1,074 and 482 markers
-  after 5 and 10 rounds, against 3,649 and 1,818 in top_route_8; 141
-  after 15 and 99 at the end of the stage, still falling). Not detailed-routed; no top GDS or top sign-off run exists.
+- Top global route. With the engine's pins in a new order and spread over
+  its edge (`runs/top_route_10.rst`), the markers fall from 1,074 after 5
+  extra rounds to 141 after 15, 26 after 30 and 14 after 35, and rise to 24
+  after 40 (`runs/top_route_11.rst`, the stage's 50 rounds, stopped in round
+  41): all of them at the sides of the column channel over the south
+  engines, one or two tracks over capacity each, on the south engines'
+  window buses. The next run ends the global route with
+  `-allow_congestion` and judges the detailed router. Not detailed-routed;
+  no top GDS or top sign-off run exists.
 - Top setup after the tree reads worse on each of these placements (-257.2,
   -464.7, -670.3 ps by the flow's estimate in runs top_route_8, 9 and 10),
   always on the dispatch's output select from its window-output heads to the
   `block_data` registers (about 1.3 to 1.4 ns of data delay over placement
-  wires, and in top_route_10 a capture clock 227 ps earlier than the
-  launch): the next RTL and tree items.
+  wires). A credit stage on the engines' window outputs took that select to
+  -78.2 ps in a trial, but the top's worst slack did not improve within the
+  cell limit (`runs/top_cts_12.rst`, not kept): the next RTL item, with the
+  north engines' input slices.
 - Clock trees over both levels: not measured on routed data, since the top
   is not routed.
 - Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
   the three SRAM clock buffers in the north-west corner, about 80 um from
   the nearest bump; elsewhere 1.86% or less (`runs/top_route_4.rst`, the
   floorplan before the rework; not run on the new one).
-- The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason; it
-  was not tried again, since signoff is still at 1.6d, the version it failed
-  with.
+- The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason,
+  tried again with signoff 1.6d with the same failure (see
+  `signoff/weta_dbf.toml`).
 
 RTL freeze is declared at this commit: a later RTL change needs a reason from
 a report, a review finding or a failing test. The reports of this pass give
