@@ -32,8 +32,8 @@ The repair reached +0.9 ps by its own reading, short of its margin, with
 2,476 swaps against 213 at a 10 ps margin in run engine_route_5. The route
 of the 5,954 nets stopped once on a scan-enable pin that the wires left in
 place hemmed in, and its retry read 18,112 and then 5,995 violations after
-its first two iterations; it had not ended when the session closed, so no
-ECO result exists.
+its first two iterations and 5,678 and 4,558 after the next two; it had not
+ended when the session closed, so no ECO result exists.
 
 Sign-off without the ECO round
 ------------------------------
