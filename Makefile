@@ -87,7 +87,7 @@ $(call stage_rule,$(1),cts,place,clean_cts do-cts)
 $(call stage_rule,$(1),grt,cts,clean_route do-5_1_grt)
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
-	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
+	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/eco_drc.tcl flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
 
 # one round, or two when the level sets a second round's steps in $(1)_ECO2
 $(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done
@@ -104,18 +104,21 @@ $(call stage_rule,$(1),final,eco,do-finish do-gds)
 endef
 
 # the ECO stage's steps by level (flow/lib/eco.tcl). The engine's round is a
-# setup repair by threshold swaps alone: the scan gate and the slew margin
-# that its first round gave before now come in the flow (SCAN_GATE_OUTPUTS,
-# SLEW_MARGIN in flow/dbf_engine/config.mk). The nets at the swapped cells
-# are routed again (ECO_REROUTE=changed): a swap that kept every wire left
-# 607 nets open at sign-off's routing check, each named one at a swapped
-# cell (runs/engine_route_5.rst). The round's 40 ps setup margin covers the
-# 27 ps by which its own reading of the port path from win_out_ready was
-# better than sign-off's in that run; each of the earlier rounds that routed
-# every signal net again took 2.5 to 2.9 hours (runs/engine_eco_2.rst,
-# runs/engine_eco_3.rst). No setup repair at the top, whose misses come from
-# its floorplan and tree (runs/top_route_4.rst) and are not an ECO's to mend
-dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap ECO_SETUP_MARGIN=40 ECO_HOLD=0 ECO_REROUTE=changed
+# setup repair by threshold swaps, sizing and pin swaps: the scan gate and the
+# slew margin that its first round gave before now come in the flow
+# (SCAN_GATE_OUTPUTS, SLEW_MARGIN in flow/dbf_engine/config.mk). Every signal
+# net is routed again from the global route's guides (ECO_REROUTE=all): a swap
+# that kept every wire left 607 nets open at sign-off's routing check, each
+# named one at a swapped cell (runs/engine_route_5.rst), and routing only the
+# 5,954 nets at 2,476 swapped cells among the wires left in place kept 4,558
+# violations through 64 iterations (runs/engine_eco_4.rst), while each round
+# that routed every signal net ended with none in 2.5 to 2.9 hours
+# (runs/engine_eco_2.rst, runs/engine_eco_3.rst). The round's 40 ps setup
+# margin covers the 27 ps by which its own reading of the port path from
+# win_out_ready was better than sign-off's in run engine_route_5. No setup
+# repair at the top, whose misses come from its floorplan and tree
+# (runs/top_route_4.rst) and are not an ECO's to mend
+dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=40 ECO_HOLD=0 ECO_REROUTE=all
 weta_dbf_ECO = ECO_SETUP=0
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))

@@ -36,6 +36,7 @@
 # Only new and resized cells move; the wires of every net at a new, resized or
 # moved cell are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_drc.tcl]
 load_design $::env(ECO_IN) 5_route.sdc
 set ::clock_tree_built 1
 source $::env(TREE_SDC)
@@ -319,6 +320,7 @@ if {!$wires} {
   # then every signal net
   proc route {} {
     utl::teeStringBegin
+    file delete -force $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt \
       -droute_end_iter 64 -verbose 1} message]
     set output [utl::teeStringEnd]
@@ -377,6 +379,11 @@ if {!$wires} {
     incr rounds
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_antennas.log
+  # the router ends after its last iteration whether or not the violations
+  # are gone: a round that left any stops here (flow/lib/eco_drc.tcl)
+  if {[dict size $nets] > 0} {
+    eco_drc_check $::env(REPORTS_DIR)/5_4_eco_$::env(ECO_ROUND)_drc.rpt
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -77,9 +77,12 @@ export CTS_TAP_REACH = 120
 # routing; the repair after the tree is the top's last, because the engine's
 # repair at global route took 26 minutes
 export FASTROUTE_TCL = $(BLOCK_DIR)/fastroute.tcl
-# more rounds to clear the last overflow over the engines, which fell slowly
-# from 45 to 30 markers between the fifteenth and twentieth extra rounds
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+# 20 extra rounds, then the detailed router settles what overflow is left:
+# the markers fell to 61 after 20 rounds and no further than 14 after 35
+# (24 after 40), each one or two tracks over capacity beside the column
+# channel over the south engines, while a round took over 10 minutes by then
+# (runs/top_route_11.rst)
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report and GDS: the engines' layout comes from their own run
