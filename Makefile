@@ -38,7 +38,7 @@ floorplan_INPUTS = flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) \
 gp_INPUTS = $(addprefix flow/lib/,scan_stitch.tcl scan_gate.tcl supply.tcl)
 place_INPUTS = flow/lib/evict.tcl
 cts_INPUTS = $(addprefix flow/lib/,cts_pre.tcl cts_post.tcl) $(shell $(call ORFS,$(1)) print-SDC_FILE | sed 's/^[A-Z_]*://')
-grt_INPUTS = $(wildcard flow/lib/grt_*.tcl)
+grt_INPUTS = $(wildcard flow/lib/grt_$(1).tcl)
 route_INPUTS = $(wildcard flow/lib/route_*.tcl)
 final_INPUTS = $(wildcard flow/lib/final_*.tcl)
 
@@ -84,7 +84,7 @@ $(call stage_rule,$(1),floorplan,synth,clean_floorplan clean_place do-floorplan)
 $(call stage_rule,$(1),gp,floorplan,clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 $(call stage_rule,$(1),place,gp,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 $(call stage_rule,$(1),cts,place,clean_cts do-cts)
-$(call stage_rule,$(1),grt,cts,clean_route do-5_1_grt)
+$(call stage_rule,$(1),grt,cts,clean_route $($(1)_GRT_STEPS))
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
 	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/eco_drc.tcl flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
@@ -120,6 +120,11 @@ endef
 # (runs/top_route_4.rst) and are not an ECO's to mend
 dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=40 ECO_HOLD=0 ECO_REROUTE=all
 weta_dbf_ECO = ECO_SETUP=0
+
+# the global route's steps by level: the flow's own, or the level's script
+# (flow/lib/grt_weta_dbf.tcl), whose reason is in its header
+dbf_engine_GRT_STEPS = do-5_1_grt
+weta_dbf_GRT_STEPS = run RUN_SCRIPT=$(CURDIR)/flow/lib/grt_weta_dbf.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
