@@ -61,3 +61,5 @@ engine_route_6,dbf_engine,bb37fd3 (spread pins; final by hand on the route stage
 ci_13,both,aa24c39,CI (.ci/run on a clean clone),,,,,,,,,,ci_13.rst
 engine_eco_4,dbf_engine,bb37fd3 (engine_route_6 database; threshold swaps with their nets routed again),ECO (not kept),102.8 x 205.2,,,,"-4.48 (ECO reading on a database with routing violations; not a figure)",,2.23 (same),0,"4,558 (detailed route of the ECO, unchanged from iteration 4 to 63)",engine_eco_4.rst
 engine_eco_5,dbf_engine,6185db4 (engine_route_6 through route; ECO round of swaps and sizing with every net routed again),routed to GDS (whole sign-off run),102.8 x 205.2,69183,9872,58.3,-6.4 (sign-off SS; 1 endpoint),-0.006,1.7 (sign-off FF),0,0 (detailed route); sign-off drc routing lvs pass,engine_eco_5.rst
+ci_14,both,15abd2f,CI (.ci/run on a clean clone),,,,,,,,,,ci_14.rst
+ci_15,both,d2a34e9,CI (.ci/run on a clean clone),,,,,,,,,,ci_15.rst
