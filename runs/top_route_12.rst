@@ -64,3 +64,21 @@ The bounded run at twelve threads:
 
 - iteration 0: 24,506 violations, 44 min 34 s, peak 27.9 GB
 
+- iteration 1: 1,990 violations, 51 min 8 s, peak 29.2 GB
+
+1 h 35 min for the step. The 1,990 left (``5_route_drc.rpt``): 389 metal
+spacings and 121 shorts on M3, 363 end-of-line keep-outs on M2, 238
+recheck markers on M2, 120 cut spacings on V3 to V6, the rest spread over
+the layers. The picture below marks them: most lie in the west column's
+logic beside the SRAMs, in the south band under the engines and in the
+column channel.
+
+Final stage: 7 minutes 45 seconds (``do-finish do-gds``), the engines' GDS
+merged. Cells (final report): 65,326 placed standard cells (10,598 repair
+buffers, 544 clock buffers, 9,242 flops), 14 macros (4 engines, 10 SRAMs).
+
+.. image:: top_route_12.png
+
+Routed top (``openroad -python scripts/placement_map.py 6_final.odb
+top_route_12.png 2 5_route_drc.rpt``): engines and SRAMs in red, the 1,990
+detailed-route violations in magenta.

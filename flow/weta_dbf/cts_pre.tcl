@@ -128,7 +128,10 @@ proc chain_from {net name points} {
   foreach {x y} $points {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] \
       "clk_trunk_${name}_$index"]
-    set next [odb::dbNet_create $block "clk_trunk_${name}_$index"]
+    # the net is named apart from its buffer: a net and an instance of one
+    # name broke the SPEF reader, Verilator and sign-off's parasitics check on
+    # these 16 nets (runs/top_route_12.rst)
+    set next [odb::dbNet_create $block "clk_trunk_${name}_${index}_net"]
     $next setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next

@@ -8,20 +8,19 @@ boundary strengths, filters 64x64 windows on four identical engines
 blocks to the loop-filter stage. It is implemented in ASAP7 at 1.06 GHz as the
 top level `weta_dbf` with the engine partition inside it.
 
-![Engine routed](runs/engine_route_6.png)
+![Top routed](runs/top_route_12.png)
 
-The design is not signed off. The engine of the current flow is routed to
-GDS with no routing violation, and its whole sign-off run passes 27 groups,
-drc, lvs, routing, equivalence, the netlist simulations, power and IR among
-them, with one miss left: setup -20.0 ps at SS on 42 endpoints of the
-filter lines' adders (`runs/engine_route_6.rst`, the open item in
-`signoff/pending`). That run had no ECO round; the ECO setting of the
-`Makefile` has not completed a run. The top is placed and its tree built,
-but its global route ends with a few tracks over capacity beside the
-channel over the south engines (24 markers after 40 extra rounds,
-`runs/top_route_11.rst`), and its setup after the tree reads -670.3 ps on
-the dispatch's output select (`runs/top_route_10.rst`), so it was not
-detailed-routed; no top GDS or top sign-off run exists.
+The design is not signed off. Both levels are routed to GDS and have a whole
+sign-off run. The engine (`runs/engine_eco_5.rst`): SIGNOFF OPEN, 27 groups
+pass (drc, lvs, routing, equivalence, the netlist simulations, power and IR
+among them), one miss left, setup -6.4 ps at SS on one endpoint of the
+filter lines' adders (the open item in `signoff/pending`). The top
+(`runs/top_route_12.rst`): its global route ends with 49 gcells one track
+over capacity, and its detailed route was bounded to two iterations so that
+a GDS and a sign-off run exist in the session; 1,990 routing violations are
+left, and its sign-off run fails on slack (setup -913 ps at SS on the
+dispatch's output select, hold -54 ps at FF), electrical, routing, lvs,
+clocks, parasitics and macros, each with its cause in that record.
 
 ## Targets
 
@@ -31,17 +30,17 @@ detailed-routed; no top GDS or top sign-off run exists.
 | Filtering phase, interior window | at most 1344 cycles | 1372 cycles, open | `+test=workload` |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 69,183 placed in the routed engine, with scan, repair and taps | sign-off run of `runs/engine_route_6.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 43,896 synthesized without buffers and ties, 48,011 in all (sign-off `size` passes), with the port registers; 55,192 after the tree, 3,310 of them hold buffers | `signoff run --only size` on commit 247ea8c, `runs/top_cts_6.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -20.0 ps on 42 of 19,929 endpoints (0.276 ns in all), routed and extracted, no ECO round, open; TT +101.9 ps, FF +149.1 ps; -3.7 ps after two ECO rounds with the old pin order | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_3.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -121.2 ps (TNS -20.7 ns, 966 endpoints) after the clock tree, placement parasitics, open; -228.2 ps with the engines' reset stage on a new placement; -332.9 ps before the port registers and the channel rows | `runs/top_cts_6.rst`, `runs/top_cts_7.rst`, `runs/top_route_6.rst` |
-| Hold at FF | slack at least 0 | engine +2.1 ps at FF, +13.8 ps at TT, +26.1 ps at SS, routed and extracted; top +10.0 ps after the clock tree (placement parasitics, 3,310 hold buffers), not routed | sign-off run of `runs/engine_route_6.rst`, `runs/top_cts_6.rst` |
-| Flat timing over both levels, `func` | slack at least 0 | setup -632.5 ps (SS), hold -92.5 ps (FF), placement parasitics | `runs/flat_1.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed: 236.9 to 305.7 ps with 68.8 ps of skew at SS (196.5 ps and 48.1 ps at FF); top after its tree (placement parasitics): mean 452 to 490 ps by region, latest 548 ps, engine clock pins 238 to 261 ps; over both levels not measured on routed data, open | `scripts/clock_report.sh --design dbf_engine` in `runs/engine_route_3.rst`, `runs/top_cts_6.rst` |
-| SLVT share | at most 28% of cells | engine 8.1% routed; top 8.5% after its first tree | `runs/engine_route_6.rst`, `runs/top_cts_1.rst` |
-| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 58.3% routed | `runs/engine_route_6.rst` |
-| Top outline and channels | 3:2, channels at most 12 um | 315.4 x 474.1 um, channels 11.99 um | `runs/top_cts_1.rst` |
-| Global route overflow | none | engine 0; top: 24 markers after 40 extra rounds with the engine's pins reordered and spread (14 after 35, 26 after 30, 141 after 15; stopped in round 41), 1,082 after 15 with them reordered alone (run top_route_9), 1,358 after 15 before (run top_route_8), open | `runs/engine_route_6.rst`, `runs/top_route_11.rst`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/top_route_8.rst` |
-| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: not routed on the new floorplan (1,726 violations after 7 iterations on the old one, stopped), open | sign-off run of `runs/engine_route_6.rst`, `runs/top_route_5.rst` |
-| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | engine: sign-off `ir` reads 0.416% at 1.0 times (limit 0.8%), the project's check 0.896% (VDD) and 0.888% (VSS) at 1.25 times on the engine of run engine_route_3; top 3.23% and 3.75% at global route on the old floorplan, from three SRAM clock buffers in the north-west corner (elsewhere 1.86% or less), open | sign-off run of `runs/engine_route_6.rst`, `runs/engine_route_3.rst`, `runs/top_route_4.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -6.4 ps on 1 of 19,929 endpoints, routed and extracted after the ECO round, open; TT +109.3 ps, FF +154.1 ps; -20.0 ps on 42 without the ECO round | sign-off runs of `runs/engine_eco_5.rst` and `runs/engine_route_6.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -913.4 ps on 2,235 of 21,757 endpoints (703.9 ns in all), routed with 1,990 violations left and extracted, open; TT -695.6 ps, FF -569.3 ps; the dispatch's output select from `bottom_engine` to `block_data` | sign-off run of `runs/top_route_12.rst` |
+| Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -54.2 ps at FF on 372 endpoints (`u_edge` registers to its SRAMs' `wd_in`), -34.7 ps at TT, -5.4 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_5.rst` and `runs/top_route_12.rst` |
+| Flat timing over both levels, `func` | slack at least 0 | not read on the routed top: `scripts/flat_timing.sh` fails to read the top's SPEF, whose 16 clock trunk nets share their names with their buffers (fixed in `flow/weta_dbf/cts_pre.tcl` for the next tree); setup -632.5 ps (SS), hold -92.5 ps (FF) with placement parasitics, open | `runs/top_route_12.rst`, `runs/flat_1.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed after the ECO round: 238.8 to 316.4 ps with 77.5 ps of skew at slow, 147.3 to 201.5 ps and 54.1 ps at fast (`scripts/clock_report.sh --design dbf_engine`, PASS); over both levels not read on the routed top (the same SPEF failure), open | `runs/engine_eco_5.rst`, `runs/top_route_12.rst` |
+| SLVT share | at most 28% of cells | engine 11.3% routed; top 10.7% of 65,326 cells routed | `runs/engine_eco_5.rst`, `runs/top_route_12.rst` |
+| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 58.3% routed | `runs/engine_eco_5.rst` |
+| Top outline and channels | 3:2, channels at most 12 um | 315.36 x 474.12 um (1.503:1), channels 11.988 um, routed | `runs/top_route_12.rst` |
+| Global route overflow | none | engine 0; top 49 gcells one track over capacity after 20 extra rounds (39 over the south-west engine, 10 over the south-east one, beside the column channel), ended with `-allow_congestion`; 14 after 35 rounds and 24 after 40 in run top_route_11, open | `runs/engine_eco_5.rst`, `runs/top_route_12.rst`, `runs/top_route_11.rst` |
+| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: 1,990 violations after a detailed route bounded to two iterations (24,506 after the first), sign-off `routing` and `lvs` (65 shorts) fail, open | sign-off runs of `runs/engine_eco_5.rst` and `runs/top_route_12.rst` |
+| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | top routed: 1.489% (VDD, 9.38 mV) and 1.917% (VSS, 12.08 mV) at 1.25 times (`scripts/ir_drop.sh`, PASS, activity of the dense workload run of the top's bench, `build/activity/workload.vcd.gz`), maps `runs/ir_top_3_vdd.png` and `runs/ir_top_3_vss.png`; engine routed after the ECO round: 0.659% (VDD) and 0.692% (VSS) at 1.25 times, the same script and activity (PASS); sign-off `ir` reads 0.417% at 1.0 times (limit 0.8%) | `runs/top_route_12.rst`, sign-off run of `runs/engine_eco_5.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
 
