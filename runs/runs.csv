@@ -63,3 +63,4 @@ engine_eco_4,dbf_engine,bb37fd3 (engine_route_6 database; threshold swaps with t
 engine_eco_5,dbf_engine,6185db4 (engine_route_6 through route; ECO round of swaps and sizing with every net routed again),routed to GDS (whole sign-off run),102.8 x 205.2,69183,9872,58.3,-6.4 (sign-off SS; 1 endpoint),-0.006,1.7 (sign-off FF),0,0 (detailed route); sign-off drc routing lvs pass,engine_eco_5.rst
 ci_14,both,15abd2f,CI (.ci/run on a clean clone),,,,,,,,,,ci_14.rst
 ci_15,both,d2a34e9,CI (.ci/run on a clean clone),,,,,,,,,,ci_15.rst
+top_route_12,weta_dbf,edbf432 (the top of top_route_10; bounded detailed route by hand; no ECO round),routed to GDS (whole sign-off run),315.4 x 474.1,65326,,,"-913.4 (sign-off SS, 2,235 endpoints)",-703.9,"-54.2 (sign-off FF, 372 endpoints)",49 gcells after 20 extra rounds,"1,990 (detailed route, two iterations); sign-off routing lvs fail",top_route_12.rst

@@ -82,3 +82,103 @@ buffers, 544 clock buffers, 9,242 flops), 14 macros (4 engines, 10 SRAMs).
 Routed top (``openroad -python scripts/placement_map.py 6_final.odb
 top_route_12.png 2 5_route_drc.rpt``): engines and SRAMs in red, the 1,990
 detailed-route violations in magenta.
+
+Sign-off
+--------
+
+``signoff run signoff/weta_dbf.toml -j 8`` on the final database, with the
+routed engine's views and GDS and its sign-off run (engine_eco_5) under
+``build/signoff/dbf_engine``. Groups as they ended (seconds from the start)::
+
+  PASS  lock, size, placement, design, grid, corners, bench (15 of 15),
+        coverage, exceptions, constrained, sdc (23 of 23), mutants
+  FAIL  parasitics   0 of 3 items passed, 268 s
+          fail SS: 16 of 57958 loaded nets have no or partial parasitics (unrouted or open?):
+          clk_trunk_gates_0, clk_trunk_high_3, clk_trunk_high_2, clk_trunk_south_3, clk_trunk_low_2 and 11 more
+  FAIL  electrical   1 of 13 items passed, 269 s
+          fail slew/func/SS: 1813 pins over; worst wire24305/A 1.936 ns (at most 0.32),
+          g_engine[1].u_win_slice/place23903/A 1.614 ns
+          fail capacitance/func/SS: 38 pins over; worst u_dispatch/block_data[27]$_DFFE_PP_/QN 70.8 fF (at most 46.08)
+  FAIL  slack        30 of 42 items passed, 275 s
+          fail setup/func/SS: -0.91344 ns, u_dispatch/bottom_engine[0]$_SDFFE_PN0P_/QN to
+          u_dispatch/block_data[20]$_DFFE_PP_/D; 2235 of 21757 endpoints miss, by 703.9 ns in all
+          fail output_setup/func/SS: -0.2201 ns, u_engine1/scan_out[2] to scan_out[2]; 5 of 364 endpoints
+          fail hold/func/SS: -0.005351 ns, g_engine[1].u_win_slice/spare_data[127] to out_data[127]; 3 endpoints
+          fail setup/func/TT: -0.69556 ns (1481 endpoints); setup/func/FF: -0.56933 ns (910 endpoints)
+          fail hold/func/TT: -0.034668 ns, u_edge/unit_q[64] to u_edge/g_above[1].u_sram/u_macro/wd_in[64]; 82 endpoints
+          fail hold/func/FF: -0.054162 ns, the same path; 372 of 21757 endpoints miss, by 6.597 ns in all
+          fail setup/shift/SS: -0.013263 ns, u_regs/u_bridge/access_addr[7] to held_rdata[4]; 2 endpoints
+  FAIL  macros       14 of 15 items passed, 887 s
+          fail lef/dbf_engine: 9 differences from the LEF that the layout was made with: the obstructions
+          on LVTN, LVTP, SLVTN, SLVTP, M1 and 4 more
+  FAIL  clocks       14 of 16 items passed, 975 s
+          fail slew/func/TT: 143.07 ps (at most 60), u_regs/u_bridge/access_addr[14]$_DFFE_PP_/CLK; 1728 of 9242 pins over
+  FAIL  lvs          6 of 7 items passed, 1475 s
+          fail shorts: 65 shorts: VDD to ctl_filter_max[45] to engine_win_valid[0] to lb_in_data[105], VSS to
+          block_data[12] ..., and 60 more
+  FAIL  routing      4 of 34 items passed, 2089 s
+          fail rules/...: the detailed route's violations by rule and layer (363 end-of-line keep-outs on M2,
+          102 on M3, 58 cut spacings on V3, ...); the examples that the report
+          names lie against the VDD straps at x 202 um in the column channel
+
+The groups ``drc``, ``gatesim``, ``power``, ``ir``, ``equiv``, ``rtl``,
+``structure``, ``crossings`` and ``levels`` had not ended when this record
+was written (over 70 minutes into the run, the DRC deck on its windows); the
+verdict line follows below if the run ended before the session's records
+landed.
+
+Classes of the misses:
+
+- Setup: the dispatch's output select, as after the tree (-670.3 ps by the
+  flow's estimate in run top_route_10), now -913.4 ps on routed wires;
+  2,235 endpoints. The RTL item of runs top_route_10 and top_cts_12.
+- Hold: 372 endpoints at FF, mostly the edge unit's registers into its SRAMs'
+  write data (``wd_in``), with no ECO round at the top after the route.
+- Slew and capacitance: 1,813 pins at SS, the worst on repair buffers at the
+  engines' window slices and the dispatch's ``block_data`` registers, whose
+  nets the bounded detailed route left long; no ECO round repaired them.
+- Clock slew at TT on the register bridge's flops (143 ps against 60 ps).
+- Routing and LVS: the 1,990 violations of the two-iteration route, 65 of
+  them shorts that LVS names.
+- Parasitics: the 16 clock trunk nets that the top's tree script named as
+  their buffers (``clk_trunk_<region>_<n>`` for both); the SPEF's nodes of
+  those nets read as pins of the instances. Fixed in
+  ``flow/weta_dbf/cts_pre.tcl`` (nets now ``..._net``), not yet run.
+- Macros: the engine's LEF written from the routed engine differs from the
+  one the top was placed and routed with (views of the engine's global
+  route, run top_route_10) in its obstructions on the implant layers, M1 and
+  four more; the next top run reads the routed engine's views from its
+  synthesis on.
+
+Project checks (``scripts/layout_checks.sh``, beside sign-off)
+-------------------------------------------------------------
+
+``layout checks: 6 passed, 3 failed``:
+
+- passed: engine_floorplan, top_floorplan (outline 315.36 x 474.12 um,
+  1.503:1; SLVT 10.7% of 65,326 cells; engines R0, MY, R180, MX; channels
+  11.988 um; 8 chains over 9,114 scan flops; ports on their edges),
+  engine_xcheck, engine_scan, activity, ir_drop.
+- ir_drop at 1.25 times the workload's power (activity: the top bench's
+  dense workload run, ``build/activity/workload.vcd.gz``, window 1,840 to
+  8,087 ns): top VDD 9.38 mV (1.489%), VSS 12.08 mV (1.917%) against 2.0%;
+  engine VDD 4.15 mV (0.659%), VSS 4.36 mV (0.692%) against 1.0%; top power
+  186.4 mW at the workload (62.4 mW by Liberty, SRAM power raised by
+  124.0 mW), engine 25.5 mW. Maps: ``ir_top_3_vdd.png``, ``ir_top_3_vss.png``.
+- failed: top_scan (Verilator: "Instance has the same name as variable:
+  'clk_trunk_high_1'"), flat_timing and clock_report (``read_spef``: "pin
+  clk_trunk_gates_0:14 not found"), each at every corner and mode: the same
+  trunk names as the parasitics miss. No flat timing or clock report over
+  both levels exists on routed data.
+
+.. image:: ir_top_3_vdd.png
+
+Verdict
+-------
+
+The top is routed to GDS for the first time, with a detailed route bounded
+to two iterations (1,990 violations) and no ECO round, and its whole
+sign-off run shows the classes above. Next: the trunk names (done, to run),
+views of the routed engine from the top's synthesis on, the dispatch's
+output select in the RTL, an unbounded detailed route (its first iteration
+took 45 minutes at twelve threads) and the ECO round's hold and slew repair.

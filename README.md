@@ -74,7 +74,7 @@ routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
 beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
 the lowest priority beside the engine's route (`runs/ci_8.rst`) and 26.5 minutes
-beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`). Its placement of the engine is neither timing- nor
+beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`) and 42.2 minutes beside the top's detailed route at twelve threads (`runs/ci_15.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -95,7 +95,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_9.rst`: 19 passed, 0 failed).
+(`runs/ci_15.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1372 cycles against 1344) and the chroma write-back at issue plus 10 cycles
@@ -103,68 +103,34 @@ against 9.
 
 Open from the first full pass, with the run that shows each:
 
-- Engine sign-off of the current flow (spread pins, scan gate at the
-  stitching, 30% slew margin), whole `signoff run` on the routed engine
-  without an ECO round (`runs/engine_route_6.rst`): SIGNOFF OPEN, 27 groups
-  pass, `drc`, `lvs`, `routing`, `electrical`, `equiv`, `gatesim`, `power`,
-  `ir` (0.416%) and `mutants` among them. Left: setup -20.0 ps at SS on 42
-  endpoints, the filter lines' adders behind the 52-load fan-out of
-  `line_mode` (TT +101.9 ps, FF +149.1 ps); hold +2.1 ps at FF. The engine
-  of the old pin order read -3.7 ps after two ECO rounds that each routed
-  every signal net again (run engine_eco_3, whose figures stay in
-  `runs/signoff.csv`, within 2% of these).
-- Engine ECO stage (`flow/lib/eco.tcl`, between route and final): one round
-  of setup repair by threshold swaps to a 40 ps margin, with the nets of the
-  swapped cells routed again (`ECO_REROUTE=changed` in the `Makefile`),
-  since swaps that kept every wire left 607 nets open at sign-off
-  (`runs/engine_route_5.rst`). Its first run made 2,476 swaps (setup -20.0
-  to +0.9 ps by its own reading) and had 5,954 nets to route again; the route
-  stopped once on a pin without access point (DRT-1231), and its retry had
-  not ended when the session closed (`runs/engine_route_6.rst`). No ECO
-  result of this setting exists.
-- Engine clock tree, routed: 236.9 to 305.7 ps of insertion with 68.8 ps of
-  skew at SS, 196.5 ps and 48.1 ps at FF before the ECO stage
-  (`scripts/clock_report.sh --design dbf_engine`, run engine_route_3); the
-  stage leaves the tree as it is.
-- Top: the dispatch's engine ports were the misses after run top_route_6's
-  tree (-332.9 ps). The RTL now registers them (a two-entry slice on each
-  engine's `edge_in` and `win_in`, the dispatch's window-output heads in
-  fixed registers, the engines' counters registered before the read mux,
-  the metadata word loaded without an enable), and the channel between the
-  engine columns holds rows for the repair buffers at the engines' pins,
-  blocked for the global placer and opened after it. After the tree, setup
-  reads -121.2 ps with TNS -20.7 ns on 966 endpoints (`runs/top_cts_6.rst`;
-  -280.5 ps with the registers alone, `runs/top_cts_5.rst`; -246.5 ps with
-  the rows alone, `runs/top_cts_4.rst`). Left: the dispatch's head registers
-  serve consumers 300 um apart, and their timing follows the placement (with
-  the engines' reset stage added, the next run read -228.2 ps in the same
-  classes, `runs/top_cts_7.rst`). Global routing of run top_cts_6 fell from
-  5,944 congestion markers after five extra rounds to 2,694 after fifteen,
-  almost all of them over the two south engines, and was stopped in the
-  nineteenth (run top_route_6, without the rows, converged after 14).
-- Top global route. With the engine's pins in a new order and spread over
-  its edge (`runs/top_route_10.rst`), the markers fall from 1,074 after 5
-  extra rounds to 141 after 15, 26 after 30 and 14 after 35, and rise to 24
-  after 40 (`runs/top_route_11.rst`, the stage's 50 rounds, stopped in round
-  41): all of them at the sides of the column channel over the south
-  engines, one or two tracks over capacity each, on the south engines'
-  window buses. The next run ends the global route with
-  `-allow_congestion` and judges the detailed router. Not detailed-routed;
-  no top GDS or top sign-off run exists.
-- Top setup after the tree reads worse on each of these placements (-257.2,
-  -464.7, -670.3 ps by the flow's estimate in runs top_route_8, 9 and 10),
-  always on the dispatch's output select from its window-output heads to the
-  `block_data` registers (about 1.3 to 1.4 ns of data delay over placement
-  wires). A credit stage on the engines' window outputs took that select to
-  -78.2 ps in a trial, but the top's worst slack did not improve within the
-  cell limit (`runs/top_cts_12.rst`, not kept): the next RTL item, with the
-  north engines' input slices.
-- Clock trees over both levels: not measured on routed data, since the top
-  is not routed.
-- Top grid: 3.23% (VDD) and 3.75% (VSS) at 1.25 times at global route, from
-  the three SRAM clock buffers in the north-west corner, about 80 um from
-  the nearest bump; elsewhere 1.86% or less (`runs/top_route_4.rst`, the
-  floorplan before the rework; not run on the new one).
+- Engine (`runs/engine_eco_5.rst`): routed, ECO round of threshold swaps and
+  sizing with every signal net routed again (0 violations), whole sign-off
+  SIGNOFF OPEN with 27 groups passing; left: setup -6.4 ps at SS on one
+  endpoint behind the 52-load fan-out of `line_mode` (a copy per filter line
+  is the RTL fix); hold +1.7 ps at FF. Eight mutant survivors listed by
+  sign-off (its group passes at 93.3%) have no new test yet. The ECO stage
+  now stops on a detailed route that leaves violations
+  (`flow/lib/eco_drc.tcl`), since a round that routed only the swapped
+  cells' nets kept 4,558 and went on to a GDS (`runs/engine_eco_4.rst`).
+- Top (`runs/top_route_12.rst`): global route by the level's own script
+  (`flow/lib/grt_weta_dbf.tcl`; the flow's script stopped on GRT-0116 in its
+  incremental route after power recovery), 49 gcells one track over
+  capacity; detailed route bounded to two iterations by hand (1,990
+  violations, 65 shorts in LVS), no ECO round, GDS with the routed engines.
+  Sign-off fails on slack (setup -913.4 ps at SS on the dispatch's output
+  select, 2,235 endpoints; hold -54.2 ps at FF on 372, the edge unit's
+  registers into its SRAMs), electrical (1,813 slew pins at SS), clocks
+  (clock slew at TT on the register bridge), routing, lvs, parasitics (16
+  clock trunk nets named as their buffers, fixed for the next tree) and
+  macros (the engine's LEF from its routed run differs from the one the top
+  was built with). IR at 1.25 times passes (1.489% VDD, 1.917% VSS).
+- Flat timing and the clock report over both levels, and the top's scan
+  shift check: they fail on the routed top's netlist and SPEF (the same
+  trunk names), so none of them has a figure on routed data.
+- Top setup: the dispatch's output select from its window-output heads to
+  the `block_data` registers (the credit-stage trial of
+  `runs/top_cts_12.rst` took it to -78.2 ps but moved the misses to the
+  north input slices and went over the cell limit).
 - The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason,
   tried again with signoff 1.6d with the same failure (see
   `signoff/weta_dbf.toml`).
