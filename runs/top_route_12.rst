@@ -121,11 +121,28 @@ routed engine's views and GDS and its sign-off run (engine_eco_5) under
           102 on M3, 58 cut spacings on V3, ...); the examples that the report
           names lie against the VDD straps at x 202 um in the column channel
 
-The groups ``drc``, ``gatesim``, ``power``, ``ir``, ``equiv``, ``rtl``,
-``structure``, ``crossings`` and ``levels`` had not ended when this record
-was written (over 70 minutes into the run, the DRC deck on its windows); the
-verdict line follows below if the run ended before the session's records
-landed.
+The rest of the run (4,511 s in all, ``SIGNOFF FAIL``)::
+
+  ERROR rtl, structure, crossings, equiv, power, ir, gatesim (final/build):
+          yosys exited with 1: layout/final.v:58160: ERROR: Cannot add cell `\clk_trunk_gates_0'
+          because a signal with the same name was already created at layout/final.v:52653
+  FAIL  drc          3 of 15 items passed, 4511 s
+          fail rule/M4.AUX.3: 42 of 'M4 may not bend'; M4.S.1: 36; M4.S.2: 12; M5.S.1: 8; M5.S.2: 4;
+          M6.AUX.3: 8; M6.S.1: 6; M6.S.2: 4; V3.W.1: 2; V4.S.1-2-3: 13; V5.S.1-2-3: 2; V6.S.1-2-3: 4
+          note: the deck ran on 308 of the die's 1536 windows
+  OPEN  levels       fail dbf_engine: build/signoff/dbf_engine/report.json says OPEN
+  OPEN  goals        fail bench_filter_cycles: 1372 (at most 1344) [pending]
+  ERROR record       runs/signoff.csv has no row for weta_dbf: run once with --record
+  SIGNOFF FAIL weta_dbf (not signed off): 12 passed; failed: gatesim, equiv, rtl, structure,
+  crossings, macros, routing, power, ir, drc, lvs, parasitics, slack, clocks, electrical, record;
+  open: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+Seven groups could not run on the netlist at all: Yosys rejects the routed
+top's netlist because the 16 clock trunk buffers and their nets share names
+(the same cause as the parasitics miss below), so equivalence, the netlist
+simulation, power and IR of sign-off have no figure for the top in this run.
+The ``record`` group wants a row of the top in ``runs/signoff.csv``, written
+by a run with ``--record``, which was not made.
 
 Classes of the misses:
 
@@ -177,8 +194,9 @@ Verdict
 -------
 
 The top is routed to GDS for the first time, with a detailed route bounded
-to two iterations (1,990 violations) and no ECO round, and its whole
-sign-off run shows the classes above. Next: the trunk names (done, to run),
+to two iterations (1,990 violations) and no ECO round. Its whole sign-off
+run: SIGNOFF FAIL, 12 groups passed, 9 failed, 7 could not read the netlist
+(trunk names), ``levels`` open on the engine's OPEN verdict. Next: the trunk names (done, to run),
 views of the routed engine from the top's synthesis on, the dispatch's
 output select in the RTL, an unbounded detailed route (its first iteration
 took 45 minutes at twelve threads) and the ECO round's hold and slew repair.

@@ -18,9 +18,12 @@ filter lines' adders (the open item in `signoff/pending`). The top
 (`runs/top_route_12.rst`): its global route ends with 49 gcells one track
 over capacity, and its detailed route was bounded to two iterations so that
 a GDS and a sign-off run exist in the session; 1,990 routing violations are
-left, and its sign-off run fails on slack (setup -913 ps at SS on the
-dispatch's output select, hold -54 ps at FF), electrical, routing, lvs,
-clocks, parasitics and macros, each with its cause in that record.
+left, and its sign-off run is SIGNOFF FAIL with 12 groups passing: slack
+(setup -913 ps at SS on the dispatch's output select, hold -54 ps at FF),
+electrical, routing, lvs, drc, clocks, parasitics and macros fail, and seven
+groups (equivalence, netlist simulation, power, IR among them) could not
+read the top's netlist, whose clock trunk buffers and nets share names (fixed
+for the next tree); each cause is in that record.
 
 ## Targets
 
