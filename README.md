@@ -98,7 +98,7 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_15.rst`: 19 passed, 0 failed).
+(`runs/ci_17.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
 (1372 cycles against 1344) and the chroma write-back at issue plus 10 cycles
