@@ -35,6 +35,8 @@
     "rtl/dbf_sram_256x256.sv",
     "rtl/dbf_sram_256x32.sv",
     "rtl/dbf_sync.sv",
+    "rtl/dbf_win_queue.sv",
+    "rtl/dbf_win_send.sv",
     "rtl/weta_dbf.sv"
   ],
   "inc": [],

@@ -51,6 +51,8 @@
       "rtl/dbf_reset_sync.sv",
       "rtl/dbf_sram_256x256.sv",
       "rtl/dbf_sync.sv",
+      "rtl/dbf_win_queue.sv",
+      "rtl/dbf_win_send.sv",
       "rtl/weta_dbf.sv",
       "tb/weta_dbf_tb.sv"
     ],

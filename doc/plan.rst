@@ -39,6 +39,13 @@ Structure
      - Gives window ``w`` to engine ``w % 4``: its 307 edge beats, its 384
        blocks, the right context of the engine to its left, and the above
        context from the line buffer.
+   * - ``dbf_win_send``, ``dbf_win_queue``
+     - Carry each engine's ``win_out`` to the dispatch's output select. The
+       queue's head is a fixed register that the dispatch pops. For the north
+       engines the send stage holds a launch register beside the engine's
+       pins and four credits, and the queue returns each credit from a
+       register. For the south engines the queue takes the beats directly,
+       with two credits.
    * - ``dbf_port_slice``
      - A two-entry register slice in front of each engine's ``edge_in`` and
        ``win_in``, so that the engine's input pins are driven from flops.

@@ -282,47 +282,59 @@ module dbf_dispatch (
     end
   end
 
-  // win_out of each engine lands in a two-entry buffer, so that
-  // win_out_ready comes from flops and no path runs from one engine's pins to
-  // another's through this unit. The head is a fixed register, so that
-  // nothing selects between the entries on the way to the outputs. The spare
-  // entry follows win_out until it holds a beat, and the head loads whenever
-  // it is empty or popped.
-  logic [3:0][162:0]      head;
-  logic [3:0][162:0]      spare;
-  logic [3:0]             head_valid;
-  logic [3:0]             spare_valid;
-  logic [3:0][159:0]      head_data;
-  logic [3:0][1:0]        head_tag;
-  logic [3:0]             head_last;
-  logic [3:0]             push;
-  logic [3:0]             pop;
+  // window outputs
+  // The north engines' window pins stand about 400 um from the consumers in
+  // the south band, so each of their beats crosses from a send stage beside
+  // the engine to a queue beside the consumers, and credits come back. The
+  // round trip is four cycles, so four credits keep one beat a cycle. The
+  // south engines write their queues directly, with a credit for each of two
+  // places.
+  localparam logic [3:0] REMOTE = 4'b0011;
+
+  logic [3:0][162:0] head;
+  logic [3:0]        head_valid;
+  logic [3:0][159:0] head_data;
+  logic [3:0][1:0]   head_tag;
+  logic [3:0]        head_last;
+  logic [3:0]        pop;
+  logic [3:0]        arrive_valid;
+  logic [3:0][162:0] arrive_data;
+  logic [3:0]        returned;
 
   for (genvar e = 0; e < 4; e++) begin : g_out
-    assign win_out_ready[e] = !spare_valid[e];
-    assign push[e] = win_out_valid[e] & win_out_ready[e];
+    dbf_win_send #(
+      .WIDTH  (163),
+      .CREDITS(REMOTE[e] ? 4 : 2),
+      .REMOTE (REMOTE[e])
+    ) u_send (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .in_valid    (win_out_valid[e]),
+      .in_ready    (win_out_ready[e]),
+      .in_data     ({win_out_last[e], win_out_tag[e], win_out_data[e]}),
+      .arrive_valid(arrive_valid[e]),
+      .arrive_data (arrive_data[e]),
+      .returned    (returned[e])
+    );
+
+    dbf_win_queue #(
+      .WIDTH (163),
+      .PLACES(REMOTE[e] ? 3 : 2),
+      .REMOTE(REMOTE[e])
+    ) u_queue (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .arrive_valid(arrive_valid[e]),
+      .arrive_data (arrive_data[e]),
+      .returned    (returned[e]),
+      .out_valid   (head_valid[e]),
+      .out_data    (head[e]),
+      .out_pop     (pop[e])
+    );
+
     assign head_data[e] = head[e][159:0];
     assign head_tag[e] = head[e][161:160];
     assign head_last[e] = head[e][162];
-
-    always_ff @(posedge clk) begin
-      if (!head_valid[e] || pop[e]) begin
-        head[e] <= spare_valid[e] ? spare[e] : {win_out_last[e], win_out_tag[e], win_out_data[e]};
-      end
-      if (!spare_valid[e]) begin
-        spare[e] <= {win_out_last[e], win_out_tag[e], win_out_data[e]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 4'b0000;
-      spare_valid <= 4'b0000;
-    end else begin
-      head_valid <= spare_valid | push | (head_valid & ~pop);
-      spare_valid <= (spare_valid & ~pop) | (push & head_valid & ~pop);
-    end
   end
 
   // right context, engine e to engine e + 1
