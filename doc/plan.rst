@@ -309,6 +309,15 @@ the tree reads -121.2 ps against -280.5 ps (``runs/top_cts_6.rst``,
 ``runs/top_cts_5.rst``), but global routing has not yet converged over the
 south engines, which the west column's routes to the channel cross.
 
+The window output stages are placed by the flow once the global placer has
+run (``flow/weta_dbf/port_place.tcl``). Each send stage moves to the nearest
+free ground beside its engine's window output pins, which for the north
+engines is the west column 175 to 206 um from the pins, and every window
+queue moves beside the output-order registers in the south band. Left to the
+placer, these registers spread along the west column between their two ends,
+where engine 1's launch register stood about 300 um from its pins
+(``runs/top_cts_12.rst``).
+
 Routing and power
 -----------------
 

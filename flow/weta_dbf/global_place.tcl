@@ -1,4 +1,7 @@
 source $::env(FLOW_LIB)/floorplan.tcl
+
+# window output stages move before the scan chains are stitched by location
+source [file join [file dirname [info script]] port_place.tcl]
 source $::env(FLOW_LIB)/scan_stitch.tcl
 
 # the channel between the engine columns opens to the repair that follows
