@@ -87,7 +87,7 @@ $(call stage_rule,$(1),cts,place,clean_cts do-cts)
 $(call stage_rule,$(1),grt,cts,clean_route $($(1)_GRT_STEPS))
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
-	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/eco_drc.tcl flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
+	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/eco_drc.tcl flow/lib/eco_swap.py flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
 
 # one round, or two when the level sets a second round's steps in $(1)_ECO2
 $(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done

@@ -29,7 +29,8 @@
 #                  access point, DRT-1231, every signal net follows) or "all"
 #                  (every signal net, from the global route's guides) or
 #                  "none" (no net; the round may only swap masters of one
-#                  footprint, and stops with an error on any other change)
+#                  footprint, and stops with an error on any other change;
+#                  the swaps go onto the input database by flow/lib/eco_swap.py)
 # Timing is read from an OpenRCX extraction written to SPEF and read back:
 # read that way it equals sign-off's, while the extraction left in memory read
 # the engine's worst setup slack 108 ps better (runs/engine_route_3.rst).
@@ -209,6 +210,7 @@ if {$::env(ECO_HOLD)} {
 
 if {!$wires} {
   set swapped 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -230,11 +232,30 @@ if {!$wires} {
       utl::error FLW 995 "ECO_REROUTE none, but $name changed from $old_master to [$master getName] of another footprint or place"
     }
     incr swapped
+    lappend swaps [list $name [$master getName]]
   }
   if {[dict size $before] != [llength [lsearch -all -inline -not -regexp [lmap inst [$block getInsts] {[$inst getMaster] getType}] {^CORE_SPACER$}]]} {
     utl::error FLW 996 "ECO_REROUTE none, but the round removed cells"
   }
   utl::info FLW 997 "$swapped cells swapped to a master of the same footprint; no net routed again"
+  # the resizer's swaps dropped the wires of every net at a swapped cell (389
+  # signal nets open at sign-off's routing check, run engine_eco_6): the swaps
+  # go onto the round's input database on disk by ODB alone, which keeps every
+  # wire, and this session's database is not written (flow/lib/eco_swap.py)
+  set list_path $::env(RESULTS_DIR)/5_4_eco_$::env(ECO_ROUND)_swaps.txt
+  set stream [open $list_path w]
+  foreach entry $swaps {
+    puts $stream [join $entry " "]
+  }
+  close $stream
+  set ::env(ECO_SWAP_IN) $::env(RESULTS_DIR)/$::env(ECO_IN)
+  set ::env(ECO_SWAP_LIST) $list_path
+  set ::env(ECO_SWAP_OUT) $::env(RESULTS_DIR)/$::env(ECO_OUT)
+  file delete $::env(ECO_SWAP_OUT)
+  exec $::env(OPENROAD_EXE) -python -exit $::env(FLOW_LIB)/eco_swap.py >@ stdout 2>@ stderr
+  if {![file exists $::env(ECO_SWAP_OUT)]} {
+    utl::error FLW 999 "no database from the swaps of the round"
+  }
 } else {
   # only new and resized cells move in legalization
   set changed {}
@@ -389,7 +410,9 @@ if {!$wires} {
   check_placement
 }
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+if {$wires} {
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)
+}
 orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUT)].sdc
 
 extract eco $::env(RESULTS_DIR)/$::env(ECO_OUT)
