@@ -182,3 +182,10 @@ bb37fd3 (its commits 450d47e and 47127db are not on the main line). The next
 trial needs the input slices' own buffers moved with them, or the slices left
 where the placer puts them, with the send stages and queues placed as in
 trial c.
+
+Later
+-----
+
+The committed form (the slices left to the placer) ran in run top_cts_13:
+-170.2 ps after the tree in a separate session, TNS -55.1 ns. It was kept
+there.
