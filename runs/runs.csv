@@ -66,3 +66,5 @@ ci_15,both,d2a34e9,CI (.ci/run on a clean clone),,,,,,,,,,ci_15.rst
 top_route_12,weta_dbf,edbf432 (the top of top_route_10; bounded detailed route by hand; no ECO round),routed to GDS (whole sign-off run),315.4 x 474.1,65326,,,"-913.4 (sign-off SS, 2,235 endpoints)",-703.9,"-54.2 (sign-off FF, 372 endpoints)",49 gcells after 20 extra rounds,"1,990 (detailed route, two iterations); sign-off routing lvs fail",top_route_12.rst
 ci_16,both,d24cfaf,CI (.ci/run on a clean clone; failed on a folder that a stopped earlier run wrote into),,,,,,,,,,ci_16.rst
 ci_17,both,0dbc581,CI (.ci/run on a clean clone),,,,,,,,,,ci_17.rst
+ci_18,both,3a9cdeb,CI (.ci/run on a clean clone),,,,,,,,,,ci_18.rst
+top_cts_13,weta_dbf,aeea5ef (window output credit stage; work tree on the engine views of engine_eco_5),clock tree,315.4 x 474.1,,,,"-155.08 (after the tree; flow estimate); -170.2 (separate session)",-55.1 (separate session),10.0 (after the tree),not run,not routed,top_cts_13.rst
