@@ -71,6 +71,23 @@ clock pin), the line buffer's read of a queue's head (-138.9 ps,
 (-123.7 ps) and the register bridge's ``held_rdata`` (max_delay, -23.0 ps).
 No output-select path is among the failing endpoints listed.
 
+Trial on this database: a design repair after the tree
+------------------------------------------------------
+
+The tree stage repairs timing (``flow/lib/cts_post.tcl``) but not slew
+and capacitance. In a separate session on this run's ``4_cts.odb``
+(placement parasitics, slow corner), 457 pins were over the slew limit and
+4 over the capacitance limit: the queues' and window slices' registers, the
+send stages' scan enables, and the engines' clock gates, whose ``ENA`` read
+592 ps and whose ``CLK`` pins read 484 to 486 ps of slew from the trunk to
+the gates. ``repair_design -slew_margin 10 -cap_margin 10`` and a detailed
+placement left 22 pins over the slew limit and none over capacitance, and
+took the worst setup slack from -170.2 to -138.9 ps (TNS -55.1 to -55.9 ns).
+The same session read hold -117.2 ps on ``u_dispatch/sample_beat`` before
+and after the repair, where the tree stage's own reading was +10.0 ps; that
+difference was not traced. Nothing of this trial is in the flow: the top
+run that follows (top_route_13) has no design repair after its tree.
+
 Verdict
 -------
 
