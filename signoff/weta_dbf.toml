@@ -58,6 +58,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL ties scan_out low and reads no scan_in"
 
+[[allow]]
+what = "unread_input"
+names = ["meta_in_data[96]", "meta_in_data[97]", "meta_in_data[98]", "meta_in_data[99]", "meta_in_data[100]", "meta_in_data[101]", "meta_in_data[102]", "meta_in_data[103]", "meta_in_data[104]", "meta_in_data[105]", "meta_in_data[106]", "meta_in_data[107]", "meta_in_data[108]", "meta_in_data[109]", "meta_in_data[110]", "meta_in_data[111]", "meta_in_data[112]", "meta_in_data[113]", "meta_in_data[114]", "meta_in_data[115]", "meta_in_data[116]", "meta_in_data[117]", "meta_in_data[118]", "meta_in_data[119]", "meta_in_data[120]", "meta_in_data[121]", "meta_in_data[122]", "meta_in_data[123]", "meta_in_data[124]", "meta_in_data[125]", "meta_in_data[126]", "meta_in_data[127]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 127:96 of the metadata unit are reserved and ignored, and no writable register has a field in reg_wdata bits 15:14 or 31:30 (doc/interface.rst, Metadata input and Register map)"
+
 [[mutants.keep]]
 module = "dbf_eng_path"
 reason = "tool: Yosys writes the part-select writes of side_blocks, whose offsets depend on the edge direction, as part-selects with a negative base, and Verilator 5.046 reads those as zero, so with no mutant on every run fails on the engine's data; tried again with signoff 1.6d, with the same failure"

@@ -8,42 +8,38 @@ boundary strengths, filters 64x64 windows on four identical engines
 blocks to the loop-filter stage. It is implemented in ASAP7 at 1.06 GHz as the
 top level `weta_dbf` with the engine partition inside it.
 
-![Top routed](runs/top_route_12.png)
+![Top routed](runs/top_route_13.png)
 
-The design is not signed off. Both levels are routed to GDS and have a whole
-sign-off run. The engine (`runs/engine_eco_5.rst`): SIGNOFF OPEN, 27 groups
-pass (drc, lvs, routing, equivalence, the netlist simulations, power and IR
-among them), one miss left, setup -6.4 ps at SS on one endpoint of the
-filter lines' adders (the open item in `signoff/pending`). The top
-(`runs/top_route_12.rst`): its global route ends with 49 gcells one track
-over capacity, and its detailed route was bounded to two iterations so that
-a GDS and a sign-off run exist in the session; 1,990 routing violations are
-left, and its sign-off run is SIGNOFF FAIL with 12 groups passing: slack
-(setup -913 ps at SS on the dispatch's output select, hold -54 ps at FF),
-electrical, routing, lvs, drc, clocks, parasitics and macros fail, and seven
-groups (equivalence, netlist simulation, power, IR among them) could not
-read the top's netlist, whose clock trunk buffers and nets share names (fixed
-for the next tree); each cause is in that record.
+The design is not signed off at the top. The engine is: its whole sign-off
+run is SIGNOFF PASS (`runs/engine_eco_6.rst`: 27 groups pass, setup +1.7 ps
+at SS and hold +1.7 ps at FF after a second ECO round of threshold swaps on
+the routed wires). The top (`runs/top_route_13.rst`) is routed to GDS with
+the window output credit stage of `runs/top_cts_13.rst` and its clock trunk
+nets named apart from their buffers, so that every sign-off group and every
+project script now reads its netlist and SPEF; its detailed route was bounded
+to two iterations and left 18,133 violations, most of them around the
+dispatch's queues in the south band, and its sign-off run is SIGNOFF FAIL
+(the groups and their causes are in that record and in `signoff/pending`).
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 593 cycles | `+test=workload` |
-| Filtering phase, interior window | at most 1344 cycles | 1372 cycles, open | `+test=workload` |
+| Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` (sign-off `bench`, run top_route_13) |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 69,183 placed in the routed engine, with scan, repair and taps | sign-off run of `runs/engine_route_6.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 43,896 synthesized without buffers and ties, 48,011 in all (sign-off `size` passes), with the port registers; 55,192 after the tree, 3,310 of them hold buffers | `signoff run --only size` on commit 247ea8c, `runs/top_cts_6.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | -6.4 ps on 1 of 19,929 endpoints, routed and extracted after the ECO round, open; TT +109.3 ps, FF +154.1 ps; -20.0 ps on 42 without the ECO round | sign-off runs of `runs/engine_eco_5.rst` and `runs/engine_route_6.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -913.4 ps on 2,235 of 21,757 endpoints (703.9 ns in all), routed with 1,990 violations left and extracted, open; TT -695.6 ps, FF -569.3 ps; the dispatch's output select from `bottom_engine` to `block_data` | sign-off run of `runs/top_route_12.rst` |
-| Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -54.2 ps at FF on 372 endpoints (`u_edge` registers to its SRAMs' `wd_in`), -34.7 ps at TT, -5.4 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_5.rst` and `runs/top_route_12.rst` |
-| Flat timing over both levels, `func` | slack at least 0 | not read on the routed top: `scripts/flat_timing.sh` fails to read the top's SPEF, whose 16 clock trunk nets share their names with their buffers (fixed in `flow/weta_dbf/cts_pre.tcl` for the next tree); setup -632.5 ps (SS), hold -92.5 ps (FF) with placement parasitics, open | `runs/top_route_12.rst`, `runs/flat_1.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | engine alone, routed after the ECO round: 238.8 to 316.4 ps with 77.5 ps of skew at slow, 147.3 to 201.5 ps and 54.1 ps at fast (`scripts/clock_report.sh --design dbf_engine`, PASS); over both levels not read on the routed top (the same SPEF failure), open | `runs/engine_eco_5.rst`, `runs/top_route_12.rst` |
-| SLVT share | at most 28% of cells | engine 11.3% routed; top 10.7% of 65,326 cells routed | `runs/engine_eco_5.rst`, `runs/top_route_12.rst` |
-| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 58.3% routed | `runs/engine_eco_5.rst` |
-| Top outline and channels | 3:2, channels at most 12 um | 315.36 x 474.12 um (1.503:1), channels 11.988 um, routed | `runs/top_route_12.rst` |
-| Global route overflow | none | engine 0; top 49 gcells one track over capacity after 20 extra rounds (39 over the south-west engine, 10 over the south-east one, beside the column channel), ended with `-allow_congestion`; 14 after 35 rounds and 24 after 40 in run top_route_11, open | `runs/engine_eco_5.rst`, `runs/top_route_12.rst`, `runs/top_route_11.rst` |
-| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: 1,990 violations after a detailed route bounded to two iterations (24,506 after the first), sign-off `routing` and `lvs` (65 shorts) fail, open | sign-off runs of `runs/engine_eco_5.rst` and `runs/top_route_12.rst` |
-| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | top routed: 1.489% (VDD, 9.38 mV) and 1.917% (VSS, 12.08 mV) at 1.25 times (`scripts/ir_drop.sh`, PASS, activity of the dense workload run of the top's bench, `build/activity/workload.vcd.gz`), maps `runs/ir_top_3_vdd.png` and `runs/ir_top_3_vss.png`; engine routed after the ECO round: 0.659% (VDD) and 0.692% (VSS) at 1.25 times, the same script and activity (PASS); sign-off `ir` reads 0.417% at 1.0 times (limit 0.8%) | `runs/top_route_12.rst`, sign-off run of `runs/engine_eco_5.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all), routed with 18,133 violations left and extracted, open: a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew; TT -1,888 ps, FF -1,781 ps; after the tree -299.4 ps (separate session, placement parasitics) | sign-off run of `runs/top_route_13.rst` |
+| Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
+| Flat timing over both levels, `func` | slack at least 0 | routed: setup -2,083.8 ps, hold -15.6 ps at slow; setup -1,781.4 ps, hold -41.3 ps at fast; `shift` setup -109.4 ps slow, hold -41.3 ps fast (`scripts/flat_timing.sh`), open | `runs/top_route_13.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone 238.8 to 316.4 ps, skew 77.5 ps at slow (PASS); over both levels, routed: 255.8 to 589.5 ps, skew 333.7 ps at slow (the top's own flops from 255.8 ps, the engines' from 494.7 ps); 184.4 to 471.0 ps, 286.6 ps at typical; 145.4 to 407.6 ps, 262.2 ps at fast (`scripts/clock_report.sh`, FAIL on skew), open | `runs/engine_eco_6.rst`, `runs/top_route_13.rst` |
+| SLVT share | at most 28% of cells | engine 11.5% of 71,717 cells routed; top 10.8% of 70,806 cells routed | `runs/engine_eco_6.rst`, `runs/top_route_13.rst` |
+| Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 58.3% routed | `runs/engine_eco_6.rst` |
+| Top outline and channels | 3:2, channels at most 12 um | 315.36 x 474.12 um (1.503:1), channels 11.988 um, routed | `runs/top_route_13.rst` |
+| Global route overflow | none | engine 0; top 2,797 (total overflow, 2,120 of it on M6) after 20 extra rounds, ended with `-allow_congestion`: the queues' and repair buffers' nets over the south engines; 49 gcells in run top_route_12 before the credit stage, open | `runs/engine_eco_6.rst`, `runs/top_route_13.rst`, `runs/top_route_12.rst` |
+| Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: 18,133 violations after a detailed route bounded to two iterations (49,794 after the first), 15,846 of them in the south band around the queues; sign-off `routing` and `lvs` (451 shorts) fail, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
+| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | top routed: 1.777% (VDD, 11.20 mV) and 1.912% (VSS, 12.05 mV) at 1.25 times (`scripts/ir_drop.sh`, PASS, activity of the dense workload run of the top's bench, `build/activity/workload.vcd.gz`), maps `runs/ir_top_4_vdd.png` and `runs/ir_top_4_vss.png`; engine 0.660% (VDD) and 0.692% (VSS), the same script and activity (PASS); sign-off `ir` reads the engine at 0.370% / 0.416% at 1.0 times (limit 0.8%, PASS) and the top's VSS at 2.019% at 1.0 times against 1.6%, at the register SRAMs' clock buffers in the north-west corner (FAIL) | `runs/top_route_13.rst`, sign-off run of `runs/engine_eco_6.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
 
@@ -77,7 +73,7 @@ routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
 beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
 the lowest priority beside the engine's route (`runs/ci_8.rst`) and 26.5 minutes
-beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`) and 42.2 minutes beside the top's detailed route at twelve threads (`runs/ci_15.rst`). Its placement of the engine is neither timing- nor
+beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`) and 42.2 minutes beside the top's detailed route at twelve threads (`runs/ci_15.rst`) and 21.3 minutes beside the engine's sign-off run and the top's global route (`runs/ci_18.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
@@ -98,42 +94,44 @@ the layout (4 chains of 2,438 flops in the engine, 8 at the top through the
 engines' chains, 46,267 scan flops shifted through in simulation), the
 four-state reset check of the whole top with the engines as their
 synthesized netlist, the early sign-off of both levels, and CI
-(`runs/ci_17.rst`: 19 passed, 0 failed).
+(`runs/ci_18.rst`: 19 passed, 0 failed).
 
 Open, each with its figure in `signoff/pending`: the filtering-phase goal
-(1372 cycles against 1344) and the chroma write-back at issue plus 10 cycles
+(1370 cycles against 1344) and the chroma write-back at issue plus 10 cycles
 against 9.
 
-Open from the first full pass, with the run that shows each:
+Signed off: the engine, `signoff run signoff/dbf_engine.toml` SIGNOFF PASS
+(`runs/engine_eco_6.rst`), with its figures in `runs/signoff.csv`. Its ECO
+stage now has a second round of threshold swaps that routes no net; the
+swaps go onto the database by `flow/lib/eco_swap.py`, since the resizer's
+own swaps had dropped the wires of 389 nets. Its margins are thin (setup
++1.7 ps at SS, hold +1.7 ps at FF), and the eight mutant survivors that
+sign-off lists have no new test.
 
-- Engine (`runs/engine_eco_5.rst`): routed, ECO round of threshold swaps and
-  sizing with every signal net routed again (0 violations), whole sign-off
-  SIGNOFF OPEN with 27 groups passing; left: setup -6.4 ps at SS on one
-  endpoint behind the 52-load fan-out of `line_mode` (a copy per filter line
-  is the RTL fix); hold +1.7 ps at FF. Eight mutant survivors listed by
-  sign-off (its group passes at 93.3%) have no new test yet. The ECO stage
-  now stops on a detailed route that leaves violations
-  (`flow/lib/eco_drc.tcl`), since a round that routed only the swapped
-  cells' nets kept 4,558 and went on to a GDS (`runs/engine_eco_4.rst`).
-- Top (`runs/top_route_12.rst`): global route by the level's own script
-  (`flow/lib/grt_weta_dbf.tcl`; the flow's script stopped on GRT-0116 in its
-  incremental route after power recovery), 49 gcells one track over
-  capacity; detailed route bounded to two iterations by hand (1,990
-  violations, 65 shorts in LVS), no ECO round, GDS with the routed engines.
-  Sign-off fails on slack (setup -913.4 ps at SS on the dispatch's output
-  select, 2,235 endpoints; hold -54.2 ps at FF on 372, the edge unit's
-  registers into its SRAMs), electrical (1,813 slew pins at SS), clocks
-  (clock slew at TT on the register bridge), routing, lvs, parasitics (16
-  clock trunk nets named as their buffers, fixed for the next tree) and
-  macros (the engine's LEF from its routed run differs from the one the top
-  was built with). IR at 1.25 times passes (1.489% VDD, 1.917% VSS).
-- Flat timing and the clock report over both levels, and the top's scan
-  shift check: they fail on the routed top's netlist and SPEF (the same
-  trunk names), so none of them has a figure on routed data.
-- Top setup: the dispatch's output select from its window-output heads to
-  the `block_data` registers (the credit-stage trial of
-  `runs/top_cts_12.rst` took it to -78.2 ps but moved the misses to the
-  north input slices and went over the cell limit).
+Open at the top, with the run that shows each (`runs/top_route_13.rst`):
+
+- Routing: the detailed route is bounded to two iterations by hand (the
+  committed flow routes without the bound) and leaves 18,133 violations,
+  15,846 of them in the south band around the four queues, which the
+  placement step packs into squares of half density; 451 shorts in LVS.
+  The global route ends with 2,797 of overflow, most of it on M6 over the
+  south engines, where the south engines' window outputs cross to their
+  queues.
+- Setup -2,083.8 ps at SS (1,915 endpoints, 196.3 ns in all), on a queue
+  head to engine 1's window input slice through nets of up to 4.5 ns slew;
+  -299.4 ps after the tree with placement parasitics. Hold -41.3 ps at FF
+  (522 endpoints). No ECO round and no design repair after the tree (a
+  trial on run top_cts_13's database took 457 slew pins to 22).
+- Clock: skew over both levels 333.7 ps at slow (the top's flops from 255.8
+  ps, the engines' up to 589.5 ps), port skew 106.6 ps, clock slew 156.5 ps
+  at TT on the register bridge.
+- IR: sign-off's VSS 2.019% at 1.0 times against 1.6%, at the edge unit's
+  SRAM clock buffers in the north-west corner; the project's script passes
+  at 1.25 times (1.777% VDD, 1.912% VSS).
+- Equivalence and the RTL check: 8 engine `scan_in` pins that the top's
+  scan stitching drives cannot be declared to sign-off (a 'tool:' row; the
+  scan shift simulation through every chain stands in), and 21 registers'
+  next states undecided.
 - The engine's `[[mutants.keep]]` entry stays with its 'tool:' reason,
   tried again with signoff 1.6d with the same failure (see
   `signoff/weta_dbf.toml`).
