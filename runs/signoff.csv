@@ -13,3 +13,18 @@ dbf_engine,setup_slack_ns,0.001738
 dbf_engine,synth_cells,65489
 dbf_engine,timed_endpoints,40262
 dbf_engine,wire_length_um,487862
+weta_dbf,bench_filter_cycles,1370
+weta_dbf,bench_window_cycles,593
+weta_dbf,cell_area_um2,8687.83
+weta_dbf,core_area_um2,147818
+weta_dbf,die_area_um2,149518
+weta_dbf,excepted_endpoints,2104
+weta_dbf,exceptions,7
+weta_dbf,hold_slack_ns,-0.041338
+weta_dbf,max_delays_ns,0.943
+weta_dbf,period_ns,0.943
+weta_dbf,power_mw,253.314
+weta_dbf,setup_slack_ns,-2.08383
+weta_dbf,synth_cells,50875
+weta_dbf,timed_endpoints,46950
+weta_dbf,wire_length_um,1.56642e+06

@@ -97,7 +97,16 @@ run's start::
   FAIL  ir           1 of 2: VSS 2.019% at 1.0 times (at most 1.6%), 14.1 mV at an SRAM clock buffer of the edge unit (10.5, 472.5)
   OPEN  lvs          6 of 7: 451 shorts
   OPEN  routing      4 of 39: the detailed route's violations by rule and layer
-  DRC_LINE
+  OPEN  drc          3 of 20: 2,669 markers in 17 rules on 308 of 1,536 windows (444 'M4 may not bend', 422 M4 spacing ...)
+  PASS  levels       the engine's run is SIGNOFF PASS
+  OPEN  goals        1 of 2: bench_filter_cycles 1370 (at most 1344)
+
+Verdict: ``SIGNOFF FAIL weta_dbf: 16 passed; failed: equiv, rtl, structure,
+macros, ir, parasitics; open: routing, drc, lvs, slack, clocks, electrical,
+goals`` (1 h 27 min; drc alone 5,248 s). Figures: 50,875 synthesized cells
+(46,960 without buffers and ties), cell area 8,687.8 um2, wire 1.566 m,
+power 253.3 mW at TT with each engine at its own run's 34.81 mW.
+``runs/signoff.csv`` holds them (``--record``).
 
 (FAIL where no pending row covered the miss: structure, equiv, rtl and ir
 are new since the run before could not run them; parasitics and macros pass

@@ -113,7 +113,8 @@ Open at the top, with the run that shows each (`runs/top_route_13.rst`):
 - Routing: the detailed route is bounded to two iterations by hand (the
   committed flow routes without the bound) and leaves 18,133 violations,
   15,846 of them in the south band around the four queues, which the
-  placement step packs into squares of half density; 451 shorts in LVS.
+  placement step packs into squares of half density; 451 shorts in LVS;
+  sign-off DRC 2,669 markers in 17 rules on the 308 windows drawn.
   The global route ends with 2,797 of overflow, most of it on M6 over the
   south engines, where the south engines' window outputs cross to their
   queues.
