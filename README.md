@@ -27,8 +27,8 @@ dispatch's queues in the south band, and its sign-off run is SIGNOFF FAIL
 |---|---|---|---|
 | Window rate, dense workload | at most 600 cycles | 593 cycles | `+test=workload` |
 | Filtering phase, interior window | at most 1344 cycles | 1370 cycles, open | `+test=workload` (sign-off `bench`, run top_route_13) |
-| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 69,183 placed in the routed engine, with scan, repair and taps | sign-off run of `runs/engine_route_6.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 43,896 synthesized without buffers and ties, 48,011 in all (sign-off `size` passes), with the port registers; 55,192 after the tree, 3,310 of them hold buffers | `signoff run --only size` on commit 247ea8c, `runs/top_cts_6.rst` |
+| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 71,717 in the routed engine as the floorplan check counts them (scan, repair and tap cells) | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_6.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 46,960 synthesized without buffers and ties, 50,875 in all (sign-off `size` passes), with the window output credit stage; 70,806 routed, with scan, repair, hold buffers and taps | sign-off run of `runs/top_route_13.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all), routed with 18,133 violations left and extracted, open: a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew; TT -1,888 ps, FF -1,781 ps; after the tree -299.4 ps (separate session, placement parasitics) | sign-off run of `runs/top_route_13.rst` |
 | Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
