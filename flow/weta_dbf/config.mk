@@ -55,7 +55,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/supply.tcl
 # engine's clock pin (runs/top_cts_2.rst). SRAM clock pins on the register
 # leaves; the engines' insertion comes from their views
 export PRE_CTS_TCL = $(BLOCK_DIR)/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_LIB)/cts_post.tcl
+# after the tree: the flow's steps, then a design repair (flow/weta_dbf/cts_post.tcl)
+export POST_CTS_TCL = $(BLOCK_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC := $(SDC_FILE)
 export MACRO_CLOCK_PINS = fakeram_256x128/clk fakeram7_256x256/clk
@@ -67,10 +68,26 @@ export CTS_GATE_CELL = ICGx5_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -dont_use_dummy_load
 export CTS_BLOCK_GATES = 1
 export CTS_REGIONS = south 0 0 315.36 50.5 low 0 50.5 315.36 240 high 0 240 315.36 474.12
+# the engines' gates: one buffer at (50, 262) drove the four gates over up to
+# 264 um each, and their clock pins read 484 to 486 ps of slew after the tree
+# (runs/top_cts_13.rst); the gates' trunk now runs at the level of the
+# channel between the engine rows to the crossing of the channels, and on
+# from there to each gate by a buffer of its own halfway up or down the
+# column channel, in low-threshold buffers (below).
+# After the tree of run top_cts_14 (placement parasitics, slow corner) the
+# south band's flops stood at 489 to 513 ps (5th to 95th percentile), the
+# west column's lower and upper parts at 409 to 482 and 427 to 506 ps, and
+# the engines' clock pins at 267 to 276 ps, which puts their flops at about
+# 505 to 593 ps; two more buffers on each of the column's trunks moved the
+# lower part by 38 ps and the upper by 27 ps on their means (run
+# top_cts_15), and the upper trunk takes one more (runs/top_cts_14.rst)
 export CTS_TRUNKS = south {5 190 5 120 5 50 90 27} \
-  low {5 250 5 230 5 210 5 190 5 170 5 150} \
-  high {12 262 24 262 36 262 48 262 60 262} \
-  gates {50 262}
+  low {5 250 5 230 5 210 5 190 5 170 5 150 20 150 35 150} \
+  high {12 262 24 262 36 262 48 262 60 262 60 274 60 286 60 298} \
+  gates {50 262 94 262 204 262} \
+  u_engine0 {204 316} u_engine1 {204 316} u_engine2 {204 208} u_engine3 {204 208}
+export CTS_TRUNK_CELLS = gates BUFx12_ASAP7_75t_SL u_engine0 BUFx12_ASAP7_75t_SL \
+  u_engine1 BUFx12_ASAP7_75t_SL u_engine2 BUFx12_ASAP7_75t_SL u_engine3 BUFx12_ASAP7_75t_SL
 # SRAM clock branches reach no farther than this, in um (flow/lib/cts_post.tcl)
 export CTS_TAP_REACH = 120
 

@@ -117,17 +117,33 @@ if {[env_var_exists_and_non_empty CTS_REGIONS]} {
 # With CTS_TRUNKS the tree builder grows only the region trees (and the other
 # clocks' nets), and the clock port reaches each region's buffer and the
 # block gates through buffers at given points, in um: "name {x y x y ...}"
-# for each region, and "gates {x y ...}" for the block gates. The builder's
+# for each region, "gates {x y ...}" for the block gates, and after it
+# "BLOCK {x y ...}" for a chain from the end of the gates' trunk to the gate
+# of one block instance. The builder's
 # own tree over the region buffers and gates ran from the port at the west
 # edge down to the south band and back, 360 ps to the west region's buffer
 # 70 um from the port (runs/top_cts_2.rst).
+# Each trunk's buffers are of the first cell of CTS_BUF_LIST, or of the cell
+# that CTS_TRUNK_CELLS ("name cell ...") gives the trunk, and the repairs
+# after the tree leave them and the region buffers alone
+# (flow/weta_dbf/cts_post.tcl): in run top_cts_14 the repair after the tree swapped the
+# gates' trunk to the low threshold and the engines' clock came 30 ps sooner
+# than in run top_cts_15, whose repair left it, with nothing in the settings
+# to tell the two apart.
 proc chain_from {net name points} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  set cell [lindex $::env(CTS_BUF_LIST) 0]
+  if {[env_var_exists_and_non_empty CTS_TRUNK_CELLS] && [dict exists $::env(CTS_TRUNK_CELLS) $name]} {
+    set cell [dict get $::env(CTS_TRUNK_CELLS) $name]
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 947 "no cell $cell for trunk $name"
+  }
   set index 0
   foreach {x y} $points {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] \
-      "clk_trunk_${name}_$index"]
+    set buffer [odb::dbInst_create $block $master "clk_trunk_${name}_$index"]
     # the net is named apart from its buffer: a net and an instance of one
     # name broke the SPEF reader, Verilator and sign-off's parasitics check on
     # these 16 nets (runs/top_route_12.rst)
@@ -158,6 +174,35 @@ if {[env_var_exists_and_non_empty CTS_TRUNKS]} {
         }
       }
       utl::info FLW 965 "block gates on [$end getName] behind [expr {[llength $points] / 2}] trunk buffers"
+      set gates_end $end
+      continue
+    }
+    # a trunk named after a block runs from the end of the gates' trunk to
+    # that block's clock gate alone
+    set clocked [$block findInst $name]
+    if {$clocked ne "NULL" && [[$clocked getMaster] isBlock]} {
+      if {![info exists gates_end]} {
+        utl::error FLW 937 "trunk $name comes before the gates' trunk"
+      }
+      set gate ""
+      foreach iterm [$clocked getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "" || [[$gate findITerm CLK] getNet] ne $gates_end} {
+        utl::error FLW 937 "no clock gate of $name on the gates' trunk"
+      }
+      set end [chain_from $gates_end $name $points]
+      set clock_pin [$gate findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $end
+      utl::info FLW 938 "[$gate getName] behind [expr {[llength $points] / 2}] more trunk buffers"
       continue
     }
     set region_buffer [$block findInst "clk_region_${name}_buffer"]

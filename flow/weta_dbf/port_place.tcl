@@ -99,7 +99,7 @@ proc free_square {x y r} {
   return $best
 }
 
-proc gather {prefix x y} {
+proc gather {prefix x y density} {
   global obstacles
   set cells [group_cells $prefix]
   if {[llength $cells] == 0} {
@@ -110,7 +110,7 @@ proc gather {prefix x y} {
     lassign [master_size $inst] width height
     set area [expr {$area + $width * $height}]
   }
-  set r [expr {max(4.0, sqrt($area / 0.5) / 2)}]
+  set r [expr {max(4.0, sqrt($area / $density) / 2)}]
   set square [free_square $x $y $r]
   if {$square == ""} {
     utl::error FLW 935 "no free ground for $prefix"
@@ -140,16 +140,24 @@ proc gather {prefix x y} {
 # send stages beside their pins
 foreach engine $engines {
   set index [string index [$engine getName] end]
-  gather "u_dispatch/g_out\[$index\].u_send/" {*}[pin_centre $engine win_out_data]
+  gather "u_dispatch/g_out\[$index\].u_send/" {*}[pin_centre $engine win_out_data] 0.5
 }
 
-# window queues beside the output order
-set order [concat [group_cells u_dispatch/bottom_engine] [group_cells u_out/engine]]
-if {[llength $order] == 0} {
-  utl::error FLW 935 "no output-order registers found"
-}
-lassign [centre_of $order] order_x order_y
-foreach engine $engines {
-  set index [string index [$engine getName] end]
-  gather "u_dispatch/g_out\[$index\].u_queue/" $order_x $order_y
+# window queues at the south mouth of the column channel
+# A queue's head feeds the next engine's window input slice (right context),
+# the output select and the line buffer; the south engines write their queues
+# directly. Gathered beside the output-order registers in the south band's
+# west half, at half density, the queues put the south engines' window outputs
+# across the south-west engine on M6 (2,120 of 2,797 overflow at global route)
+# and 15,846 of the 18,133 detailed-route violations around their squares
+# (runs/top_route_13.rst). Here each queue goes to the free ground nearest to
+# the point below the channel between the engine columns, where the south
+# engines' window pins and the way north meet, at a density of 0.35; the
+# queues that feed a north engine's slice come first.
+set channel_west [um [tcl::mathfunc::min {*}[lmap inst $engines {[$inst getBBox] xMax}]]]
+set channel_east [um [tcl::mathfunc::max {*}[lmap inst $engines {[$inst getBBox] xMin}]]]
+set mouth_x [expr {($channel_west + $channel_east) / 2}]
+set mouth_y [expr {($::core_south + $engine_south) / 2}]
+foreach index {0 3 1 2} {
+  gather "u_dispatch/g_out\[$index\].u_queue/" $mouth_x $mouth_y 0.35
 }
