@@ -301,7 +301,8 @@ Register map
    * - 0x0100
      - ``STATUS``
      - RO
-     - ``[0]`` busy: an engine holds a window. ``[1]`` a picture is open.
+     - ``[0]`` busy: an engine holds a window (the state of one ``clk``
+       cycle before the read is taken). ``[1]`` a picture is open.
    * - 0x0104
      - ``PICTURES``
      - RO

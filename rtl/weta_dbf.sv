@@ -277,7 +277,21 @@ module weta_dbf (
     .busy         (out_busy)
   );
 
-  assign busy = window_valid | edge_valid | dispatch_busy | out_busy;
+  // The status register reads busy through a register: taken straight from
+  // the OR of the four units' states, it reached the register bridge's read
+  // capture in the south band from the dispatch's edge queue in the west
+  // column and missed setup by 290 to 351 ps after the tree, the top's worst
+  // path by 282 ps (runs/top_cts_14.rst, runs/top_grt_16.rst). A status read
+  // sees the state a cycle later, which no access can tell apart: the read
+  // itself reaches this domain through the bridge's synchronizer, several
+  // cycles after its request. The flop needs no reset, since every unit's
+  // state is idle while the domain is in reset.
+  logic busy_state;
+  assign busy_state = window_valid | edge_valid | dispatch_busy | out_busy;
+
+  always_ff @(posedge clk) begin
+    busy <= busy_state;
+  end
 
   // engines
   // An engine's clock runs while it holds a window, while one of its input
