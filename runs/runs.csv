@@ -72,3 +72,4 @@ engine_eco_6,dbf_engine,87b72af (engine_eco_5 through the first ECO round; secon
 top_route_13,weta_dbf,aeea5ef (window output credit stage; trunk names; bounded detailed route by hand; no ECO round),routed to GDS (whole sign-off run),315.4 x 474.1,70806,,,"-2,083.8 (sign-off SS, 1,915 endpoints)",-196.3,"-41.3 (sign-off FF, 522 endpoints)","2,797 total overflow after 20 extra rounds","18,133 (detailed route, two iterations); sign-off routing lvs fail",top_route_13.rst
 top_cts_14,weta_dbf,38e277e (queues at the channel mouth; gates trunk; design repair after the tree; engine views from the engine's global route),clock tree,315.4 x 474.1,,,,"-289.76 (after the tree; flow estimate and separate session)",-4.50 (separate session),"-23.24 (flow estimate); -33.8 (separate session, fast)",not run,not routed,top_cts_14.rst
 top_cts_15,weta_dbf,38e277e (as top_cts_14 with two more buffers on each column trunk and the north SRAM row turned over; stopped in global route),clock tree,315.4 x 474.1,,,,"-530.07 (after the tree; flow estimate and separate session)",-335.6 (separate session),"2.31 (flow estimate); -9.3 (separate session, fast)",not run,not routed,top_cts_14.rst
+ci_19,both,011704f,CI (.ci/run on a clean clone),,,,,,,,,,ci_19.rst

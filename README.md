@@ -73,7 +73,7 @@ routing runs (`runs/ci_4.rst`), 38.5 minutes beside a whole sign-off run
 detailed route (`runs/ci_6.rst`) and 31.5 minutes at the lowest priority
 beside the engine's whole sign-off run (`runs/ci_7.rst`) and 32 minutes at
 the lowest priority beside the engine's route (`runs/ci_8.rst`) and 26.5 minutes
-beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`) and 42.2 minutes beside the top's detailed route at twelve threads (`runs/ci_15.rst`) and 21.3 minutes beside the engine's sign-off run and the top's global route (`runs/ci_18.rst`). Its placement of the engine is neither timing- nor
+beside the engine's sign-off run (`runs/ci_9.rst`) and 29.9 minutes beside the engine's route and the top's global route (`runs/ci_10.rst`) and 36.1 minutes beside the same two (`runs/ci_12.rst`) and 42.2 minutes beside the top's detailed route at twelve threads (`runs/ci_15.rst`) and 21.3 minutes beside the engine's sign-off run and the top's global route (`runs/ci_18.rst`) and 13.1 minutes at the lowest priority beside two global routes of the top and the engine's ECO round (`runs/ci_19.rst`). Its placement of the engine is neither timing- nor
 routability-driven; timing is judged on the full runs.
 
 `make signoff` builds both levels from the sources to GDS (with the ECO
