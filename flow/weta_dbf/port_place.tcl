@@ -161,3 +161,17 @@ set mouth_y [expr {($::core_south + $engine_south) / 2}]
 foreach index {0 3 1 2} {
   gather "u_dispatch/g_out\[$index\].u_queue/" $mouth_x $mouth_y 0.35
 }
+
+# window input slices beside their engines' input pins, when the level sets
+# GATHER_INPUT_SLICES (off by default; a trial). Run top_grt_16's global route
+# overflowed beside the column channel over the south engines (6,575 in all),
+# where the queue heads' way to the north engines' slices, the slices' own
+# nets and their buffers climb on M6 and M7 alone; gathered beside their
+# pins, the north engines' slices stand in the west column, where every
+# layer is free, and their nets climb there (runs/top_grt_16.rst)
+if {[env_var_exists_and_non_empty GATHER_INPUT_SLICES] && $::env(GATHER_INPUT_SLICES)} {
+  foreach engine $engines {
+    set index [string index [$engine getName] end]
+    gather "g_engine\[$index\].u_win_slice/" {*}[pin_centre $engine win_in_data] 0.5
+  }
+}
