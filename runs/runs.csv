@@ -73,3 +73,4 @@ top_route_13,weta_dbf,aeea5ef (window output credit stage; trunk names; bounded 
 top_cts_14,weta_dbf,38e277e (queues at the channel mouth; gates trunk; design repair after the tree; engine views from the engine's global route),clock tree,315.4 x 474.1,,,,"-289.76 (after the tree; flow estimate and separate session)",-4.50 (separate session),"-23.24 (flow estimate); -33.8 (separate session, fast)",not run,not routed,top_cts_14.rst
 top_cts_15,weta_dbf,38e277e (as top_cts_14 with two more buffers on each column trunk and the north SRAM row turned over; stopped in global route),clock tree,315.4 x 474.1,,,,"-530.07 (after the tree; flow estimate and separate session)",-335.6 (separate session),"2.31 (flow estimate); -9.3 (separate session, fast)",not run,not routed,top_cts_14.rst
 ci_19,both,011704f,CI (.ci/run on a clean clone),,,,,,,,,,ci_19.rst
+engine_rebuild_1,dbf_engine,38e277e (the committed flow from an empty build folder; no engine file changed to 2932d4e),routed to GDS (whole sign-off run: SIGNOFF PASS),102.8 x 205.2,69183,9872,58.3,+1.7 (sign-off SS),0.000,1.7 (sign-off FF),0,0 (no net routed again); sign-off drc routing lvs pass,engine_rebuild_1.rst
