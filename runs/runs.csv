@@ -74,3 +74,5 @@ top_cts_14,weta_dbf,38e277e (queues at the channel mouth; gates trunk; design re
 top_cts_15,weta_dbf,38e277e (as top_cts_14 with two more buffers on each column trunk and the north SRAM row turned over; stopped in global route),clock tree,315.4 x 474.1,,,,"-530.07 (after the tree; flow estimate and separate session)",-335.6 (separate session),"2.31 (flow estimate); -9.3 (separate session, fast)",not run,not routed,top_cts_14.rst
 ci_19,both,011704f,CI (.ci/run on a clean clone),,,,,,,,,,ci_19.rst
 engine_rebuild_1,dbf_engine,38e277e (the committed flow from an empty build folder; no engine file changed to 2932d4e),routed to GDS (whole sign-off run: SIGNOFF PASS),102.8 x 205.2,69183,9872,58.3,+1.7 (sign-off SS),0.000,1.7 (sign-off FF),0,0 (no net routed again); sign-off drc routing lvs pass,engine_rebuild_1.rst
+top_grt_16,weta_dbf,761e2dc (placement of top_cts_14; balanced trunks; engine views from the engine's global route),global route,315.4 x 474.1,,,,"-350.75 (after the tree; flow estimate and separate session; next worst -68.8)",-2.12 (separate session),"-23.24 (flow estimate); -23.2 (separate session, fast)","6,575 total overflow after 20 extra rounds (M6 5,368)",not routed,top_grt_16.rst
+top_grt_17,weta_dbf,011704f (registered status; engine views from the engine's global route),global route,315.4 x 474.1,,,,"-205.49 (after the tree; flow estimate and separate session)",-6.39 (separate session),"-33.60 (flow estimate); -33.6 (separate session, fast)","7,949 total overflow after 20 extra rounds (M6 6,074)",not routed,top_grt_16.rst

@@ -148,3 +148,45 @@ first. The placement step trades congestion in the south band (run
 top_route_13, where the detailed route left 15,846 of its violations around
 the queues' squares) for congestion by the channel; neither form routes.
 No detailed route was started.
+
+Global route of run top_grt_17
+------------------------------
+
+The same script, 80 min beside run top_grt_16's route, the engine's sign-off
+run and CI: total overflow 7,949 (M3 354, M4 729, M5 313, M6 6,074, M7 457),
+in the same places: over the south-west engine 2,662 markers (3,443
+overflow), over the south-east engine 951 (1,135), the column channel 292
+(433), over the north engines 487 (574). The registered status moved the
+placement, not the congestion.
+
+Trial, run top_grt_18: input slices beside their engines' pins
+---------------------------------------------------------------
+
+Commit 2932d4e, ``make grt-weta_dbf NUM_CORES=6
+TOP_ARGS=GATHER_INPUT_SLICES=1`` from synthesis in the main build folder, on
+the views of the routed engine (``make views-dbf_engine`` after run
+engine_rebuild_1). The placement step put each engine's window input slice
+on the free ground nearest its input pins::
+
+  [INFO FLW-0936] 1307 cells of g_engine[0].u_win_slice/ gathered at (83.2, 355.2), 160.7 um from (199.4, 399.7)
+  [INFO FLW-0936] 1258 cells of g_engine[1].u_win_slice/ gathered at (83.2, 333.2), 194.9 um from (211.5, 399.7)
+  [INFO FLW-0936] 1163 cells of g_engine[2].u_win_slice/ gathered at (262.8, 38.8), 136.5 um from (211.5, 124.0)
+  [INFO FLW-0936] 1164 cells of g_engine[3].u_win_slice/ gathered at (132.8, 38.8), 151.7 um from (199.4, 124.0)
+
+The south engines' slices went to the band's ends, since the queues hold
+the ground at the channel's mouth. After the tree: -853.97 ps after the
+flow's own repair, 700 slew pins before the design repair and 270 after,
+-848.73 ps at the stage's end (hold -30.03 ps): every slice now stands 136
+to 195 um from its engine, on top of the way from the queues. The setting
+stays off.
+
+Verdict
+-------
+
+Kept: the tree settings (the column's trunks and the south band within 16
+ps on their means; the engines' flops about 505 to 586 ps against the top's
+453 to 567 ps in run top_grt_16, 5th to 95th percentile, placement
+parasitics) and the registered status. Open: the global route overflows by
+6,575 to 7,949 beside the column channel over the south engines, so no
+detailed route was started; the engines' gate enables; the window input
+slices of the north engines (-68.8 to -111.0 ps).

@@ -20,6 +20,14 @@ project script now reads its netlist and SPEF; its detailed route was bounded
 to two iterations and left 18,133 violations, most of them around the
 dispatch's queues in the south band, and its sign-off run is SIGNOFF FAIL
 (the groups and their causes are in that record and in `signoff/pending`).
+Since then the top has run to its tree and global route only
+(`runs/top_cts_14.rst`, `runs/top_grt_16.rst`): a design repair after the
+tree, the engines' gates on a trunk of their own, balanced column trunks
+and a registered status read took its setup after the tree from -299.4 ps
+to -205.5 ps, but its global route overflows by 6,575 to 7,949 beside the
+column channel over the south engines, so no detailed route was started.
+The engine, rebuilt from an empty build folder by the committed flow, is
+SIGNOFF PASS again with the same figures (`runs/engine_rebuild_1.rst`).
 
 ## Targets
 
@@ -30,14 +38,14 @@ dispatch's queues in the south band, and its sign-off run is SIGNOFF FAIL
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 65,489 synthesized (sign-off `size` passes); 71,717 in the routed engine as the floorplan check counts them (scan, repair and tap cells) | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_6.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | 46,960 synthesized without buffers and ties, 50,875 in all (sign-off `size` passes), with the window output credit stage; 70,806 routed, with scan, repair, hold buffers and taps | sign-off run of `runs/top_route_13.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all), routed with 18,133 violations left and extracted, open: a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew; TT -1,888 ps, FF -1,781 ps; after the tree -299.4 ps (separate session, placement parasitics) | sign-off run of `runs/top_route_13.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all), routed with 18,133 violations left and extracted, open: a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew; TT -1,888 ps, FF -1,781 ps; after the tree -299.4 ps (separate session, placement parasitics) in that run, -205.5 ps in run top_grt_17 (226 endpoints, TNS -6.4 ns; the engines' clock gate enables, then the north engines' window input slices) | sign-off run of `runs/top_route_13.rst`; `runs/top_grt_16.rst` |
 | Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
 | Flat timing over both levels, `func` | slack at least 0 | routed: setup -2,083.8 ps, hold -15.6 ps at slow; setup -1,781.4 ps, hold -41.3 ps at fast; `shift` setup -109.4 ps slow, hold -41.3 ps fast (`scripts/flat_timing.sh`), open | `runs/top_route_13.rst` |
-| Insertion delay, skew | at most 595 ps, 100 ps | engine alone 238.8 to 316.4 ps, skew 77.5 ps at slow (PASS); over both levels, routed: 255.8 to 589.5 ps, skew 333.7 ps at slow (the top's own flops from 255.8 ps, the engines' from 494.7 ps); 184.4 to 471.0 ps, 286.6 ps at typical; 145.4 to 407.6 ps, 262.2 ps at fast (`scripts/clock_report.sh`, FAIL on skew), open | `runs/engine_eco_6.rst`, `runs/top_route_13.rst` |
+| Insertion delay, skew | at most 595 ps, 100 ps | engine alone 238.8 to 316.4 ps, skew 77.5 ps at slow (PASS); over both levels, routed: 255.8 to 589.5 ps, skew 333.7 ps at slow (the top's own flops from 255.8 ps, the engines' from 494.7 ps); 184.4 to 471.0 ps, 286.6 ps at typical; 145.4 to 407.6 ps, 262.2 ps at fast (`scripts/clock_report.sh`, FAIL on skew), open; after the tree with balanced trunks (placement parasitics, slow corner): the top's flops 453 to 567 ps and the engines' about 505 to 586 ps (5th to 95th percentile) in run top_grt_16, not yet routed | `runs/engine_eco_6.rst`, `runs/top_route_13.rst`, `runs/top_grt_16.rst` |
 | SLVT share | at most 28% of cells | engine 11.5% of 71,717 cells routed; top 10.8% of 70,806 cells routed | `runs/engine_eco_6.rst`, `runs/top_route_13.rst` |
 | Engine outline and utilization | 2:1 at 54% after placement | 102.8 x 205.2 um (1.996:1), 58.3% routed | `runs/engine_eco_6.rst` |
 | Top outline and channels | 3:2, channels at most 12 um | 315.36 x 474.12 um (1.503:1), channels 11.988 um, routed | `runs/top_route_13.rst` |
-| Global route overflow | none | engine 0; top 2,797 (total overflow, 2,120 of it on M6) after 20 extra rounds, ended with `-allow_congestion`: the queues' and repair buffers' nets over the south engines; 49 gcells in run top_route_12 before the credit stage, open | `runs/engine_eco_6.rst`, `runs/top_route_13.rst`, `runs/top_route_12.rst` |
+| Global route overflow | none | engine 0; top 2,797 (total overflow, 2,120 of it on M6) after 20 extra rounds, ended with `-allow_congestion`: the queues' and repair buffers' nets over the south engines; 49 gcells in run top_route_12 before the credit stage, open; 6,575 and 7,949 (M6 5,368 and 6,074) with the queues at the column channel's south mouth in runs top_grt_16 and top_grt_17, beside the channel over the south engines | `runs/engine_eco_6.rst`, `runs/top_route_13.rst`, `runs/top_route_12.rst`, `runs/top_grt_16.rst` |
 | Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top: 18,133 violations after a detailed route bounded to two iterations (49,794 after the first), 15,846 of them in the south band around the queues; sign-off `routing` and `lvs` (451 shorts) fail, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
 | Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | top routed: 1.777% (VDD, 11.20 mV) and 1.912% (VSS, 12.05 mV) at 1.25 times (`scripts/ir_drop.sh`, PASS, activity of the dense workload run of the top's bench, `build/activity/workload.vcd.gz`), maps `runs/ir_top_4_vdd.png` and `runs/ir_top_4_vss.png`; engine 0.660% (VDD) and 0.692% (VSS), the same script and activity (PASS); sign-off `ir` reads the engine at 0.370% / 0.416% at 1.0 times (limit 0.8%, PASS) and the top's VSS at 2.019% at 1.0 times against 1.6%, at the register SRAMs' clock buffers in the north-west corner (FAIL) | `runs/top_route_13.rst`, sign-off run of `runs/engine_eco_6.rst` |
 
@@ -118,6 +126,18 @@ Open at the top, with the run that shows each (`runs/top_route_13.rst`):
   The global route ends with 2,797 of overflow, most of it on M6 over the
   south engines, where the south engines' window outputs cross to their
   queues.
+- Routing, after run top_route_13: with the queues at the column channel's
+  south mouth (the committed placement step) the global route overflows by
+  6,575 to 7,949, beside the channel over the south engines, where the queue
+  heads' way to the north engines' input slices, the slices' own nets and
+  their buffers climb on M6 and M7 alone (`runs/top_grt_16.rst`). An opt-in
+  trial that gathers the input slices beside their engines' pins
+  (`GATHER_INPUT_SLICES`) took setup after the tree to -848.7 ps
+  (`runs/top_grt_16.rst`).
+- Setup after the tree, run top_grt_17: -205.5 ps on the engines' clock gate
+  enables (the gates clock at the engines' root, about 280 ps ahead of the
+  top's flops that launch the enable), then the north engines' window input
+  slices (-111.0 ps).
 - Setup -2,083.8 ps at SS (1,915 endpoints, 196.3 ns in all), on a queue
   head to engine 1's window input slice through nets of up to 4.5 ns slew;
   -299.4 ps after the tree with placement parasitics. Hold -41.3 ps at FF
@@ -154,4 +174,7 @@ phase 1372 (1370), and the top's bench, coverage and mutants pass (CI run 8, bef
 metadata change, on which the front unit benches and the top's bench ran);
 the dispatch unit bench catches a mutant of the own-window close that the
 top's bench no longer reaches, since the slices absorb the engines' short
-stalls.
+stalls. One more followed for the top's worst path after the tree: the status
+register reads `busy` through a register (-350.8 ps in run top_grt_16, 282
+ps behind the next endpoint; `runs/top_grt_16.rst`); the top's bench,
+coverage and mutants pass on it, window 593 and filter 1370 cycles.
