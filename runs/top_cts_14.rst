@@ -102,6 +102,11 @@ Worst setup endpoints:
 Hold: ``u_dispatch/sample_beat`` (the pixel input registers, south band)
 -33.8 ps at fast: the input's reference pin, the mean arrival, is a
 register of the upper column at 220.4 ps, the capturing flops at 331.4 ps.
+The same session without the flow's clock wire setting (``set_wire_rc
+-clock -layer M5``, so clock wires at the platform's estimate) read -129.6 ps
+there and -251.3 ps for setup: the -117.2 ps that a separate session read on
+the same registers after run top_cts_13's tree, against the flow's +10.0 ps,
+was most likely that setting left out (that session's script was not kept).
 
 The SRAM clock buffers of the north-most metadata row stood stacked at the
 north-west corner, at (10.04, 471.96 to 472.77), 44 to 62 um west of the
