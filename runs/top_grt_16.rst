@@ -149,6 +149,18 @@ top_route_13, where the detailed route left 15,846 of its violations around
 the queues' squares) for congestion by the channel; neither form routes.
 No detailed route was started.
 
+A count of the capacity, from the floorplan and the track pitches of the
+global router's log (reasoning, not a run): the 12 um column channel holds
+about 333 vertical tracks on M3 (0.036 um), 250 on M5 (0.048 um) and 187 on
+M7 (0.064 um), less the grid's straps. The north engines' window buses
+(two of 161 inputs and two of 163 outputs, 648 nets) start at the north end
+of their pin edges and run the channel's length to the south band, and
+beside the south engines' window pins at the channel's south end the south
+engines' own 648 nets and the queue heads' right-context buses join them.
+Over the engines only M6 (horizontal, shared with the engines' straps) and
+M7 (vertical) are free, so the spill goes onto M6 sideways first, which is
+where the overflow stands.
+
 Global route of run top_grt_17
 ------------------------------
 
