@@ -190,7 +190,8 @@ the ground at the channel's mouth. After the tree: -853.97 ps after the
 flow's own repair, 700 slew pins before the design repair and 270 after,
 -848.73 ps at the stage's end (hold -30.03 ps): every slice now stands 136
 to 195 um from its engine, on top of the way from the queues. The setting
-stays off.
+stays off. Its global route had not ended when these records were written
+(in its 19th extra round after 1 h 34 min); its overflow is not recorded.
 
 Verdict
 -------
