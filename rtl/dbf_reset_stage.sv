@@ -1,3 +1,6 @@
+// kept as a module through the top's flat synthesis, so that the four
+// engines' stages stay four flops
+(* keep_hierarchy *)
 module dbf_reset_stage (
   input  logic clk,
   input  logic rst_n,

@@ -29,8 +29,12 @@ MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(VIEWS_DIR)/dbf_engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(VIEWS_DIR)/dbf_engine_fast.lib
 
-# synthesis: top modules keep their hierarchy
+# synthesis, flat: kept modules (every one, as before) left constants and
+# unread bits at their ports, 49,029 cells against the 48,000 of the size
+# check, and 46,151 flat (run top_synth_flat). The separator keeps the names
+# that the floorplan, placement and scan scripts use; dbf_reset_stage keeps
+# its module by attribute, so that the engines' reset stages stay four flops
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /
