@@ -34,14 +34,24 @@ with the top's ``config.mk``):
 
 The flat netlist's flop names equal the kept one's, the '/' separator
 giving the same paths as before (``u_regs/u_bridge/...``,
-``u_dispatch/g_out[0].u_queue/...``). The first flat run lost 19 flops. Of
-these, 16 were bits that are never read or are constant: four
-``access_wdata`` bits, four ``edge_entry`` bits, two ``beat_pair`` bits, the
-``chroma_wide_q`` flops of both boundary-strength units and two
-``q_pred_q`` bits. The other three were engines 0, 1 and 3's reset stages,
-merged into engine 2's, which the top's RTL holds apart on purpose (one flop
-for each engine, ``rtl/weta_dbf.sv``). The attribute on ``dbf_reset_stage``
-keeps the four.
+``u_dispatch/g_out[0].u_queue/...``), with these differences (flop names of
+both ``1_synth.odb`` compared):
+
+- 16 flops of the kept netlist are gone in the flat one, as bits that are
+  never read or are constant at the level above: four ``access_wdata``
+  bits, four ``edge_entry`` bits, two ``beat_pair`` bits, the
+  ``chroma_wide_q`` flops of both boundary-strength units, two ``q_pred_q``
+  bits, one ``held_rdata`` bit and one ``reg_rdata`` bit.
+- The bridge's acknowledge toggle and ``request_seen``, which hold the same
+  value, are merged in both; the kept netlist names the flop
+  ``request_seen``, the flat one ``ack_toggle``. The crossing entry in
+  ``signoff/weta_dbf.toml`` names ``request_seen``. Whether sign-off's
+  crossings check finds it under the new name was not run: that check
+  reads the routed database, which this synthesis has not reached.
+- Engines 0, 1 and 3's reset stages were merged into engine 2's in the
+  first flat run. The top's RTL holds them apart on purpose (one flop for
+  each engine, ``rtl/weta_dbf.sv``). The attribute on ``dbf_reset_stage``
+  keeps the four in the second.
 
 Sign-off's count
 ----------------
