@@ -27,72 +27,6 @@ proc nearest_row_point {x y} {
   return $best
 }
 
-# A block gate's enable follows it. The gate's clock comes at the engine's
-# root, about 230 ps before the top's flops, so its enable has that much less
-# than a cycle; the RTL gives it a flop of its own and one gate after it
-# (rtl/weta_dbf.sv, held clock enables), and left where the placer put them,
-# that gate and flop stood up to 250 um from the block gate: the engines'
-# gate enables were among the worst endpoints on the global route's
-# parasitics (runs/top_grt_24.rst). The enable's driver and each flop that
-# drives it move beside the gate, a row up, where legalization finds them
-# sites; the flop's own input then has the whole cycle between the top's
-# flops.
-proc move_enable_cone {gate x y row_height} {
-  set enable [[$gate findITerm ENA] getNet]
-  if {$enable eq "NULL"} {
-    utl::error FLW 966 "[$gate getName] has no enable net"
-  }
-  set driver ""
-  foreach iterm [$enable getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [[$driver getMaster] isBlock]} {
-    utl::info FLW 967 "[$gate getName]: enable driven from a port or a block, not moved"
-    return
-  }
-  # back from each input through the placer's buffers and inverters to a
-  # flop (a scan flop by now)
-  set cone [list $driver]
-  foreach iterm [$driver getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    set path {}
-    for {set depth 0} {$depth < 10} {incr depth} {
-      set source ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set source [$candidate getInst]
-        }
-      }
-      if {$source eq "" || [[$source getMaster] isBlock]} {
-        break
-      }
-      set master [[$source getMaster] getName]
-      lappend path $source
-      if {[string match *DFF* $master] || [string match SDF* $master]} {
-        set cone [concat $cone $path]
-        break
-      }
-      if {![string match BUF* $master] && ![string match INV* $master]} {
-        break
-      }
-      set net [[$source findITerm A] getNet]
-    }
-  }
-  set moved_y [expr {$y + $row_height}]
-  foreach cell $cone {
-    lassign [$cell getLocation] cx cy
-    set distance [expr {(abs($cx - $x) + abs($cy - $moved_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-    $cell setLocation $x $moved_y
-    $cell setPlacementStatus PLACED
-    utl::info FLW 968 [format "%s: enable cell %s moved %.1f um to it" [$gate getName] [$cell getName] $distance]
-  }
-}
-
 if {[env_var_exists_and_non_empty CTS_BLOCK_GATES] && $::env(CTS_BLOCK_GATES)} {
   set units [$block getDbUnitsPerMicron]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -125,7 +59,6 @@ if {[env_var_exists_and_non_empty CTS_BLOCK_GATES] && $::env(CTS_BLOCK_GATES)} {
         [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)) / double($units)}] \
         [[$pin getInst] getName] [[$pin getMTerm] getName]]
       incr moved
-      move_enable_cone $inst $x $y $row_height
     }
   }
   utl::info FLW 962 "$moved block clock gates at the rows nearest to their pins"
