@@ -1,3 +1,6 @@
+// kept as a module through the top's flat synthesis: the placement script
+// gathers its cells by their instance path (flow/weta_dbf/port_place.tcl)
+(* keep_hierarchy *)
 module dbf_win_queue #(
   parameter int WIDTH = 163,
   parameter int PLACES = 2,

@@ -29,11 +29,14 @@ MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(VIEWS_DIR)/dbf_engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(VIEWS_DIR)/dbf_engine_fast.lib
 
-# synthesis, flat: kept modules (every one, as before) left constants and
-# unread bits at their ports, 49,029 cells against the 48,000 of the size
-# check, and 46,151 flat (run top_synth_flat). The separator keeps the names
-# that the floorplan, placement and scan scripts use; dbf_reset_stage keeps
-# its module by attribute, so that the engines' reset stages stay four flops
+# synthesis, flat: with every module kept, module ports kept the constants
+# and unread bits that cross them, 49,029 cells against the 48,000 of the
+# size check (runs/top_synth_flat.rst). The separator keeps the instance
+# paths that the floorplan, placement and scan scripts use. Modules that keep
+# their hierarchy by attribute: dbf_reset_stage, so that the engines' reset
+# stages stay four flops, and dbf_win_send and dbf_win_queue, whose cells the
+# placement gathers by instance path (flow/weta_dbf/port_place.tcl), since
+# flat, only their flops keep the path in their names
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
