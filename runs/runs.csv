@@ -89,4 +89,5 @@ mutants_2,both,f6577cf,tests for mutant survivors (top mutants rerun),,,,,,,,,,m
 engine_rebuild_2,dbf_engine,1bfe843 (from an empty build folder),ECO round 1 route (not ended at landing),,66396 (synthesis),12017.5 (synthesis),,"-16.12 (routed, before ECO round 1); +15.01 (estimate after its repair)",-0.077,+2.55 (routed),0,0 after the detailed route; ECO route not ended,engine_rebuild_2.rst
 top_grt_24,weta_dbf,"1bfe843 (from an empty build folder, engine views from its global route)",global route with repair (setup repair running at landing),315.4 x 474.1,53150 (synthesis),,,"-0.30 (after the tree; flow estimate); -816.20 (global route's parasitics); -572.04 (after the design repair); -346.77 (setup repair, iteration 3000)",-189.07; -256.29,+7.93 (flow estimate); -51.73; -121.99,"1 (M6, after 20 extra rounds)",not routed,top_grt_24.rst
 ci_21,both,6deead3,CI (.ci/run on a clean clone),,,,,,,,,,ci_21.rst
-top_synth_flat,weta_dbf,3c77dae,synthesis (flat),,"50219 (46155 buffers and ties aside, signoff --only size)",,,,,,,,top_synth_flat.rst
+top_synth_flat,weta_dbf,b21a08c,synthesis (flat; send stages and queues kept),,"51479 (47194 buffers and ties aside, signoff --only size)",,,,,,,,top_synth_flat.rst
+top_cts_enable,weta_dbf,0b1fbc1 (reverted in 5b3ad5e),clock tree trial (enable flops beside the engine gates),,,,,"-225.71 after the tree (flow estimate, placement without gathered send stages)",,+5.46,,,top_cts_enable.rst

@@ -62,3 +62,39 @@ buffers and ties aside; 32000 planned``, ``synth_cells=50219``,
 ``registers=10235``. The item under the pending row
 ``weta_dbf:size:cells`` passed, so sign-off asked for the row to be
 removed. It is removed.
+
+Placement by instance path
+--------------------------
+
+The top's placement script gathers the dispatch's send stages and window
+queues beside the engines' pins by instance path
+(``flow/weta_dbf/port_place.tcl``). Flat, only the flops keep that path in
+their names; the other cells are named ``_NNNNN_``. In the first run on the
+flat netlist (run top_grt_25, stopped after the tree) the script gathered
+167 cells of ``u_dispatch/g_out[0].u_send/`` where run top_grt_24 gathered
+1,085, and 496 of the first queue against 2,074. After the tree the
+repair began at -772.3 ps on ``u_dispatch/g_out[1].u_send/arrive_data``
+(1,605 endpoints) against -363.2 ps in run top_grt_24, and ended at
+-225.7 ps against -0.3 ps.
+
+So the modules that the script gathers keep their hierarchy by attribute.
+Counts of three netlists (``synth_stat.txt``, buffers and ties aside, this
+record's own count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept by attribute besides ``dbf_reset_stage``
+     - Cells
+   * - none
+     - 46,151
+   * - ``dbf_port_slice`` (not gathered by default)
+     - 46,974
+   * - ``dbf_win_send``, ``dbf_win_queue``
+     - 47,194
+   * - all three
+     - 48,113
+
+The second-to-last is the one in use (commit b21a08c). ``signoff run
+signoff/weta_dbf.toml --only size`` on it: ``cells: 47194 cells (at most
+48000), buffers and ties aside; 32000 planned``, ``synth_cells=51479``.

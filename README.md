@@ -26,7 +26,7 @@ sign-off among them, comes from a run on the RTL before the change (commit
 | Window rate, dense workload of 320x192 (five by three windows) | at most 600 cycles | 527 cycles; with 4x4 intra CUs, where every chroma edge is filtered, 593; one to eight windows wide, 500 to 672 cycles on the dense workload and 517 to 747 with intra CUs (`doc/plan.rst`, Throughput) | `+test=workload`; `scripts/dense_rates.sh` (`runs/rtl_h266_fixes.rst`) |
 | Filtering phase, interior window | at most 1344 cycles | 1104 cycles on the dense workload; a stream of 4x4 intra CUs, outside the specification's dense workload, reads 1372 (at 256 and 512 samples wide) | `+test=workload`; `scripts/dense_rates.sh` (`runs/rtl_h266_fixes.rst`) |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 66,396 synthesized on the current RTL (run engine_rebuild_2); 65,489 before the change (sign-off `size` passes); 71,717 in the routed engine as the floorplan check counts them (scan, repair and tap cells) | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_6.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | current RTL, synthesized flat: 46,155 without buffers and ties, 50,219 in all (sign-off `size` passes; with every module kept it was 49,029 and failed); 70,806 routed before the change, with scan, repair, hold buffers and taps | `runs/top_synth_flat.rst`; sign-off run of `runs/top_route_13.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | current RTL, synthesized flat with the send stages and window queues kept: 47,194 without buffers and ties, 51,479 in all (sign-off `size` passes; with every module kept it was 49,029 and failed); 70,806 routed before the change, with scan, repair, hold buffers and taps | `runs/top_synth_flat.rst`; sign-off run of `runs/top_route_13.rst` |
 | `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | current RTL: -16.1 ps routed, before its ECO round (run engine_rebuild_2, not signed off); before the change +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
 | `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | run top_grt_19 on its global route's parasitics (separate session): -715.6 ps (register bridge, path delay group), -444.5 ps in `clk` (TNS -103.9 ns, 2,792 slew violations), against -23.3 ps on the M6 and M7 estimate after the tree; with the global route's own repair, run top_grt_20: -818.9 ps after the design repair, -533.2 ps after the setup repair (TNS -37.9 ns on 890 endpoints; hold repair not ended at landing); -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all), routed with 18,133 violations left and extracted, open: a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew; TT -1,888 ps, FF -1,781 ps; after the tree -299.4 ps (separate session, placement parasitics) in that run, -205.5 ps in run top_grt_17 (226 endpoints, TNS -6.4 ns; the engines' clock gate enables, then the north engines' window input slices) | sign-off run of `runs/top_route_13.rst`; `runs/top_grt_16.rst`, `runs/top_grt_19.rst` |
 | Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
