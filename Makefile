@@ -119,13 +119,18 @@ endef
 # repair at the top, whose misses come from its floorplan and tree
 # (runs/top_route_4.rst) and are not an ECO's to mend
 dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=40 ECO_HOLD=0 ECO_REROUTE=all
-# The engine's second round: threshold swaps alone on the routed and extracted
-# database of the first, routing no net (ECO_REROUTE=none), so that it judges
-# the paths on the wires that sign-off reads. The first round repairs on the
-# wires of the route before it and then routes every signal net again; on the
-# new wires one path missed by 6.4 ps at SS through seven low-threshold cells
-# (line_mode to a filter line's adder, runs/engine_eco_5.rst)
-dbf_engine_ECO2 = ECO_SCAN_GATE=0 ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap ECO_SETUP_MARGIN=20 ECO_HOLD=0 ECO_REROUTE=none
+# The engine's second round, on the routed and extracted database of the
+# first, so that it judges the paths on the wires that sign-off reads: the
+# first round repairs on the wires of the route before it and then routes
+# every signal net again; on the new wires one path missed by 6.4 ps at SS
+# through seven low-threshold cells (line_mode to a filter line's adder,
+# runs/engine_eco_5.rst). Threshold swaps alone, routing no net, served in
+# run engine_eco_6; on the RTL of runs/rtl_h266_fixes.rst the first round
+# left -4.76 ps at an SRAM's address pin, which swaps alone did not move in
+# 64 iterations, and the repair's last pass then sized three buffers up
+# (run engine_rebuild_2). So the round sizes too, and routes again the nets
+# at the cells it changed (ECO_REROUTE=changed), a few dozen here
+dbf_engine_ECO2 = ECO_SCAN_GATE=0 ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=20 ECO_HOLD=0 ECO_REROUTE=changed
 weta_dbf_ECO = ECO_SETUP=0
 
 # the global route's steps by level: the flow's own, or the level's script
