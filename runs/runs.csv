@@ -91,3 +91,4 @@ top_grt_24,weta_dbf,"1bfe843 (from an empty build folder, engine views from its 
 ci_21,both,6deead3,CI (.ci/run on a clean clone),,,,,,,,,,ci_21.rst
 top_synth_flat,weta_dbf,b21a08c,synthesis (flat; send stages and queues kept),,"51479 (47194 buffers and ties aside, signoff --only size)",,,,,,,,top_synth_flat.rst
 top_cts_enable,weta_dbf,0b1fbc1 (reverted in 5b3ad5e),clock tree trial (enable flops beside the engine gates),,,,,"-225.71 after the tree (flow estimate, placement without gathered send stages)",,+5.46,,,top_cts_enable.rst
+ci_23,both,71018bd,CI (.ci/run on a clean clone),,,,,,,,,,ci_23.rst
