@@ -92,3 +92,4 @@ ci_21,both,6deead3,CI (.ci/run on a clean clone),,,,,,,,,,ci_21.rst
 top_synth_flat,weta_dbf,b21a08c,synthesis (flat; send stages and queues kept),,"51479 (47194 buffers and ties aside, signoff --only size)",,,,,,,,top_synth_flat.rst
 top_cts_enable,weta_dbf,0b1fbc1 (reverted in 5b3ad5e),clock tree trial (enable flops beside the engine gates),,,,,"-225.71 after the tree (flow estimate, placement without gathered send stages)",,+5.46,,,top_cts_enable.rst
 ci_23,both,71018bd,CI (.ci/run on a clean clone),,,,,,,,,,ci_23.rst
+top_grt_26,weta_dbf,b21a08c (flat synthesis; engine views from its global route),global route (design repair running at landing),315.4 x 474.1,"51479 (synthesis; 47194 in sign-off's count)",,,"-33.37 (after the tree; flow estimate); -828.51 (global route's parasitics)",-220.80,+9.19 (flow estimate); -90.64,0,not routed,top_grt_26.rst
