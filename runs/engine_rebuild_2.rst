@@ -36,9 +36,34 @@ Stages
        2,735 cells resized (2,499 of them threshold swaps), 269 pin swaps,
        -16.1 to +15.0 ps on the estimate
    * - ECO round 1, route
-     - not ended at landing
-     - ``71148 nets to route again`` (``ECO_REROUTE=all``), 26,585
-       violations after iteration 0
+     - about 2 h 15 min, in the next session, from the routed database
+       (the stamps kept the stages before it)
+     - ``71148 nets to route again`` (``ECO_REROUTE=all``), violations by
+       iteration 26,585, 4,146, ... 25, 0; then ``round 1, eco: setup -4.76
+       ps, hold 5.65 ps, setup TNS -4.8 ps``, 0 slew and capacitance
+       violations
+   * - ECO round 2 as set before (threshold swaps, no route)
+     - a few minutes
+     - ``round 2, routed: setup -4.76 ps``; 64 iterations of swaps left
+       ``u_c_high.u_macro/addr_in[5]`` at -4.756 ps, then the repair's last
+       pass sized three buffers up and swapped pins on 25 cells; the round
+       stopped with ``FLW-0995`` (``place14877 changed from BUFx4f to
+       BUFx6f``), since a round that routes nothing takes same-footprint
+       swaps only
+   * - ECO round 2 with sizing and the changed nets routed (commit 71018bd)
+     - over 1 h 20 min, not ended
+     - 16 cells resized (8 up, 8 threshold), 57 pin swaps, -4.76 to +20.2 ps
+       on the estimate; ``147 nets to route again``. The detailed route met
+       ``DRT-1231`` (a pin without access point: a scan enable pin beside a
+       changed cell) twice, and the script routed the nets of those cells
+       too (``FLW-0993``, retries 1 and 2, about 20 minutes each); the
+       second retry was in its first iteration at landing
+
+The second round's settings changed (``Makefile``, ``dbf_engine_ECO2``),
+which changes the ECO stage's hash. Its first round had ended with the
+settings that stand, and its output was kept: the second round was run by
+the recipe's own command, and the stage's stamp was then set to the new
+hash, as a rebuild from the committed files would leave it.
 
 Run engine_rebuild_1 went from synthesis to GDS in 3 h 6 min; here the
 detailed route alone took 2 h 28 min at the same thread count, with the
@@ -48,8 +73,7 @@ signal net again from the guides, so its route takes about as long.
 Not done at landing
 -------------------
 
-The ECO route, the second ECO round (threshold swaps only), the final stage,
-the engine's views and ``signoff run signoff/dbf_engine.toml --record`` were
-not reached. The engine's last sign-off, ``runs/engine_eco_6.rst`` (SIGNOFF
-PASS), is of the RTL before the change, and ``runs/signoff.csv`` still holds
-its figures.
+The second ECO round's route, the final stage, the engine's views and
+``signoff run signoff/dbf_engine.toml --record`` were not reached. The
+engine's last sign-off, ``runs/engine_eco_6.rst`` (SIGNOFF PASS), is of the
+RTL before the change, and ``runs/signoff.csv`` still holds its figures.

@@ -13,11 +13,12 @@ top level `weta_dbf` with the engine partition inside it.
 The design is not signed off. The RTL changed after both levels were laid
 out (`runs/rtl_h266_fixes.rst`: filtering as in H.266 clause 8.8.3 at seven
 points, two open pictures, metadata that is no valid partition). On the
-current RTL the engine is routed, with its ECO round not ended at landing
-(`runs/engine_rebuild_2.rst`), and the top has reached its global route
-(`runs/top_grt_24.rst`). Every other layout figure below, the engine's
-sign-off among them, comes from a run on the RTL before the change (commit
-75d11ed and earlier) and names that run.
+current RTL the engine is routed with its first ECO round done and its
+second round routing at landing (`runs/engine_rebuild_2.rst`), and the top,
+now synthesized flat, has reached its global route (`runs/top_grt_26.rst`).
+Every other layout figure below, the engine's sign-off among them, comes
+from a run on the RTL before the change (commit 75d11ed and earlier) and
+names that run.
 
 ## Targets
 
@@ -27,8 +28,8 @@ sign-off among them, comes from a run on the RTL before the change (commit
 | Filtering phase, interior window | at most 1344 cycles | 1104 cycles on the dense workload; a stream of 4x4 intra CUs, outside the specification's dense workload, reads 1372 (at 256 and 512 samples wide) | `+test=workload`; `scripts/dense_rates.sh` (`runs/rtl_h266_fixes.rst`) |
 | Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 66,396 synthesized on the current RTL (run engine_rebuild_2); 65,489 before the change (sign-off `size` passes); 71,717 in the routed engine as the floorplan check counts them (scan, repair and tap cells) | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_6.rst` |
 | Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | current RTL, synthesized flat with the send stages and window queues kept: 47,194 without buffers and ties, 51,479 in all (sign-off `size` passes; with every module kept it was 49,029 and failed); 70,806 routed before the change, with scan, repair, hold buffers and taps | `runs/top_synth_flat.rst`; sign-off run of `runs/top_route_13.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | current RTL: -16.1 ps routed, before its ECO round (run engine_rebuild_2, not signed off); before the change +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | run top_grt_19 on its global route's parasitics (separate session): -715.6 ps (register bridge, path delay group), -444.5 ps in `clk` (TNS -103.9 ns, 2,792 slew violations), against -23.3 ps on the M6 and M7 estimate after the tree; with the global route's own repair, run top_grt_20: -818.9 ps after the design repair, -533.2 ps after the setup repair (TNS -37.9 ns on 890 endpoints; hold repair not ended at landing); -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all), routed with 18,133 violations left and extracted, open: a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew; TT -1,888 ps, FF -1,781 ps; after the tree -299.4 ps (separate session, placement parasitics) in that run, -205.5 ps in run top_grt_17 (226 endpoints, TNS -6.4 ns; the engines' clock gate enables, then the north engines' window input slices) | sign-off run of `runs/top_route_13.rst`; `runs/top_grt_16.rst`, `runs/top_grt_19.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | current RTL: -16.1 ps routed, -4.76 ps after the first ECO round (run engine_rebuild_2, not signed off); before the change +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | current RTL, flat synthesis, run top_grt_26: -33.4 ps after the tree on the M6 and M7 estimate, -828.5 ps on the global route's parasitics (TNS -220.8 ns, 2,669 slew violations), not routed; before the change, routed with 18,133 violations left and extracted (run top_route_13): -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all; a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew), TT -1,888 ps, FF -1,781 ps | `runs/top_grt_26.rst`; sign-off run of `runs/top_route_13.rst` |
 | Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
 | Flat timing over both levels | slack at least 0 in `func` and `shift`, every register clock pin clocked | routed: setup -2,083.8 ps, hold -15.6 ps at slow in `func`; setup -1,781.4 ps, hold -41.3 ps at fast; `shift` setup -109.4 ps slow, hold -41.3 ps fast, with the engines' flops behind their clock gates untimed in `shift` in that run (`scripts/flat_timing.sh`, which fails on these figures), open | `runs/top_route_13.rst` |
 | Insertion delay, skew | at most 595 ps, 100 ps | engine alone 238.8 to 316.4 ps, skew 77.5 ps at slow (PASS); over both levels, routed: 255.8 to 589.5 ps, skew 333.7 ps at slow (the top's own flops from 255.8 ps, the engines' from 494.7 ps); 184.4 to 471.0 ps, 286.6 ps at typical; 145.4 to 407.6 ps, 262.2 ps at fast (`scripts/clock_report.sh`, FAIL on skew), open; after the tree with balanced trunks (placement parasitics, slow corner): the top's flops 453 to 567 ps and the engines' about 505 to 586 ps (5th to 95th percentile) in run top_grt_16, not yet routed | `runs/engine_eco_6.rst`, `runs/top_route_13.rst`, `runs/top_grt_16.rst` |
@@ -84,23 +85,26 @@ netlist, SPEF and constraints to `build/handoff`.
 Closed: the specification and reference model, the RTL of both levels, the
 testbench (twelve runs, bench, coverage and mutants pass at both levels on
 the current RTL, `runs/rtl_h266_fixes.rst`), constraints by mode, scan
-insertion in the layout, the four-state reset check, and CI (`runs/ci_21.rst`:
+insertion in the layout, the four-state reset check, and CI (`runs/ci_23.rst`:
 20 passed, 0 failed).
 
 Engine: SIGNOFF PASS on the RTL before the change (`runs/engine_eco_6.rst`,
 setup +1.7 ps at SS, hold +1.7 ps at FF, figures in `runs/signoff.csv`).
 On the current RTL, run engine_rebuild_2 synthesized 66,396 cells and
-routed without violation (setup -16.1 ps and hold +2.6 ps on the routed
-database); its first ECO round resized 2,735 cells and was routing every
-signal net again at landing, so its second round, final stage, views and
-sign-off are still to run.
+routed without violation (setup -16.1 ps, hold +2.6 ps routed); its first
+ECO round left -4.76 ps and hold +5.65 ps with every net routed again. Its
+second round, which now sizes as well as swaps and routes the nets it
+changed, was routing at landing; the final stage, views and sign-off are
+still to run.
 
-Top: on the current RTL, run top_grt_24 reads -0.3 ps after the tree on the
-platform's estimate and -816.2 ps on the global route's parasitics (one
-overflow on M6), -572.0 ps after the design repair there and -346.8 ps in
-the setup repair at landing. The worst endpoints are the register bridge's
-read data and the engines' clock gate enables, as in runs top_grt_20 and
-top_grt_23.
+Top: on the current RTL, synthesized flat (47,194 cells, sign-off `size`
+passes), run top_grt_26 reads -33.4 ps after the tree on the platform's
+estimate, no overflow at global route, and -828.5 ps on the global route's
+parasitics (hold -90.6 ps, 2,669 slew violations), as run top_grt_24 did
+with every module kept. The worst endpoints are the register bridge's read
+data and the engines' clock gate enables, whose gates take their clock
+about 230 ps before the top's flops; moving the enables' flops to the
+gates only moves that loss to the flops' inputs (`runs/top_cts_enable.rst`).
 The last routed top (`runs/top_route_13.rst`, RTL before the change) is
 SIGNOFF FAIL; each miss stands with its figure in `signoff/pending`:
 
