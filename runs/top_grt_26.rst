@@ -35,8 +35,11 @@ Results
      - -828.51 ps, hold -90.64 ps, TNS -220.8 ns, 2,669 slew and 8
        capacitance violations
 
-The design repair on the global route (95 min in run top_grt_24) was
-running at landing.
+The design repair on the global route took 28 min (``repair_design``,
+1,686 s; 95 min in run top_grt_24). Its legalization within 60 um failed
+(``DPL-0036``) and passed within 150 um (``FLW-1000``), as the script
+allows. The incremental global route after it, the setup and hold repair
+and the rest of the stage were running at landing.
 
 Placement after the tree (``scripts/placement_map.py`` on ``4_1_cts.odb``,
 2 pixels a micrometre) is that of run top_grt_24: the four engines east,
