@@ -56,8 +56,12 @@ Stages
        on the estimate; ``147 nets to route again``. The detailed route met
        ``DRT-1231`` (a pin without access point: a scan enable pin beside a
        changed cell) twice, and the script routed the nets of those cells
-       too (``FLW-0993``, retries 1 and 2, about 20 minutes each); the
-       second retry was in its first iteration at landing
+       too (``FLW-0993``, retries 1 and 2, about 20 minutes each). The
+       second retry's route went 2,192 and 1,681 violations after
+       iterations 0 and 1, and stopped on ``DRT-1231`` again in iteration
+       2 (an SI pin in the filter's tail); the third and last retry was
+       routing at landing. After it the script routes every signal net
+       again
 
 The second round's settings changed (``Makefile``, ``dbf_engine_ECO2``),
 which changes the ECO stage's hash. Its first round had ended with the

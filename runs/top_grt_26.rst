@@ -38,8 +38,12 @@ Results
 The design repair on the global route took 28 min (``repair_design``,
 1,686 s; 95 min in run top_grt_24). Its legalization within 60 um failed
 (``DPL-0036``) and passed within 150 um (``FLW-1000``), as the script
-allows. The incremental global route after it, the setup and hold repair
-and the rest of the stage were running at landing.
+allows. After it: ``after the design repair: 471 slew, 8 capacitance
+violations``, setup -1,326.61 ps, hold -159.31 ps, TNS -406.1 ns, worse than
+before the repair (-828.51 ps), which points at the cells that the
+legalization moved up to 150 um. In run top_grt_24 the same step read
+-572.0 ps. The setup and hold repair and the rest of the stage were
+running at landing.
 
 Placement after the tree (``scripts/placement_map.py`` on ``4_1_cts.odb``,
 2 pixels a micrometre) is that of run top_grt_24: the four engines east,
