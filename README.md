@@ -101,7 +101,8 @@ Top: on the current RTL, synthesized flat (47,194 cells, sign-off `size`
 passes), run top_grt_26 reads -33.4 ps after the tree on the platform's
 estimate, no overflow at global route, and -828.5 ps on the global route's
 parasitics (hold -90.6 ps, 2,669 slew violations), as run top_grt_24 did
-with every module kept. The worst endpoints are the register bridge's read
+with every module kept, and -1,326.6 ps after the design repair there,
+whose legalization moved cells up to 150 um. The worst endpoints are the register bridge's read
 data and the engines' clock gate enables, whose gates take their clock
 about 230 ps before the top's flops; moving the enables' flops to the
 gates only moves that loss to the flops' inputs (`runs/top_cts_enable.rst`).
