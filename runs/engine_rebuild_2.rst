@@ -36,7 +36,7 @@ Stages
        2,735 cells resized (2,499 of them threshold swaps), 269 pin swaps,
        -16.1 to +15.0 ps on the estimate
    * - ECO round 1, route
-     - about 2 h 15 min, in the next session, from the routed database
+     - about 2 h 15 min, in a later run from the routed database
        (the stamps kept the stages before it)
      - ``71148 nets to route again`` (``ECO_REROUTE=all``), violations by
        iteration 26,585, 4,146, ... 25, 0; then ``round 1, eco: setup -4.76
