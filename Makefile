@@ -128,9 +128,12 @@ dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap EC
 # run engine_eco_6; on the RTL of runs/rtl_h266_fixes.rst the first round
 # left -4.76 ps at an SRAM's address pin, which swaps alone did not move in
 # 64 iterations, and the repair's last pass then sized three buffers up
-# (run engine_rebuild_2). So the round sizes too, and routes again the nets
-# at the cells it changed (ECO_REROUTE=changed), a few dozen here
-dbf_engine_ECO2 = ECO_SCAN_GATE=0 ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=20 ECO_HOLD=0 ECO_REROUTE=changed
+# (run engine_rebuild_2). So the round sizes too, and routes every signal
+# net again as the first round does: routing only the 147 nets at the cells
+# that it changed met a pin without an access point (DRT-1231) at untouched
+# scan flops three times in a row, about 20 min of routing each
+# (run engine_rebuild_2)
+dbf_engine_ECO2 = ECO_SCAN_GATE=0 ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=20 ECO_HOLD=0 ECO_REROUTE=all
 weta_dbf_ECO = ECO_SETUP=0
 
 # the global route's steps by level: the flow's own, or the level's script
