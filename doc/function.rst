@@ -45,8 +45,16 @@ The luma boundary strength ``bS`` of an edge is the first that applies:
 
 1. 2, if P or Q is intra.
 2. 1, if the edge is a transform edge and ``cbf_y`` of P or Q is set.
-3. 1, if the prediction of P and Q differs, as below.
+3. 1, if the edge is a prediction edge and the prediction of P and Q differs,
+   as below.
 4. 0.
+
+A prediction edge is a CU edge (``cu_left`` or ``cu_top`` of Q set) or a
+subblock edge, as in ITU-T H.266, clause 8.8.3.5. A transform edge inside a
+CU that is not also a subblock edge takes bS 1 only for coefficients. This
+applies to the split of a subblock transform 4 or 12 samples into a CU 16
+samples wide, or 4 samples into one 8 samples wide, even when the motion
+vectors of P and Q differ.
 
 Each unit uses one or two motion vectors, one for each list whose ``pred``
 flag is set. The prediction differs when:
@@ -74,7 +82,12 @@ more and neither unit has ``subblock`` set, and 2 otherwise.
 A subblock edge that is not a transform edge lies inside a transform block.
 Its luma class is 0 when the nearest transform block edge on either side is 4
 samples away, 1 when it is 8 samples away, and 2 when it is farther. CU edges
-and the picture edges count as transform block edges.
+and the picture edges count as transform block edges. The distance is counted
+to the nearest edges marked by ``tu_left`` in the metadata. It is not derived
+from ``tu_w_log2``, which is rounded down for the transform blocks of 12, 24
+and 48 samples of a subblock transform. For example, in a CU 64 samples wide
+split 16 and 48, the subblock edge 24 samples into the 48-sample block is of
+class 2, and the one 8 samples before the right edge of the CU is of class 1.
 
 .. list-table::
    :header-rows: 1

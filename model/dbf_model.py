@@ -260,14 +260,15 @@ def prediction_differs(p, q, stats=None):
     return straight and crossed
 
 
-def boundary_strength(p, q, transform, stats=None):
+def boundary_strength(p, q, transform, prediction, stats=None):
     if p.intra or q.intra:
         count(stats, "bS 2 intra")
         return 2
     if transform and (p.cbf_y or q.cbf_y):
         count(stats, "bS 1 coefficients")
         return 1
-    if prediction_differs(p, q, stats):
+    # motion counts at CU and subblock edges only, not at a transform split inside a CU
+    if prediction and prediction_differs(p, q, stats):
         count(stats, "bS 1 motion")
         return 1
     count(stats, "bS 0")
@@ -345,7 +346,7 @@ def edge_record(units, ux, uy, vertical, limits, stats=None):
     subblock_edge = position % 8 == 0 and q.subblock and not cu_edge
     if not transform and not subblock_edge:
         return 0
-    bs = boundary_strength(p, q, transform, stats)
+    bs = boundary_strength(p, q, transform, cu_edge or subblock_edge, stats)
     luma = luma_class(line, transform, p, q)
     if not transform:
         count(stats, f"subblock edge, luma class {luma}")

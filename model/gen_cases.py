@@ -36,6 +36,7 @@ class CodingUnit:
     qp: int = 32
     motion: tuple = (1, 0, 0, 0, 0, 0, 0, 0)
     sub_motion: list = None
+    sub_size: int = 8
     transforms: list = field(default_factory=list)
 
 
@@ -137,7 +138,7 @@ def unit_words(config, units_of_cus, rng):
                 for ux in range(tu.x // 4, (tu.x + tu.w) // 4):
                     motion = cu.motion
                     if cu.subblock:
-                        motion = cu.sub_motion[(uy * 4 - cu.y) // 8][(ux * 4 - cu.x) // 8]
+                        motion = cu.sub_motion[(uy * 4 - cu.y) // cu.sub_size][(ux * 4 - cu.x) // cu.sub_size]
                     junk = [int(v) for v in rng.integers(0, 1 << 16, 4)]
                     pred_l0, pred_l1, ref_l0, ref_l1, mv0x, mv0y, mv1x, mv1y = motion
                     if cu.intra:
@@ -306,6 +307,7 @@ class Case:
         self.pix = []
         self.configs = []
         self.check = True
+        # (comp, x, y, value) in the first picture, or (picture, comp, x, y, value)
         self.fixed = []
 
     def write(self, addr, data, meta_beat=None):
@@ -336,12 +338,16 @@ class Case:
             raise AssertionError(f"{self.name}: register snapshots do not give the intended pictures")
 
         # a case with fixed samples is written only when the model gives them
-        wrong = [(comp, x, y, value, int(results[0].final[comp][y, x])) for comp, x, y, value in self.fixed
-                 if results[0].final[comp][y, x] != value]
+        wrong = []
+        for entry in self.fixed:
+            number, comp, x, y, value = (0, *entry) if len(entry) == 4 else entry
+            got = int(results[number].final[comp][y, x])
+            if got != value:
+                wrong.append((number, comp, x, y, value, got))
         if wrong:
             print(f"{self.name}: not written, the model misses {len(wrong)} fixed samples")
-            for comp, x, y, value, got in wrong:
-                print(f"  {'Y Cb Cr'.split()[comp]} x {x} y {y}: {got}, must be {value}")
+            for number, comp, x, y, value, got in wrong:
+                print(f"  picture {number} {'Y Cb Cr'.split()[comp]} x {x} y {y}: {got}, must be {value}")
             return None
         base = os.path.join(case_dir, self.name)
         os.makedirs(os.path.dirname(base), exist_ok=True)
@@ -754,6 +760,118 @@ def build_h266_isp(seed):
                      fixed)
 
 
+def sbt_cu(x, y, w, h, split, across, step, size=8):
+    """Inter CU with subblock set and a subblock transform split `split` samples from its left or top edge.
+
+    The list 0 vector grows by `step` every `size` samples in each direction.
+    """
+    motion = [[(1, 0, 0, 0, step * i, step * j, 0, 0) for i in range(w // size)] for j in range(h // size)]
+    cu = CodingUnit(x, y, w, h, subblock=1, qp=37, motion=motion[0][0], sub_motion=motion, sub_size=size)
+    if across:
+        cu.transforms = [Transform(x, y, split, h), Transform(x + split, y, w - split, h)]
+    else:
+        cu.transforms = [Transform(x, y, w, split), Transform(x, y + split, w, h - split)]
+    return cu
+
+
+def edge_samples(number, vertical, position, lines, values):
+    """Fixed luma samples p2 to q2 across the edge at `position` in the given lines of picture `number`."""
+    fixed = []
+    for line in lines:
+        for n, value in enumerate(values):
+            across = position - 3 + n
+            fixed.append((number, 0, across, line, value) if vertical else (number, 0, line, across, value))
+    return fixed
+
+
+def sbt_pictures(case, pictures):
+    config = model.Config()
+    case.configure(config)
+    for cus, luma in pictures:
+        picture = model.empty_picture(config)
+        picture.words = unit_words(config, cus, case.rng)
+        picture.planes[0][:] = luma
+        picture.planes[1][:] = 500
+        picture.planes[2][:] = 500
+        case.add(picture)
+
+
+def build_h266_sbt_lengths(seed):
+    # blocks of 12, 24 and 48 carry tu_w_log2 or tu_h_log2 rounded down, so the classes of the subblock edges
+    # must come from the transform edges of the metadata
+    case = Case("h266_sbt_lengths", seed)
+    yy, xx = sample_grid(64)
+    across = 500 + 4 * ((xx // 8) % 4) + 5 * ((yy // 8) % 3)
+    down = across.T
+    small = [sbt_cu(x, y, 16, 16, 12, (x // 16 + y // 16) % 2 == 0, 20) for y in range(0, 64, 16)
+             for x in range(0, 64, 16)]
+    sbt_pictures(case, [
+        ([sbt_cu(0, 0, 32, 64, 24, True, 20), sbt_cu(32, 0, 32, 64, 8, True, 20)], across),
+        ([sbt_cu(0, 0, 64, 32, 24, False, 20), sbt_cu(0, 32, 64, 32, 8, False, 20)], down),
+        (small, np.where((xx // 16 + yy // 16) % 2 == 0, across, down)),
+        ([sbt_cu(0, 0, 64, 64, 16, True, 20)], across),
+        ([sbt_cu(0, 0, 64, 64, 48, False, 20)], down),
+        ([sbt_cu(0, 0, 64, 64, 48, True, 20)], across),
+        ([sbt_cu(0, 0, 64, 64, 16, False, 20)], down),
+    ])
+
+    # normal filter with two samples a side 8 samples from a transform block edge, one sample a side 4 samples
+    # from it, strong filter farther
+    edges = (
+        (0, True, 16, (504, 505, 506, 506, 507, 508)),
+        (0, True, 56, (508, 509, 510, 510, 511, 512)),
+        (1, False, 16, (504, 505, 506, 506, 507, 508)),
+        (1, False, 56, (508, 509, 510, 510, 511, 512)),
+        (2, True, 8, (500, 500, 502, 502, 504, 504)),
+        (2, False, 24, (508, 508, 510, 510, 512, 512)),
+        (3, True, 24, (508, 509, 510, 510, 511, 512)),
+        (3, True, 40, (501, 501, 502, 503, 503, 504)),
+        (3, True, 56, (508, 509, 510, 510, 511, 512)),
+        (4, False, 8, (500, 501, 502, 502, 503, 504)),
+        (4, False, 24, (509, 509, 510, 511, 511, 512)),
+        (4, False, 40, (500, 501, 502, 502, 503, 504)),
+        (5, True, 8, (500, 501, 502, 502, 503, 504)),
+        (5, True, 16, (505, 505, 506, 507, 507, 508)),
+        (5, True, 24, (509, 509, 510, 511, 511, 512)),
+        (5, True, 32, (511, 509, 508, 505, 503, 502)),
+        (5, True, 40, (500, 501, 502, 502, 503, 504)),
+        (5, True, 56, (508, 509, 510, 510, 511, 512)),
+        (6, False, 8, (500, 501, 502, 502, 503, 504)),
+        (6, False, 24, (508, 509, 510, 510, 511, 512)),
+        (6, False, 32, (511, 509, 508, 505, 503, 502)),
+        (6, False, 40, (501, 501, 502, 503, 503, 504)),
+        (6, False, 48, (505, 505, 506, 507, 507, 508)),
+        (6, False, 56, (508, 509, 510, 510, 511, 512)),
+    )
+    case.fixed = [entry for number, vertical, position, values in edges
+                  for entry in edge_samples(number, vertical, position, range(4), values)]
+    return case
+
+
+def build_h266_sbt_motion(seed):
+    # vectors differ by 12 between neighbouring 4x4 units, but the splits at 4 and 12 are no prediction edges
+    case = Case("h266_sbt_motion", seed)
+    yy, xx = sample_grid(64)
+    large = (xx // 16 + yy // 16) % 2 == 0
+    small = (xx // 8 + yy // 8) % 2 == 0
+    wide = [sbt_cu(x, y, 16, 16, 12, (x // 16 + y // 16) % 2 == 0, 12, 4) for y in range(0, 64, 16)
+            for x in range(0, 64, 16)]
+    wide_luma = np.where(np.where(large, xx % 16, yy % 16) < 12, 500, 506)
+    narrow = [sbt_cu(x, y, 16, 16, 4, (x // 16 + y // 16) % 2 == 0, 12, 4) for y in range(0, 32, 16)
+              for x in range(0, 64, 16)]
+    narrow += [sbt_cu(x, y, 8, 8, 4, (x // 8 + y // 8) % 2 == 0, 12, 4) for y in range(32, 64, 8)
+               for x in range(0, 64, 8)]
+    offset = np.where(yy < 32, np.where(large, xx % 16, yy % 16), np.where(small, xx % 8, yy % 8))
+    sbt_pictures(case, [(wide, wide_luma), (narrow, np.where(offset < 4, 500, 506))])
+
+    # lines clear of the edges beside the split
+    flat = (500, 500, 500, 506, 506, 506)
+    case.fixed = (edge_samples(0, True, 12, range(4), flat) + edge_samples(0, False, 12, range(20, 24), flat)
+                  + edge_samples(1, True, 4, range(4), flat) + edge_samples(1, False, 4, range(20, 24), flat)
+                  + edge_samples(1, True, 4, range(36, 39), flat) + edge_samples(1, False, 36, range(9, 12), flat))
+    return case
+
+
 # streams
 
 def build_open_pictures(seed):
@@ -840,6 +958,8 @@ BUILDERS = {
     "h266_chroma_bs1": lambda: build_h266_chroma_bs1(119),
     "h266_chroma_off": lambda: build_h266_chroma_off(120),
     "h266_isp": lambda: build_h266_isp(121),
+    "h266_sbt_lengths": lambda: build_h266_sbt_lengths(124),
+    "h266_sbt_motion": lambda: build_h266_sbt_motion(125),
     "open_pictures": lambda: build_open_pictures(122),
     "invalid/partition": lambda: build_invalid_partition(123),
 }

@@ -1490,7 +1490,8 @@ module weta_dbf_tb;
   task automatic test_review();
     traffic_random = 1'b1;
     load_cases('{"borrowed", "rowend", "chroma_sections", "motion", "h266_subblock", "h266_long_decision",
-                 "h266_long_spread", "h266_narrow", "h266_chroma_bs1", "h266_chroma_off", "h266_isp"});
+                 "h266_long_spread", "h266_narrow", "h266_chroma_bs1", "h266_chroma_off", "h266_isp",
+                 "h266_sbt_lengths", "h266_sbt_motion"});
     run_sequence(1'b1);
   endtask
 

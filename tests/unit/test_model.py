@@ -1,3 +1,4 @@
+import functools
 import os
 import subprocess
 import sys
@@ -116,7 +117,19 @@ def inter(**fields):
      inter(ref_l0=3, mv_l0_y=5), True, 0),
 ])
 def test_boundary_strength(p, q, transform, expected):
-    assert model.boundary_strength(p, q, transform) == expected
+    assert model.boundary_strength(p, q, transform, True) == expected
+
+
+# a transform edge inside a CU that is no subblock edge compares no motion
+@pytest.mark.parametrize("p, q, transform, prediction, expected", [
+    (inter(mv_l0_x=0), inter(mv_l0_x=12), True, False, 0),
+    (inter(), inter(ref_l0=2), True, False, 0),
+    (inter(mv_l0_x=0), inter(mv_l0_x=12, cbf_y=1), True, False, 1),
+    (inter(mv_l0_x=0), inter(mv_l0_x=12), False, True, 1),
+    (model.make_unit(intra=1), inter(), True, False, 2),
+])
+def test_boundary_strength_off_prediction_edges(p, q, transform, prediction, expected):
+    assert model.boundary_strength(p, q, transform, prediction) == expected
 
 
 def left_record(row, ux):
@@ -398,10 +411,21 @@ def vertical_lines(plane, x, y, lines, reach=4):
     return p, q
 
 
-def edge_case_result(name):
+def horizontal_lines(plane, x, y, lines, reach=4):
+    p = [[int(plane[y - 1 - i, x + k]) for i in range(reach)] for k in range(lines)]
+    q = [[int(plane[y + i, x + k]) for i in range(reach)] for k in range(lines)]
+    return p, q
+
+
+@functools.cache
+def edge_case_results(name):
     case = gen_cases.BUILDERS[name]()
     results, _, _ = model.run_case(case.writes, case.meta, case.pix)
-    return results[0]
+    return results
+
+
+def edge_case_result(name):
+    return edge_case_results(name)[0]
 
 
 def test_h266_subblock_edge_near_cu_edge():
@@ -454,3 +478,71 @@ def test_h266_isp_chroma_block():
     p, q = vertical_lines(result.picture.planes[1], 8, 0, 2)
     assert vertical_lines(result.final[1], 8, 0, 2) == h266_chroma(p, q, large=True, bs=2, qpc=41, tc_offset=3)
     assert list(result.final[1][0:2, 6]) == [599, 599]
+
+
+def h266_subblock_length(offset, size, transform_edges):
+    """maxFilterLength of a subblock edge `offset` samples into a CU of `size`, with the CU's transform edges."""
+    if offset + 4 >= size or offset - 4 in transform_edges or offset + 4 in transform_edges:
+        return 1
+    if offset == 8 or offset + 8 >= size or offset - 8 in transform_edges or offset + 8 in transform_edges:
+        return 2
+    return 3
+
+
+# picture, vertical, edge, CU start and size across the edge, subblock transform split within the CU
+SBT_EDGES = (
+    (0, True, 16, 0, 32, 24), (0, True, 56, 32, 32, 8),
+    (1, False, 16, 0, 32, 24), (1, False, 56, 32, 32, 8),
+    (2, True, 8, 0, 16, 12), (2, False, 24, 16, 16, 12),
+    (3, True, 24, 0, 64, 16), (3, True, 40, 0, 64, 16), (3, True, 48, 0, 64, 16), (3, True, 56, 0, 64, 16),
+    (4, False, 8, 0, 64, 48), (4, False, 24, 0, 64, 48), (4, False, 40, 0, 64, 48), (4, False, 56, 0, 64, 48),
+    (5, True, 8, 0, 64, 48), (5, True, 16, 0, 64, 48), (5, True, 24, 0, 64, 48), (5, True, 32, 0, 64, 48),
+    (5, True, 40, 0, 64, 48), (5, True, 56, 0, 64, 48),
+    (6, False, 8, 0, 64, 16), (6, False, 24, 0, 64, 16), (6, False, 32, 0, 64, 16), (6, False, 40, 0, 64, 16),
+    (6, False, 48, 0, 64, 16), (6, False, 56, 0, 64, 16),
+)
+
+
+@pytest.mark.parametrize("number, vertical, edge, start, size, split", SBT_EDGES)
+def test_h266_subblock_transform_lengths(number, vertical, edge, start, size, split):
+    result = edge_case_results("h266_sbt_lengths")[number]
+    length = h266_subblock_length(edge - start, size, (0, split, size))
+    if vertical:
+        p, q = vertical_lines(result.picture.planes[0], edge, 0, 4)
+        final = vertical_lines(result.final[0], edge, 0, 4)
+        record = result.left_records[0, edge // 4]
+    else:
+        p, q = horizontal_lines(result.vertical[0], 0, edge, 4)
+        final = horizontal_lines(result.final[0], 0, edge, 4)
+        record = result.top_records[edge // 4, 0]
+    assert model.unpack_record(int(record)).luma_class == length - 1
+    assert final == h266_luma(p, q, length, length, bs=1, qp=37)
+
+
+def test_h266_subblock_transform_samples():
+    results = edge_case_results("h266_sbt_lengths")
+    assert list(results[0].final[0][0, 13:18]) == [504, 505, 506, 506, 507]
+    assert list(results[0].final[0][0:4, 53]) == [508] * 4
+    assert list(results[3].final[0][0:4, 37]) == [501] * 4
+
+
+def test_h266_transform_split_without_motion():
+    results = edge_case_results("h266_sbt_motion")
+    first, second = results
+
+    # splits at 12 across and down: bS 0, while the subblock edges at 8 take bS 1 from the same vectors
+    assert model.unpack_record(int(first.left_records[0, 3])).bs == 0
+    assert model.unpack_record(int(first.top_records[3, 5])).bs == 0
+    assert model.unpack_record(int(first.left_records[0, 2])).bs == 1
+    assert model.unpack_record(int(first.top_records[2, 5])).bs == 1
+    units = first.picture.units
+    assert model.prediction_differs(units[0][2], units[0][3])
+
+    # the three samples a side that a class 0 edge reads, clear of the neighbouring edges
+    for result, x, y, lines in ((first, 12, 0, 4), (second, 4, 0, 4), (second, 4, 36, 3)):
+        source = result.picture.planes[0]
+        assert vertical_lines(result.final[0], x, y, lines, 3) == vertical_lines(source, x, y, lines, 3)
+    for result, x, y in ((first, 20, 12), (second, 20, 4), (second, 8, 36)):
+        assert horizontal_lines(result.final[0], x, y, 4, 3) == horizontal_lines(result.vertical[0], x, y, 4, 3)
+    assert list(first.final[0][0:4, 11]) == [500] * 4
+    assert list(first.final[0][0:4, 12]) == [506] * 4

@@ -67,9 +67,9 @@ it are random, as are the reserved metadata bits and the motion fields that
 the boundary strength must ignore.
 
 Each `h266_*` case fixes the sample values that ITU-T H.266, clause 8.8.3,
-gives at one edge. `gen_cases.py` writes such a case only when the model gives
-those values, and `tests/unit/test_model.py` checks the model against an H.266
-computation of its own at the same edges.
+gives at the edges it is built on. `gen_cases.py` writes such a case only when
+the model gives those values, and `tests/unit/test_model.py` checks the model
+against an H.266 computation of its own at the same edges.
 
 The cases in `tests/cases/invalid` hold metadata that is not a valid
 partition. Their output samples are unspecified, so their `.out` is the
@@ -102,6 +102,8 @@ folder, so they leave these out.
 | `h266_chroma_bs1` | 64x64 | 1 | 200 | 4x4 inter CUs with Cb coefficients: Cb edges of bS 1 between chroma blocks of 2 samples, which H.266 leaves unfiltered. |
 | `h266_chroma_off` | 64x64 | 1 | 200 | Intra chroma edges between blocks of 8 and 16 chroma samples, with Cr textured so that d >= beta, where the normal chroma filter still applies. |
 | `h266_isp` | 64x64 | 1 | 200 | Intra 16x16 CUs, one of them with four 4x16 sub-partitions. Its chroma transform block is the whole CU, so the edge at chroma x 8 takes the strong filter. |
+| `h266_sbt_lengths` | 7 x 64x64 | 7 | 1400 | Inter CUs with subblock set and a subblock transform, with bS 1 at every subblock edge. The pictures hold 32x64 CUs split across 24 samples into the first CU and 8 into the second, 64x32 CUs split down alike, 16x16 CUs split across or down 12 samples in, then 64x64 CUs split across 16, down 48, across 48 and down 16 samples in. The blocks of 12, 24 and 48 samples carry `tu_w_log2` or `tu_h_log2` rounded down, so the class of a subblock edge must come from the transform edges of the metadata. In a block of 48 samples, the subblock edge 24 samples in takes the strong filter and the one 8 samples before the block ends takes the normal filter with two samples a side. |
+| `h266_sbt_motion` | 2 x 64x64 | 2 | 400 | Inter CUs with subblock set whose vectors differ by 12 between neighbouring 4x4 units, split by a subblock transform 12 samples into a 16x16 CU, then 4 samples into 16x16 and 8x8 CUs. The splits are no prediction edges, so they take bS 0 without coefficients. |
 | `open_pictures` | 64x128, 64x128, 128x128, 64x128, 112x144, 32x112 | 18 | 2902 | 4x4 intra CUs with `DISABLE` 7, so the output equals the input. The testbench opens each picture while the one before is still going out. |
 | `invalid/partition` | 3 x 64x64, 128x64, 64x128, 64x64 | 8 | 1592 | Metadata that is not a valid partition: long edges 4 samples apart along the first unit row, subblock edges 8 samples above a long edge, then four pictures of random words. |
 
