@@ -23,6 +23,7 @@ module dbf_bs (
 
   input  logic        luma_edge,
   input  logic        transform_edge,
+  input  logic        prediction_edge,
   input  logic        chroma_edge,
   input  logic        chroma_wide,
 
@@ -53,6 +54,7 @@ module dbf_bs (
   logic       coded_cr_q;
   logic [6:0] qp_sum_q;
   logic       luma_edge_q;
+  logic       prediction_edge_q;
   logic       chroma_edge_q;
   logic       chroma_wide_q;
 
@@ -112,6 +114,7 @@ module dbf_bs (
     coded_cr_q <= transform_edge && (p_cbf_cr || q_cbf_cr);
     qp_sum_q <= {1'b0, p_qp} + {1'b0, q_qp} + 7'd1;
     luma_edge_q <= luma_edge;
+    prediction_edge_q <= prediction_edge;
     chroma_edge_q <= chroma_edge;
     chroma_wide_q <= chroma_wide;
   end
@@ -164,7 +167,7 @@ module dbf_bs (
       bs = 2'd0;
     end else if (intra_q) begin
       bs = 2'd2;
-    end else if (coded_y_q || motion_differs) begin
+    end else if (coded_y_q || (prediction_edge_q && motion_differs)) begin
       bs = 2'd1;
     end else begin
       bs = 2'd0;

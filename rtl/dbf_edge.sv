@@ -15,7 +15,7 @@ module dbf_edge
   input  logic [3:0]             window_rows8,
   output logic                   window_read,
   output logic [7:0]             window_addr,
-  input  logic [97:0]            window_rdata,
+  input  logic [99:0]            window_rdata,
   output logic                   window_release,
 
   input  logic [1:0][2:0]        slot_disable,
@@ -95,7 +95,7 @@ module dbf_edge
   logic [127:0]     above_word;
   logic [100:0]     above_unit;
 
-  logic [97:0]      unit_q;
+  logic [99:0]      unit_q;
   side_t [15:0]     previous;
   vertical_t        previous_vertical;
 
@@ -169,13 +169,17 @@ module dbf_edge
 
   // Luma class of an edge. A subblock edge that is not a transform edge takes
   // its class from its distance to the edges of the Q transform block.
-  function automatic logic [1:0] luma_class_of(side_t p, side_t q, logic transform);
+  function automatic logic [1:0] luma_class_of(side_t p, side_t q, logic transform, logic far_edge);
     logic [1:0] edge_class;
     logic [3:0] last;
+
+    // the 12, 24 and 48 blocks of a subblock transform carry their size
+    // rounded down: an offset past that size marks the wider block, and so
+    // does a missing transform edge 8 samples on at 24 samples into a 32
     case (q.size)
-      3'd3: last = 4'd1;
-      3'd4: last = 4'd3;
-      3'd5: last = 4'd7;
+      3'd3: last = q.offset >= 4'd2 ? 4'd2 : 4'd1;
+      3'd4: last = q.offset >= 4'd4 ? 4'd5 : 4'd3;
+      3'd5: last = q.offset >= 4'd8 || (q.offset == 4'd6 && !far_edge) ? 4'd11 : 4'd7;
       3'd6: last = 4'd15;
       default: last = 4'd0;
     endcase
@@ -350,8 +354,8 @@ module dbf_edge
     top_luma = compare_beat.top_inside && (top_transform || top_subblock);
     top_chroma = top_luma && top_transform && compare_beat.i[1:0] == 2'd0 && (unit_q[1] || !unit_q[11]);
 
-    left_luma_class = luma_class_of(left_p, left_q, left_transform);
-    top_luma_class = luma_class_of(top_p, top_q, top_transform);
+    left_luma_class = luma_class_of(left_p, left_q, left_transform, unit_q[98]);
+    top_luma_class = luma_class_of(top_p, top_q, top_transform, unit_q[99]);
     left_chroma_class = left_chroma && left_p.chroma_wide && left_q.chroma_wide;
     top_chroma_class = top_chroma && top_p.chroma_wide && top_q.chroma_wide;
   end
@@ -385,6 +389,7 @@ module dbf_edge
     .q_mv          (left_q.mv),
     .luma_edge     (left_luma),
     .transform_edge(left_transform),
+    .prediction_edge(unit_q[0] || left_subblock),
     .chroma_edge   (left_chroma),
     .chroma_wide   (left_chroma_class),
     .bs            (left_bs),
@@ -415,6 +420,7 @@ module dbf_edge
     .q_mv          (top_q.mv),
     .luma_edge     (top_luma),
     .transform_edge(top_transform),
+    .prediction_edge(unit_q[1] || top_subblock),
     .chroma_edge   (top_chroma),
     .chroma_wide   (top_chroma_class),
     .bs            (top_bs),

@@ -23,7 +23,7 @@ module dbf_meta_in (
   output logic [3:0]       window_rows8,
   input  logic             window_read,
   input  logic [7:0]       window_addr,
-  output logic [97:0]      window_rdata,
+  output logic [99:0]      window_rdata,
   input  logic             window_release
 );
 
@@ -77,6 +77,14 @@ module dbf_meta_in (
   logic [3:0]            pending_row;
   logic [3:0]            pending_column;
   logic [1:0]            whole_q;
+
+  logic [1:0][3:0]       far_head;
+  logic [3:0]            read_far;
+  logic [3:0]            read_row;
+  logic [3:0]            read_column;
+  logic                  far_left;
+  logic                  far_top;
+  logic [1:0]            far_q;
 
   assign meta_in_ready = !full[write_bank] && (!at_picture_start || picture_slot_free);
   assign accept = meta_in_valid && meta_in_ready;
@@ -217,6 +225,58 @@ module dbf_meta_in (
     assign whole_column[b] = column_bits;
   end
 
+  // transform edges at unit columns 8 and 12 of each row and at unit rows 8
+  // and 12 of each column, queued in the order in which the edge unit reads
+  // columns 6 and 10 and rows 6 and 10: a subblock edge 24 samples into a
+  // block of rounded-down size 32 needs the edge 8 samples on to tell a 48
+  // block from a 32 one
+  for (genvar b = 0; b < 2; b++) begin : g_far
+    logic [3:0][15:0] queue;
+    logic [3:0]       write_shift;
+    logic [3:0]       read_shift;
+    logic [3:0]       write_bit;
+
+    assign write_shift = pending && pending_bank == 1'(b)
+                         ? {pending_row == 4'd12, pending_row == 4'd8, pending_column == 4'd12, pending_column == 4'd8}
+                         : 4'd0;
+    assign write_bit = {pending_data[3], pending_data[3], pending_data[2], pending_data[2]};
+    assign read_shift = window_read && read_bank == 1'(b)
+                        ? {read_row == 4'd10, read_row == 4'd6, read_column == 4'd10, read_column == 4'd6}
+                        : 4'd0;
+
+    for (genvar k = 0; k < 4; k++) begin : g_queue
+      always_ff @(posedge clk) begin
+        if (write_shift[k] || read_shift[k]) begin
+          queue[k] <= {write_shift[k] ? write_bit[k] : queue[k][0], queue[k][15:1]};
+        end
+      end
+    end
+
+    assign far_head[b] = {queue[3][0], queue[2][0], queue[1][0], queue[0][0]};
+  end
+
+  assign read_far = far_head[read_bank];
+  assign read_row = window_addr[3:0];
+  assign read_column = window_addr[7:4];
+
+  // the window's right and bottom edges count as transform edges
+  always_comb begin
+    far_left = read_column == 4'd6 ? read_far[0] : read_column == 4'd10 ? read_far[1] : 1'b1;
+    if ({1'b0, read_column} + 5'd2 >= {window_cols8, 1'b0}) begin
+      far_left = 1'b1;
+    end
+    far_top = read_row == 4'd6 ? read_far[2] : read_row == 4'd10 ? read_far[3] : 1'b1;
+    if ({1'b0, read_row} + 5'd2 >= {window_rows8, 1'b0}) begin
+      far_top = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_read) begin
+      far_q <= {far_top, far_left};
+    end
+  end
+
   assign read_rows = read_bank ? whole_row[1] : whole_row[0];
   assign read_columns = read_bank ? whole_column[1] : whole_column[0];
 
@@ -235,7 +295,7 @@ module dbf_meta_in (
   end
 
   assign read_word = bank_rdata[rdata_bank];
-  assign window_rdata = {whole_q, read_word[95:0]};
+  assign window_rdata = {far_q, whole_q, read_word[95:0]};
 
   // descriptor of the window being read
   assign window_valid = full[read_bank];

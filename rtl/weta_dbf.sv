@@ -114,7 +114,7 @@ module weta_dbf (
   logic [3:0]  window_rows8;
   logic        window_read;
   logic [7:0]  window_addr;
-  logic [97:0] window_rdata;
+  logic [99:0] window_rdata;
   logic        window_release;
 
   dbf_meta_in u_meta_in (

@@ -74,7 +74,7 @@ module dbf_edge_tb;
   logic [3:0]  window_rows8;
   logic        window_read;
   logic [7:0]  window_addr;
-  logic [97:0] window_rdata;
+  logic [99:0] window_rdata;
   logic        window_release;
 
   logic        edge_valid;
