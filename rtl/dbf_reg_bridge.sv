@@ -33,6 +33,7 @@ module dbf_reg_bridge (
 
   logic        request_sync;
   logic        request_seen;
+  logic        take;
   logic        reg_side_up;
   logic        ack_toggle;
   logic [31:0] held_rdata;
@@ -107,18 +108,32 @@ module dbf_reg_bridge (
     .q    (request_sync)
   );
 
-  assign access = reg_side_up && (request_sync != request_seen);
-  assign access_we = held_we;
-  assign access_addr = held_addr;
+  // the held write enable and address are taken into clk a cycle before the
+  // access, so the register decode and read select start from clk flops
+  // beside them rather than from the reg_clk half
+  assign take = reg_side_up && (request_sync != request_seen);
   assign access_wdata = held_wdata;
 
   always_ff @(posedge clk) begin
     if (!bridge_rst_n) begin
       request_seen <= 1'b0;
+      access <= 1'b0;
       ack_toggle <= 1'b0;
-    end else if (access) begin
-      request_seen <= request_sync;
-      ack_toggle <= request_sync;
+    end else begin
+      access <= take;
+      if (take) begin
+        request_seen <= request_sync;
+      end
+      if (access) begin
+        ack_toggle <= request_seen;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      access_we <= held_we;
+      access_addr <= held_addr;
     end
   end
 

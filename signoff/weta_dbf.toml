@@ -39,8 +39,8 @@ reason = "each raw reset enters two-flop reset synchronizers of non-scan cells t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_bridge.request_toggle", "u_regs.u_bridge.request_seen"]
-reason = "one access a toggle; the request and the acknowledge toggle each enter a two-flop synchronizer in the other clock and are compared with the last value seen there. Synthesis merges the acknowledge toggle with request_seen, which always holds the same value"
+from = ["u_regs.u_bridge.request_toggle", "u_regs.u_bridge.ack_toggle"]
+reason = "one access a toggle; the request and the acknowledge toggle each enter a two-flop synchronizer in the other clock and are compared with the last value seen there"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -49,8 +49,8 @@ reason = "each bridge half starts accesses only once a two-flop synchronizer sho
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_bridge.access_we", "u_regs.u_bridge.access_addr", "u_regs.u_bridge.access_wdata", "u_regs.u_bridge.held_rdata"]
-reason = "held words, named by the nets they drive: loaded with their toggle, read only once the synchronized toggle has changed, and stable until the other half answers"
+from = ["u_regs.u_bridge.held_we", "u_regs.u_bridge.held_addr", "u_regs.u_bridge.access_wdata", "u_regs.u_bridge.held_rdata"]
+reason = "held words, named by the nets they drive: loaded with their toggle, read only once the synchronized toggle has changed, and stable until the other half answers; the write enable and address are taken into clk flops then, and the write data is written a cycle later"
 
 [[inserted]]
 hold = { scan_en = 0 }
