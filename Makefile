@@ -87,14 +87,17 @@ $(call stage_rule,$(1),cts,place,clean_cts do-cts)
 $(call stage_rule,$(1),grt,cts,clean_route $($(1)_GRT_STEPS))
 $(call stage_rule,$(1),route,grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 $(call STAMPS,$(1))/eco.hash: $(call STAMPS,$(1))/route.hash FORCE
-	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/eco_drc.tcl flow/lib/eco_swap.py flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2))
+	$$(call stamp_recipe,eco,$(1),flow/lib/eco.tcl flow/lib/eco_drc.tcl flow/lib/eco_swap.py flow/lib/scan_gate.tcl,$$<,$$($(1)_ARGS) $$($(1)_ECO) | $$($(1)_ECO2) | $$($(1)_ECO3))
 
-# one round, or two when the level sets a second round's steps in $(1)_ECO2
+# one round, or two or three when the level sets the later rounds' steps in
+# $(1)_ECO2 and $(1)_ECO3; the last round writes 5_route.odb
 $(call STAMPS,$(1))/eco.done: $(call STAMPS,$(1))/eco.hash $(call STAMPS,$(1))/route.done
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1 \
 	  ECO_ROUND=1 ECO_IN=5_3_fillcell.odb ECO_OUT=$$(if $$($(1)_ECO2),5_4_eco_1.odb,5_route.odb) $$($(1)_ECO)
 	$$(if $$($(1)_ECO2),$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 \
-	  ECO_ROUND=2 ECO_IN=5_4_eco_1.odb ECO_OUT=5_route.odb $$($(1)_ECO2))
+	  ECO_ROUND=2 ECO_IN=5_4_eco_1.odb ECO_OUT=$$(if $$($(1)_ECO3),5_4_eco_2.odb,5_route.odb) $$($(1)_ECO2))
+	$$(if $$($(1)_ECO3),$$(call ORFS,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3 \
+	  ECO_ROUND=3 ECO_IN=5_4_eco_2.odb ECO_OUT=5_route.odb $$($(1)_ECO3))
 	cp $$< $$@
 
 .PHONY: eco-$(1)
@@ -134,6 +137,11 @@ dbf_engine_ECO = ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap EC
 # scan flops three times in a row, about 20 min of routing each
 # (run engine_rebuild_2)
 dbf_engine_ECO2 = ECO_SCAN_GATE=0 ECO_DESIGN=0 ECO_SETUP=1 ECO_SETUP_MOVES=vt_swap,sizeup,swap ECO_SETUP_MARGIN=20 ECO_HOLD=0 ECO_REROUTE=all
+# The engine's third round swaps the driver of each net past the slew limit
+# to SLVT and routes nothing: after the second round's route, one net of 100
+# loads behind a BUFx10 read 321 ps at FF against the Liberty's 320 ps
+# (run engine_rebuild_2)
+dbf_engine_ECO3 = ECO_SCAN_GATE=0 ECO_SLEW_VT=1 ECO_DESIGN=0 ECO_SETUP=0 ECO_HOLD=0 ECO_REROUTE=none
 weta_dbf_ECO = ECO_SETUP=0
 
 # the global route's steps by level: the flow's own, or the level's script

@@ -16,6 +16,10 @@
 #                  (repair_design judges nets on placement estimates, which
 #                  held one 69-load net within its limit while its far loads
 #                  read 346 ps at the fast corner, run engine_eco_2)
+#   ECO_SLEW_VT    the driver of each net with a load past the slew limit in
+#                  the extracted timing, at any corner, takes the SLVT master
+#                  of its own footprint, which keeps every pin and wire in
+#                  place (allowed with ECO_REROUTE none)
 #   ECO_DESIGN     slew and capacitance repair (repair_design)
 #   ECO_SETUP      setup repair (repair_timing -setup) by the moves of
 #                  ECO_SETUP_MOVES: by default threshold swaps, sizing and
@@ -49,7 +53,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set block [ord::get_db_block]
 
 foreach {name value} {
-  ECO_SCAN_GATE 1 ECO_DESIGN 1 ECO_SETUP 1 ECO_HOLD 1
+  ECO_SCAN_GATE 1 ECO_SLEW_VT 0 ECO_DESIGN 1 ECO_SETUP 1 ECO_HOLD 1
   ECO_SLEW_MARGIN 15 ECO_CAP_MARGIN 10 ECO_SETUP_MARGIN 10
   ECO_GATE_CELL AND2x2_ASAP7_75t_L ECO_PORT_BUFFER BUFx4f_ASAP7_75t_L
   ECO_SETUP_MOVES vt_swap,sizeup,swap ECO_REROUTE changed
@@ -133,7 +137,8 @@ source $::env(FLOW_LIB)/scan_gate.tcl
 # (threshold swaps), which leave every pin and wire where it was, so that
 # no cell moves and no net is routed again; the fillers stay
 set wires [expr {$::env(ECO_REROUTE) ne "none"}]
-if {!$wires && ($::env(ECO_SETUP_MOVES) ne "vt_swap" || $::env(ECO_DESIGN) || $::env(ECO_HOLD) || $::env(ECO_SPLIT))} {
+if {!$wires && (($::env(ECO_SETUP) && $::env(ECO_SETUP_MOVES) ne "vt_swap") || $::env(ECO_DESIGN)
+                || $::env(ECO_HOLD) || $::env(ECO_SPLIT))} {
   utl::error FLW 998 "ECO_REROUTE none takes threshold swaps alone (ECO_SETUP_MOVES vt_swap, no design, hold or split repair)"
 }
 if {$wires} {
@@ -195,6 +200,23 @@ dict for {name pins} $slew_nets {
     incr split
   }
   utl::info FLW 990 "$name: [llength $points] loads split into [llength $groups] groups"
+}
+
+if {$::env(ECO_SLEW_VT)} {
+  set swapped 0
+  dict for {name pins} [slew_violators] {
+    foreach driver [get_pins -of_objects [get_nets $name] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} fast] && [get_lib_cells -quiet */$fast] ne ""} {
+        replace_cell $inst $fast
+        incr swapped
+      } else {
+        utl::error FLW 904 "$name: driver [get_full_name $inst] ($master) has no SLVT master of its footprint"
+      }
+    }
+  }
+  utl::info FLW 903 "$swapped drivers of nets past the slew limit swapped to SLVT"
 }
 
 if {$::env(ECO_DESIGN)} {
