@@ -86,10 +86,12 @@ top_grt_22,weta_dbf,"4ae4965 (held enable flops moved with their gates)",clock t
 top_grt_23,weta_dbf,"61171fa (held clock gate enables; tree of c405190, the same files)",global route with repair (design repair running at landing),315.4 x 474.1,,,,"+0.92 (after the tree; flow estimate); -1179.03 (global route's parasitics)",-197.41 (global route's parasitics),"+2.68 (flow estimate); -47.90 (global route's parasitics)",0 (no overflow; 28 min 53 s),not routed,top_grt_19.rst
 rtl_h266_fixes,both,1bfe843,"RTL changes and tests (bench, coverage, mutants at both levels)",,,,,,,,,,rtl_h266_fixes.rst
 mutants_2,both,f6577cf,tests for mutant survivors (top mutants rerun),,,,,,,,,,mutants_2.rst
-engine_rebuild_2,dbf_engine,1bfe843 (from an empty build folder),ECO round 1 route (not ended at landing),,66396 (synthesis),12017.5 (synthesis),,"-16.12 (routed, before ECO round 1); +15.01 (estimate after its repair)",-0.077,+2.55 (routed),0,0 after the detailed route; ECO route not ended,engine_rebuild_2.rst
+engine_rebuild_2,dbf_engine,1bfe843 (from an empty build folder; ECO rounds 2 and 3 at 2635f2d and 7a9a0e8),sign-off after three ECO rounds (SIGNOFF PASS),102.8 x 205.2,"66392 (synthesis; 61557 in sign-off's count)",12017.5 (synthesis),,+4.17 (sign-off SS),0.000,+5.03 (sign-off FF),0,"0 (detailed route); sign-off drc, routing, lvs pass",engine_rebuild_2.rst
 top_grt_24,weta_dbf,"1bfe843 (from an empty build folder, engine views from its global route)",global route with repair (setup repair running at landing),315.4 x 474.1,53150 (synthesis),,,"-0.30 (after the tree; flow estimate); -816.20 (global route's parasitics); -572.04 (after the design repair); -346.77 (setup repair, iteration 3000)",-189.07; -256.29,+7.93 (flow estimate); -51.73; -121.99,"1 (M6, after 20 extra rounds)",not routed,top_grt_24.rst
 ci_21,both,6deead3,CI (.ci/run on a clean clone),,,,,,,,,,ci_21.rst
 top_synth_flat,weta_dbf,b21a08c,synthesis (flat; send stages and queues kept),,"51479 (47194 buffers and ties aside, signoff --only size)",,,,,,,,top_synth_flat.rst
 top_cts_enable,weta_dbf,0b1fbc1 (reverted in 5b3ad5e),clock tree trial (enable flops beside the engine gates),,,,,"-225.71 after the tree (flow estimate, placement without gathered send stages)",,+5.46,,,top_cts_enable.rst
 ci_23,both,71018bd,CI (.ci/run on a clean clone),,,,,,,,,,ci_23.rst
 top_grt_26,weta_dbf,b21a08c (flat synthesis; engine views from its global route),global route (design repair running at landing),315.4 x 474.1,"51479 (synthesis; 47194 in sign-off's count)",,,"-33.37 (after the tree; flow estimate); -828.51 (global route's parasitics)",-220.80,+9.19 (flow estimate); -90.64,0,not routed,top_grt_26.rst
+rtl_sbt_fixes,weta_dbf,ebe7e34,"RTL changes and tests (bench, coverage, mutants at the top; size)",,"52113 (47817 in sign-off's count)",,,,,,,,rtl_sbt_fixes.rst
+top_grt_27,weta_dbf,ebe7e34 (engine views from its global route),global route with repair (setup repair running at landing),315.4 x 474.1,"52113 (synthesis; 47817 in sign-off's count)",,,"-32.32 (after the tree; flow estimate); -684.61 (global route's parasitics); -626.43 (after the design repair)",-276.80,"+6.49 (flow estimate); -42.49; -191.39 (after the design repair)",0,not routed,top_grt_27.rst

@@ -12,13 +12,13 @@ top level `weta_dbf` with the engine partition inside it.
 
 The design is not signed off. The RTL changed after both levels were laid
 out (`runs/rtl_h266_fixes.rst`: filtering as in H.266 clause 8.8.3 at seven
-points, two open pictures, metadata that is no valid partition). On the
-current RTL the engine is routed with its first ECO round done and its
-second round routing at landing (`runs/engine_rebuild_2.rst`), and the top,
-now synthesized flat, has reached its global route (`runs/top_grt_26.rst`).
-Every other layout figure below, the engine's sign-off among them, comes
-from a run on the RTL before the change (commit 75d11ed and earlier) and
-names that run.
+points, two open pictures, metadata that is no valid partition;
+`runs/rtl_sbt_fixes.rst`: the subblock transform's edges and the register
+bridge, in the top alone). On the current RTL the engine is signed off
+(SIGNOFF PASS, `runs/engine_rebuild_2.rst`), and the top has reached its
+global route (`runs/top_grt_27.rst`). Every other top layout figure below
+comes from a run on the RTL before the change (commit 75d11ed and earlier)
+and names that run.
 
 ## Targets
 
@@ -26,11 +26,11 @@ names that run.
 |---|---|---|---|
 | Window rate, dense workload of 320x192 (five by three windows) | at most 600 cycles | 527 cycles; with 4x4 intra CUs, where every chroma edge is filtered, 593; one to eight windows wide, 500 to 672 cycles on the dense workload and 517 to 747 with intra CUs (`doc/plan.rst`, Throughput) | `+test=workload`; `scripts/dense_rates.sh` (`runs/rtl_h266_fixes.rst`) |
 | Filtering phase, interior window | at most 1344 cycles | 1104 cycles on the dense workload; a stream of 4x4 intra CUs, outside the specification's dense workload, reads 1372 (at 256 and 512 samples wide) | `+test=workload`; `scripts/dense_rates.sh` (`runs/rtl_h266_fixes.rst`) |
-| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | 66,396 synthesized on the current RTL (run engine_rebuild_2); 65,489 before the change (sign-off `size` passes); 71,717 in the routed engine as the floorplan check counts them (scan, repair and tap cells) | sign-off runs of `runs/engine_route_6.rst` and `runs/engine_eco_6.rst` |
-| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | current RTL, synthesized flat with the send stages and window queues kept: 47,194 without buffers and ties, 51,479 in all (sign-off `size` passes; with every module kept it was 49,029 and failed); 70,806 routed before the change, with scan, repair, hold buffers and taps | `runs/top_synth_flat.rst`; sign-off run of `runs/top_route_13.rst` |
-| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | current RTL: -16.1 ps routed, -4.76 ps after the first ECO round (run engine_rebuild_2, not signed off); before the change +1.7 ps, routed and extracted after the second ECO round (SIGNOFF PASS); TT +109.3 ps, FF +154.1 ps | sign-off run of `runs/engine_eco_6.rst` |
-| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | current RTL, flat synthesis, run top_grt_26: -33.4 ps after the tree on the M6 and M7 estimate, -828.5 ps on the global route's parasitics (TNS -220.8 ns, 2,669 slew violations), not routed; before the change, routed with 18,133 violations left and extracted (run top_route_13): -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all; a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew), TT -1,888 ps, FF -1,781 ps | `runs/top_grt_26.rst`; sign-off run of `runs/top_route_13.rst` |
-| Hold at FF | slack at least 0 | engine +1.7 ps at FF, +12.5 ps at TT, +25.5 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst` |
+| Engine cells (plan 26,000) | at most 52,000 planned, 78,000 at synthesis | current RTL: 61,557 in sign-off's count, buffers and ties aside, 66,392 in all (sign-off `size` passes); before the change 71,717 in the routed engine as the floorplan check counts them (scan, repair and tap cells) | sign-off run of `runs/engine_rebuild_2.rst`; `runs/engine_eco_6.rst` |
+| Top cells (own, plan 16,000) | at most 32,000 planned, 48,000 at synthesis | current RTL, synthesized flat with the send stages and window queues kept: 47,817 without buffers and ties, 52,113 in all (sign-off `size` passes; 47,194 before the subblock transform and bridge changes, 49,029 with every module kept); 70,806 routed before the change, with scan, repair, hold buffers and taps | `runs/rtl_sbt_fixes.rst`, `runs/top_synth_flat.rst`; sign-off run of `runs/top_route_13.rst` |
+| `clk` setup at SS with 5% OCV, engine | 943 ps, WNS at least 0 | current RTL, routed and extracted after three ECO rounds: +4.2 ps at SS, +110.2 ps at TT, +154.1 ps at FF (SIGNOFF PASS) | sign-off run of `runs/engine_rebuild_2.rst` |
+| `clk` setup at SS with 5% OCV, top | 943 ps, WNS at least 0 | current RTL, run top_grt_27: -32.3 ps after the tree on the M6 and M7 estimate, -684.6 ps on the global route's parasitics (TNS -276.8 ns, 3,194 slew violations), -626.4 ps after the design repair there, not routed; before the change, routed with 18,133 violations left and extracted (run top_route_13): -2,083.8 ps on 1,915 of 23,105 endpoints (196.3 ns in all; a queue head of the dispatch to engine 1's window input slice through nets of up to 4.5 ns slew), TT -1,888 ps, FF -1,781 ps | `runs/top_grt_27.rst`; sign-off run of `runs/top_route_13.rst` |
+| Hold at FF | slack at least 0 | engine, current RTL: +5.0 ps at FF, +12.6 ps at TT, +23.3 ps at SS, routed and extracted; top -41.3 ps at FF on 522 endpoints (the queues' scan paths), -30.6 ps at TT, -15.6 ps at SS, routed without an ECO round, open | sign-off runs of `runs/engine_rebuild_2.rst` and `runs/top_route_13.rst` |
 | Flat timing over both levels | slack at least 0 in `func` and `shift`, every register clock pin clocked | routed: setup -2,083.8 ps, hold -15.6 ps at slow in `func`; setup -1,781.4 ps, hold -41.3 ps at fast; `shift` setup -109.4 ps slow, hold -41.3 ps fast, with the engines' flops behind their clock gates untimed in `shift` in that run (`scripts/flat_timing.sh`, which fails on these figures), open | `runs/top_route_13.rst` |
 | Insertion delay, skew | at most 595 ps, 100 ps | engine alone 238.8 to 316.4 ps, skew 77.5 ps at slow (PASS); over both levels, routed: 255.8 to 589.5 ps, skew 333.7 ps at slow (the top's own flops from 255.8 ps, the engines' from 494.7 ps); 184.4 to 471.0 ps, 286.6 ps at typical; 145.4 to 407.6 ps, 262.2 ps at fast (`scripts/clock_report.sh`, FAIL on skew), open; after the tree with balanced trunks (placement parasitics, slow corner): the top's flops 453 to 567 ps and the engines' about 505 to 586 ps (5th to 95th percentile) in run top_grt_16, not yet routed | `runs/engine_eco_6.rst`, `runs/top_route_13.rst`, `runs/top_grt_16.rst` |
 | SLVT share | at most 28% of cells | engine 11.5% of 71,717 cells routed; top 10.8% of 70,806 cells routed | `runs/engine_eco_6.rst`, `runs/top_route_13.rst` |
@@ -38,7 +38,7 @@ names that run.
 | Top outline and channels | 3:2, channels at most 12 um | 315.36 x 474.12 um (1.503:1), channels 11.988 um, routed | `runs/top_route_13.rst` |
 | Global route overflow | none | engine 0; top 0 with the signal wires estimated on M6 and M7 (run top_grt_19, 11.5 min, and runs top_grt_20 and top_grt_23 on the same settings), before that 2,797 (total overflow, 2,120 of it on M6) after 20 extra rounds, ended with `-allow_congestion`: the queues' and repair buffers' nets over the south engines; 49 gcells in run top_route_12 before the credit stage, open; 6,575 and 7,949 (M6 5,368 and 6,074) with the queues at the column channel's south mouth in runs top_grt_16 and top_grt_17, beside the channel over the south engines | `runs/engine_eco_6.rst`, `runs/top_grt_19.rst`, `runs/top_route_13.rst`, `runs/top_route_12.rst`, `runs/top_grt_16.rst` |
 | Routing and DRC | clean | engine: no detailed-routing violation, sign-off `drc`, `lvs` and `routing` pass; top, run top_route_19 on a global route without overflow: 36,405 violations after iteration 0, 653 after 9, 1 from iteration 43 to 52, the route not ended at landing (no GDS or sign-off of it); before that, run top_route_13: 18,133 violations after a detailed route bounded to two iterations (49,794 after the first), 15,846 of them in the south band around the queues; sign-off `routing` and `lvs` (451 shorts) fail, open | sign-off runs of `runs/engine_eco_6.rst` and `runs/top_route_13.rst`, `runs/top_grt_19.rst` |
-| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | top routed: 1.777% (VDD, 11.20 mV) and 1.912% (VSS, 12.05 mV) at 1.25 times (`scripts/ir_drop.sh`, PASS, activity of the dense workload run of the top's bench, `build/activity/workload.vcd.gz`), maps `runs/ir_top_4_vdd.png` and `runs/ir_top_4_vss.png`; engine 0.660% (VDD) and 0.692% (VSS), the same script and activity (PASS); sign-off `ir` reads the engine at 0.370% / 0.416% at 1.0 times (limit 0.8%, PASS) and the top's VSS at 2.019% at 1.0 times against 1.6%, at the register SRAMs' clock buffers in the north-west corner (FAIL) | `runs/top_route_13.rst`, sign-off run of `runs/engine_eco_6.rst` |
+| Static IR drop at 1.25 times the workload | engine 1.0%, top 2.0% per rail | top routed: 1.777% (VDD, 11.20 mV) and 1.912% (VSS, 12.05 mV) at 1.25 times (`scripts/ir_drop.sh`, PASS, activity of the dense workload run of the top's bench, `build/activity/workload.vcd.gz`), maps `runs/ir_top_4_vdd.png` and `runs/ir_top_4_vss.png`; engine 0.660% (VDD) and 0.692% (VSS), the same script and activity (PASS); sign-off `ir` reads the engine on the current RTL at 0.443% (VDD) and 0.325% (VSS) at 1.0 times (limit 0.8%, PASS, run engine_rebuild_2) and the top's VSS at 2.019% at 1.0 times against 1.6%, at the register SRAMs' clock buffers in the north-west corner (FAIL) | `runs/top_route_13.rst`, sign-off runs of `runs/engine_eco_6.rst` and `runs/engine_rebuild_2.rst` |
 
 Run records are in `runs/`, with the table in `runs/runs.csv`.
 
@@ -84,28 +84,27 @@ netlist, SPEF and constraints to `build/handoff`.
 
 Closed: the specification and reference model, the RTL of both levels, the
 testbench (twelve runs, bench, coverage and mutants pass at both levels on
-the current RTL, `runs/rtl_h266_fixes.rst`), constraints by mode, scan
+the current RTL, `runs/rtl_sbt_fixes.rst`), constraints by mode, scan
 insertion in the layout, the four-state reset check, and CI (`runs/ci_23.rst`:
 20 passed, 0 failed).
 
-Engine: SIGNOFF PASS on the RTL before the change (`runs/engine_eco_6.rst`,
-setup +1.7 ps at SS, hold +1.7 ps at FF, figures in `runs/signoff.csv`).
-On the current RTL, run engine_rebuild_2 synthesized 66,396 cells and
-routed without violation (setup -16.1 ps, hold +2.6 ps routed); its first
-ECO round left -4.76 ps and hold +5.65 ps with every net routed again. Its
-second round, which now sizes as well as swaps and routes the nets it
-changed, was routing at landing; the final stage, views and sign-off are
-still to run.
+Engine: SIGNOFF PASS on the current RTL (run engine_rebuild_2, figures in
+`runs/signoff.csv`): setup +4.2 ps at SS, hold +5.0 ps at FF, after three
+ECO rounds on the routed database. The first and second repair setup and
+route every signal net again; the third swaps the driver of one net that
+read 321 ps of slew at FF to SLVT in place. Its views for the top are
+written from that layout.
 
-Top: on the current RTL, synthesized flat (47,194 cells, sign-off `size`
-passes), run top_grt_26 reads -33.4 ps after the tree on the platform's
-estimate, no overflow at global route, and -828.5 ps on the global route's
-parasitics (hold -90.6 ps, 2,669 slew violations), as run top_grt_24 did
-with every module kept, and -1,326.6 ps after the design repair there,
-whose legalization moved cells up to 150 um. The worst endpoints are the register bridge's read
-data and the engines' clock gate enables, whose gates take their clock
-about 230 ps before the top's flops; moving the enables' flops to the
-gates only moves that loss to the flops' inputs (`runs/top_cts_enable.rst`).
+Top: on the current RTL, synthesized flat (47,817 cells, sign-off `size`
+passes), run top_grt_27 reads -32.3 ps after the tree on the platform's
+estimate, no overflow at global route, and -684.6 ps on the global route's
+parasitics (hold -42.5 ps, 3,194 slew violations), and -626.4 ps after the
+design repair there, whose legalization moved cells up to 150 um. The worst
+endpoints are the engines' clock gate enables, whose gates take their clock
+about 230 ps before the top's flops (moving the enables' flops to the gates
+only moves that loss to the flops' inputs, `runs/top_cts_enable.rst`), and
+the register bridge's read select, which now starts at `clk` flops but
+still spans the register block in one cycle.
 The last routed top (`runs/top_route_13.rst`, RTL before the change) is
 SIGNOFF FAIL; each miss stands with its figure in `signoff/pending`:
 
