@@ -13,8 +13,8 @@ dbf_engine,setup_slack_ns,0.004174
 dbf_engine,synth_cells,66392
 dbf_engine,timed_endpoints,39990
 dbf_engine,wire_length_um,485453
-weta_dbf,bench_filter_cycles,1370
-weta_dbf,bench_window_cycles,593
+weta_dbf,bench_filter_cycles,1104
+weta_dbf,bench_window_cycles,527
 weta_dbf,cell_area_um2,8687.83
 weta_dbf,core_area_um2,147818
 weta_dbf,die_area_um2,149518
@@ -25,6 +25,6 @@ weta_dbf,max_delays_ns,0.943
 weta_dbf,period_ns,0.943
 weta_dbf,power_mw,253.314
 weta_dbf,setup_slack_ns,-2.08383
-weta_dbf,synth_cells,50875
+weta_dbf,synth_cells,52113
 weta_dbf,timed_endpoints,46950
 weta_dbf,wire_length_um,1.56642e+06
