@@ -99,7 +99,8 @@ Top: on the current RTL, synthesized flat (47,817 cells, sign-off `size`
 passes), run top_grt_27 reads -32.3 ps after the tree on the platform's
 estimate, no overflow at global route, and -684.6 ps on the global route's
 parasitics (hold -42.5 ps, 3,194 slew violations), and -626.4 ps after the
-design repair there, whose legalization moved cells up to 150 um. The worst
+design repair there, whose legalization failed within 60 um and moved cells
+up to 94.7 um within 150 um. The worst
 endpoints are the engines' clock gate enables, whose gates take their clock
 about 230 ps before the top's flops (moving the enables' flops to the gates
 only moves that loss to the flops' inputs, `runs/top_cts_enable.rst`), and
