@@ -46,9 +46,13 @@ Results
        capacitance violations
    * - Setup repair there
      - running at landing
-     - 2,304 endpoints; -625.43 ps at engine 0's clock gate enable
-       (``g_engine[0].u_clock_gate/u_icg/ENA``) from iteration 230 to 290
-       and on, running at landing
+     - 2,304 endpoints; ended after 2,100 iterations at -607.36 ps on
+       engine 0's clock gate enable (``g_engine[0].u_clock_gate/u_icg/ENA``),
+       2,285 endpoints failing (1,249 cells resized, 826 of them threshold
+       swaps, 99 buffers inserted, 41 cells cloned)
+   * - Hold repair there
+     -
+     - 2,126 endpoints with hold violations; running at landing
 
 Placement after the tree (``scripts/placement_map.py`` on ``4_1_cts.odb``,
 2 pixels a micrometre) is that of runs top_grt_24 and top_grt_26.
@@ -77,6 +81,5 @@ the next things to change.
 Not done
 --------
 
-The setup and hold repair on the global route, the detailed route, the
-final stage, the views and sign-off of the top were not reached at
-landing.
+The hold repair on the global route, the detailed route, the final stage,
+the views and sign-off of the top were not reached at landing.
