@@ -95,3 +95,4 @@ ci_23,both,71018bd,CI (.ci/run on a clean clone),,,,,,,,,,ci_23.rst
 top_grt_26,weta_dbf,b21a08c (flat synthesis; engine views from its global route),global route (design repair running at landing),315.4 x 474.1,"51479 (synthesis; 47194 in sign-off's count)",,,"-33.37 (after the tree; flow estimate); -828.51 (global route's parasitics)",-220.80,+9.19 (flow estimate); -90.64,0,not routed,top_grt_26.rst
 rtl_sbt_fixes,weta_dbf,ebe7e34,"RTL changes and tests (bench, coverage, mutants at the top; size)",,"52113 (47817 in sign-off's count)",,,,,,,,rtl_sbt_fixes.rst
 top_grt_27,weta_dbf,ebe7e34 (engine views from its global route),global route with repair (hold repair running at landing),315.4 x 474.1,"52113 (synthesis; 47817 in sign-off's count)",,,"-32.32 (after the tree; flow estimate); -684.61 (global route's parasitics); -626.43 (after the design repair); -607.36 (after the setup repair)",-276.80,"+6.49 (flow estimate); -42.49; -191.39 (after the design repair)",0,not routed,top_grt_27.rst
+ci_24,both,c98de4c,CI (.ci/run on a clean clone),,,,,,,,,,ci_24.rst

@@ -85,7 +85,7 @@ netlist, SPEF and constraints to `build/handoff`.
 Closed: the specification and reference model, the RTL of both levels, the
 testbench (twelve runs, bench, coverage and mutants pass at both levels on
 the current RTL, `runs/rtl_sbt_fixes.rst`), constraints by mode, scan
-insertion in the layout, the four-state reset check, and CI (`runs/ci_23.rst`:
+insertion in the layout, the four-state reset check, and CI (`runs/ci_24.rst`:
 20 passed, 0 failed).
 
 Engine: SIGNOFF PASS on the current RTL (run engine_rebuild_2, figures in
