@@ -91,8 +91,8 @@ Stages
      - 28 min
      - ``SIGNOFF PASS dbf_engine: 27 passed``
 
-The round that routed only the changed nets was stopped before it ended
-that ran it. Routing every signal net costs one pass of the router over the
+The round that routed only the changed nets was stopped before it ended.
+Routing every signal net costs one pass of the router over the
 whole engine, which a single DRT-1231 retry of the other mode costs as well,
 so the second round now routes every signal net (``dbf_engine_ECO2`` in the
 ``Makefile``). Its first round had ended with the settings that stand, and
